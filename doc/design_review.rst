@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases came from a later
+reading of the plan and the requirements. Each row gives the failing case
+that was shown, its severity, the fix now in the specification, and the test
+or run that covers it. Rows R1 to R10 come from the first review and S1 to S4
+from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - R1
+     - high
+     - LLR sums that add raw 9-bit modulo metrics: with alpha(0) = 505 and
+       alpha(1) = 515 stored as 3, the difference reads -502 instead of +10
+       and the LLR saturates with the wrong sign. A bit-exact model would copy
+       the error.
+     - Alpha and beta are normalized to their state 0 value off the loop,
+       (x - x(0)) mod 512 read as signed 9 bits, and the sums are plain
+       10-bit numbers.
+     - model test against a floating-point max-log-MAP (signs and error
+       bound) and a modulo implementation on metrics that cross 512; tile
+       bench on streams whose metrics wrap many times
+   * - R2
+     - high
+     - Tuples applied as soon as they arrived: with p = 2 the tuple of block
+       j is ready about 30 cycles after its start, so blocks j+8 to j+23
+       used levels that the K rule gives only to block j+24.
+     - Tuples are queued by tag and tuple j is released exactly when block
+       j+K-1's level set is first sent. The RTL asserts early and late
+       release and queue overflow.
+     - top bench runs adapt_p2 and adapt_pmax, bit-exact with the kernel
+       read back; assertions in mlse_adapt
+   * - R3
+     - high
+     - Tuples closer than the update rate or out of order: at L = 96 a tuple
+       every 4 cycles, and at L = 128 a change of p from 100 to 4 lets later
+       blocks' tuples overtake an earlier one.
+     - p travels with the level set at ``smp_first``, every tuple leaves at
+       one fixed cycle after ``smp_first``, and ``mlse_adapt`` takes one
+       tuple per 4 cycles.
+     - top bench run pos_change; assertion on tuple spacing and order
+   * - R4
+     - high
+     - After a one-cycle valid gap, restarting the rotation at tile 0 gave
+       the new block to a tile still deciding a complete block and
+       overwrote its samples.
+     - The block counter keeps running across a stop and the new stream
+       starts at the number of the oldest dropped block.
+     - top bench run gap_busy, bit-exact against the model
+   * - R5
+     - medium
+     - An output rule tied to the word that completed a block put several
+       words into one cycle and split a shared word across two.
+     - Word n of ``llr_data`` leaves exactly D cycles after word n of
+       ``smp_data``, with one constant D.
+     - latency bench, D for all three block phases
+   * - R6
+     - medium
+     - At L = 96 the tile has no slack, so a block's last branch metrics
+       read the next block's levels and capture overwrote a window still
+       being read.
+     - The next block's slot 0 may overlap the last slot, the sample store
+       is a ring two windows longer than a block, and the level set and p
+       are double-buffered and switch at slot 0.
+     - tile bench case at the shortest block spacing with changing level
+       sets; assertions on store overwrite and level switch
+   * - R7
+     - medium
+     - A kernel sum of +63.75 rounded to +64.0 and wrapped to -64.0, and a
+       kernel term at +2047 wrapped on a positive update.
+     - Levels saturate to -64.0 and +63.5 after rounding, and kernel terms
+       saturate after each update, in the RTL and the model.
+     - top bench run range_ends; model saturation tests
+   * - R8
+     - medium
+     - The APB side learned of a core reset through a two-flop crossing, so
+       a write in that window either hung ``apb_pready`` for the whole
+       reset or ended OKAY with no effect.
+     - ``rst_n`` has its own synchronizer in the ``apb_pclk`` domain,
+       accesses complete with no wait state, core-side accesses end with
+       ``apb_pslverr`` while the core is in reset, and an open commit is
+       withdrawn and flagged.
+     - top bench run core_reset, APB writes in each cycle around the fall
+       of ``rst_n`` and a first access after the release
+   * - R9
+     - medium
+     - The recursion loop was estimated at about 830 ps in LVT at SS, about
+       900 ps with uncertainty and OCV against 931 ps.
+     - The loop is budgeted in SLVT with its adders and comparators
+       structured for it.
+     - placed timing of the tile at SS with the SLVT share reported
+       (runs records)
+   * - R10
+     - none
+     - The locked ``cells`` value is twice each level's estimate.
+     - No change. It is a ceiling for the size check. Area is held by the
+       58% utilization and the die-area goal added at RTL freeze.
+     - utilization check in CI
+   * - S1
+     - high
+     - The ``rst_n`` synchronizer in the ``apb_pclk`` domain asserts
+       asynchronously into flops with synchronous controls, so one flop of
+       the APB state can see the core reset a cycle before another and an
+       access can be left without its response.
+     - Two plain ``apb_pclk`` flops follow the synchronizer before any APB
+       logic uses it, and the minimum ``rst_n`` length covers them.
+     - top bench runs core_reset and crossing_resets
+   * - S2
+     - high
+     - LLR output registers placed in the spine miss the 440 ps output
+       budget once the clock tree adds its insertion delay.
+     - The output stage is an instance of its own, placed beside the LLR
+       pins on the bottom edge.
+     - top placement and clock-tree timing at SS (runs records)
+   * - S3
+     - medium
+     - A kernel preloaded while no stream runs waits for a release point
+       that never comes, so block 0 uses the reset kernel.
+     - A bundle that arrives while the stream is stopped is applied at once
+       and acknowledged after the levels are recomputed.
+     - every top bench run preloads before traffic and is bit-exact from
+       block 0
+   * - S4
+     - high
+     - After a short valid gap the restarted block's level set depended on
+       the gap's length, because a tuple released for a dropped block was
+       already in the kernel.
+     - The level sets and positions of the last two numbers sent are cached
+       and sent again for the same numbers after a restart, and a tuple is
+       released only at the first send of its block number.
+     - top bench run gap_busy with adaptation on, bit-exact
