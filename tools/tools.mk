@@ -1,0 +1,13 @@
+# Tool commands of the flow. flow/flow.mk names only these variables.
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,BLOCK_LEN)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(FLOW_THREADS) $(5) > $(4)/synth.log 2>&1
+
+# $(call place_and_route,SCRIPT,LOG)
+place_and_route = $(PNR_TOOL) -exit $(1) > $(2) 2>&1
+
+SYNTH_VERSION_COMMAND = $(SYNTH_TOOL) --version
+PNR_VERSION_COMMAND = $(PNR_TOOL) -version
