@@ -1,0 +1,92 @@
+# mlse_top constraints, read through mlse_top_func.sdc or mlse_top_shift.sdc
+
+set constraints_dir [file dirname [info script]]
+if {![info exists top_mode]} {
+    set top_mode func
+}
+
+# Clocks
+# In shift mode both clocks run at 100 MHz.
+if {$top_mode eq "shift"} {
+    set core_period 10000
+} else {
+    set core_period 931
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+set_clock_uncertainty -setup 28 [get_clocks {clk apb_pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
+
+source [file join $constraints_dir ocv.sdc]
+
+# Crossings between clk and apb_pclk
+# Configuration and status cross as held bundles behind a four-phase
+# handshake through two-flop synchronizers. The bundle must settle within one
+# core period, so each direction is bounded by that period with the clock
+# trees left out, and hold does not apply between the unrelated clocks.
+
+# Configuration bundle and request, APB to core
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+# No hold between unrelated clocks, APB to core
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+# Status bundle and acknowledge, core to APB
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+# No hold between unrelated clocks, core to APB
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+
+# Asynchronous resets
+# rst_n and apb_presetn assert asynchronously at the synchronizers and
+# release through them, so they carry no port delay.
+set reset_ports [get_ports {rst_n apb_presetn}]
+# Reset pins to their synchronizers, within one core period
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+# No hold from an asynchronous pin
+set_false_path -hold -from $reset_ports
+
+# Scan enable
+# The flow sets ::scan_en_free and leaves scan_en unset, so that hold repair
+# also sees the shift paths into the scan inputs of the flops.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+    if {$top_mode eq "shift"} {
+        # Shift mode: every flop takes its scan input.
+        set_case_analysis 1 [get_ports scan_en]
+    } else {
+        # Functional mode: the scan path is closed.
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival apb_pclk]
+set sample_ports [get_ports {smp_valid smp_data*}]
+set llr_ports [get_ports {llr_valid llr_data*}]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+
+if {$top_mode eq "shift"} {
+    # Every port gets 40% of the shift period.
+    set_input_delay {*}$core_outside -max 4000 [concat $sample_ports $scan_inputs]
+    set_output_delay {*}$core_outside -max 4000 [concat $llr_ports $scan_outputs]
+    set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+    set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+} else {
+    set_input_delay {*}$core_outside -max 330 $sample_ports
+    set_output_delay {*}$core_outside -max 440 $llr_ports
+    set_input_delay {*}$apb_outside -max 4500 $apb_inputs
+    set_output_delay {*}$apb_outside -max 4500 $apb_outputs
+    # Scan ports are idle in this mode and share the sample budget.
+    set_input_delay {*}$core_outside -max 330 $scan_inputs
+    set_output_delay {*}$core_outside -max 440 $scan_outputs
+}
+set_input_delay {*}$core_outside -min 0 [concat $sample_ports $scan_inputs]
+set_output_delay {*}$core_outside -min 0 [concat $llr_ports $scan_outputs]
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
