@@ -1,0 +1,76 @@
+# Tile flow: synthesis to GDS and views, one database a stage.
+# A stage reruns when the content of its inputs changes: each has a .sum file
+# of input hashes whose date moves only when a hash does.
+
+FLOW_THREADS ?= 6
+BLOCK_LEN ?=
+STREAM = klayout -zz -r flow/lib/stream_gds.py
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+TILE_OUT := build/mlse_tile
+TILE_FLOW := flow/mlse_tile
+TILE_SDC := constraints/mlse_tile_func.sdc
+TILE_SDC_FILES := $(TILE_SDC) constraints/mlse_tile.sdc constraints/ocv.sdc
+TILE_COMMON := $(TILE_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl $(TILE_SDC_FILES)
+TILE_ENV = FLOW_OUT=$(TILE_OUT) FLOW_NETLIST=$(TILE_OUT)/synth.v FLOW_SDC=$(TILE_SDC) FLOW_THREADS=$(FLOW_THREADS)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-early flow-force
+
+tile-synth: $(TILE_OUT)/synth.v
+tile-floorplan: $(TILE_OUT)/2_floorplan.odb
+tile-place: $(TILE_OUT)/3_place.odb
+tile-cts: $(TILE_OUT)/4_cts.odb
+tile-route: $(TILE_OUT)/5_route.odb
+tile-final: $(TILE_OUT)/6_final.gds $(TILE_OUT)/mlse_tile_SS.lib $(TILE_OUT)/mlse_tile_TT.lib $(TILE_OUT)/mlse_tile_FF.lib
+
+flow-force:
+
+# Input sets
+tile_synth_inputs = rtl/mlse_tile.f $(shell cat rtl/mlse_tile.f 2>/dev/null) tools/synth.tcl tools/tools.mk $(TILE_SDC_FILES)
+tile_floorplan_inputs = $(TILE_OUT)/synth.v $(TILE_COMMON) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pdn.tcl
+tile_place_inputs = $(TILE_OUT)/2_floorplan.odb $(TILE_COMMON) $(TILE_FLOW)/place.tcl
+tile_cts_inputs = $(TILE_OUT)/3_place.odb $(TILE_COMMON) $(TILE_FLOW)/clock.tcl
+tile_route_inputs = $(TILE_OUT)/4_cts.odb $(TILE_COMMON) $(TILE_FLOW)/route.tcl
+tile_final_inputs = $(TILE_OUT)/5_route.odb $(TILE_COMMON) $(TILE_FLOW)/finish.tcl flow/lib/stream_gds.py
+tile_views_inputs = $(TILE_OUT)/6_final.odb $(TILE_COMMON) $(TILE_FLOW)/views.tcl
+
+$(TILE_OUT)/%.sum: flow-force
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(tile_$*_inputs); echo "BLOCK_LEN=$(BLOCK_LEN)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE_OUT)/synth.v: $(TILE_OUT)/synth.sum
+	$(call synthesize,mlse_tile,rtl/mlse_tile.f,$(TILE_SDC),$(TILE_OUT),$(BLOCK_LEN))
+
+$(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/floorplan.sum $(TILE_OUT)/synth.v
+	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/floorplan.tcl,$(TILE_OUT)/logs/2_floorplan.log)
+
+$(TILE_OUT)/3_place.odb: $(TILE_OUT)/place.sum $(TILE_OUT)/2_floorplan.odb
+	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/place.tcl,$(TILE_OUT)/logs/3_place.log)
+
+$(TILE_OUT)/4_cts.odb: $(TILE_OUT)/cts.sum $(TILE_OUT)/3_place.odb
+	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/clock.tcl,$(TILE_OUT)/logs/4_cts.log)
+
+$(TILE_OUT)/5_route.odb: $(TILE_OUT)/route.sum $(TILE_OUT)/4_cts.odb
+	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/route.tcl,$(TILE_OUT)/logs/5_route.log)
+
+$(TILE_OUT)/6_final.odb: $(TILE_OUT)/final.sum $(TILE_OUT)/5_route.odb
+	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/finish.tcl,$(TILE_OUT)/logs/6_final.log)
+
+$(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb
+	$(STREAM) -rd def_file=$(TILE_OUT)/6_final.def -rd gds=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+	    -rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	    -rd cells="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	    > $(TILE_OUT)/logs/6_gds.log 2>&1
+
+$(TILE_OUT)/mlse_tile_%.lib: $(TILE_OUT)/views.sum $(TILE_OUT)/6_final.odb
+	FLOW_CORNER=$* $(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/views.tcl,$(TILE_OUT)/logs/views_$*.log)
+
+# Floorplan and scan targets of the placed tile
+tile-check: $(TILE_OUT)/3_place.odb
+	FLOW_OUT=$(TILE_OUT) $(call place_and_route,scripts/check_floorplan.tcl,$(TILE_OUT)/logs/check_floorplan.log); \
+	    status=$$?; cat $(TILE_OUT)/logs/check_floorplan.log | grep -E '^(check|CHECK)'; exit $$status
+
+# Constraints and taps of the placed tile in every mode and corner
+tile-early: $(TILE_OUT)/3_place.odb
+	signoff run signoff/mlse_tile.toml --early $(TILE_OUT)/3_place.def

@@ -1,0 +1,15 @@
+# mlse_tile fill and final database
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 5_route 1
+
+# Each threshold gets its own fill, which keeps its implant layers joined.
+filler_placement {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
+global_connect
+check_placement
+
+save_stage 6_final
+write_verilog $::env(FLOW_OUT)/6_final.v
+write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT)/mlse_tile.lef
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 6_final

@@ -1,0 +1,23 @@
+# mlse_tile placement and scan chains
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 2_floorplan
+set placement_density 0.68
+
+# First placement, which the chains follow
+global_placement -density $placement_density
+set chains [stitch_chains $scan_chains scan_in\[%d\] scan_out\[%d\] scan_en]
+write_chains $::env(FLOW_OUT)/scan_chains.txt $chains
+puts "place: chains of [lmap chain $chains {llength $chain}] flops"
+
+# Timing-driven placement from there
+global_placement -timing_driven -incremental -density $placement_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage 3_place
+report_stage 3_place

@@ -1,0 +1,20 @@
+# mlse_tile routing on M2 to M5
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 4_cts 1
+
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -congestion_report_file $::env(FLOW_OUT)/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_global_route
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route
+
+detailed_route -output_drc $::env(FLOW_OUT)/reports/route_drc.rpt -droute_end_iter 64
+check_wiring
+
+save_stage 5_route
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 5_route

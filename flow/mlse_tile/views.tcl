@@ -1,0 +1,19 @@
+# mlse_tile timing view of one corner, in a session of its own
+# With several corners loaded, every view would take the slow corner's clock
+# to output, which hides hold at the top.
+
+source [file join [file dirname [info script]] setup.tcl]
+set corner $::env(FLOW_CORNER)
+foreach flavour {LVT SLVT} {
+    foreach file [liberty_files $corner $flavour] {
+        read_liberty $file
+    }
+}
+read_liberty [lindex [liberty_files $corner RVT] 1]
+read_db $::env(FLOW_OUT)/6_final.odb
+
+# No driving cell: the model would count it into every arc.
+set ::tile_views 1
+read_constraints 1
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_timing_model -library_name mlse_tile_$corner $::env(FLOW_OUT)/mlse_tile_$corner.lib
