@@ -39,22 +39,30 @@ $(TILE_OUT)/%.sum: flow-force
 	@{ sha256sum $(tile_$*_inputs); echo "BLOCK_LEN=$(BLOCK_LEN)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Each stage's hashes are taken once the stage before it is built.
+$(TILE_OUT)/floorplan.sum: $(TILE_OUT)/synth.v
+$(TILE_OUT)/place.sum: $(TILE_OUT)/2_floorplan.odb
+$(TILE_OUT)/cts.sum: $(TILE_OUT)/3_place.odb
+$(TILE_OUT)/route.sum: $(TILE_OUT)/4_cts.odb
+$(TILE_OUT)/final.sum: $(TILE_OUT)/5_route.odb
+$(TILE_OUT)/views.sum: $(TILE_OUT)/6_final.odb
+
 $(TILE_OUT)/synth.v: $(TILE_OUT)/synth.sum
 	$(call synthesize,mlse_tile,rtl/mlse_tile.f,$(TILE_SDC),$(TILE_OUT),$(BLOCK_LEN))
 
-$(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/floorplan.sum $(TILE_OUT)/synth.v
+$(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/floorplan.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/floorplan.tcl,$(TILE_OUT)/logs/2_floorplan.log)
 
-$(TILE_OUT)/3_place.odb: $(TILE_OUT)/place.sum $(TILE_OUT)/2_floorplan.odb
+$(TILE_OUT)/3_place.odb: $(TILE_OUT)/place.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/place.tcl,$(TILE_OUT)/logs/3_place.log)
 
-$(TILE_OUT)/4_cts.odb: $(TILE_OUT)/cts.sum $(TILE_OUT)/3_place.odb
+$(TILE_OUT)/4_cts.odb: $(TILE_OUT)/cts.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/clock.tcl,$(TILE_OUT)/logs/4_cts.log)
 
-$(TILE_OUT)/5_route.odb: $(TILE_OUT)/route.sum $(TILE_OUT)/4_cts.odb
+$(TILE_OUT)/5_route.odb: $(TILE_OUT)/route.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/route.tcl,$(TILE_OUT)/logs/5_route.log)
 
-$(TILE_OUT)/6_final.odb: $(TILE_OUT)/final.sum $(TILE_OUT)/5_route.odb
+$(TILE_OUT)/6_final.odb: $(TILE_OUT)/final.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/finish.tcl,$(TILE_OUT)/logs/6_final.log)
 
 $(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb
@@ -63,7 +71,7 @@ $(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb
 	    -rd cells="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	    > $(TILE_OUT)/logs/6_gds.log 2>&1
 
-$(TILE_OUT)/mlse_tile_%.lib: $(TILE_OUT)/views.sum $(TILE_OUT)/6_final.odb
+$(TILE_OUT)/mlse_tile_%.lib: $(TILE_OUT)/views.sum
 	FLOW_CORNER=$* $(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/views.tcl,$(TILE_OUT)/logs/views_$*.log)
 
 # Floorplan and scan targets of the placed tile
