@@ -28,4 +28,59 @@ package mlse_pkg;
   localparam int TAG_BITS   = 5;
   localparam int BLOCK_BITS = 16;
 
+  // configuration
+  localparam int MU_BITS   = 4;
+  localparam int POS_BITS  = 8;
+  localparam int RESET_MU  = 8;
+  localparam int RESET_POS = 64;
+  localparam logic [15:0] ID_CODE = 16'h4A46;
+
+  // top-level buses
+  typedef logic [KERNEL_TERMS-1:0][KERNEL_BITS-1:0] kernel_t;
+
+  typedef struct packed {
+    logic                           adapt_en;
+    logic [MU_BITS-1:0]             mu;
+    logic [POS_BITS-1:0]            pos;
+    logic                           preload;
+    logic [BLOCK_BITS-1:0]          boundary;
+    kernel_t                        kernel;
+  } cfg_bundle_t;
+
+  typedef struct packed {
+    logic [BLOCK_BITS-1:0]          number;
+    logic                           running;
+    logic                           late;
+    kernel_t                        kernel;
+  } status_t;
+
+  typedef struct packed {
+    logic                           rst;
+    logic                           valid;
+    logic [LANES*SMP_BITS-1:0]      data;
+    logic [1:0]                     lane;
+    logic [8*LVL_BITS-1:0]          lvl;
+    logic [POS_BITS-1:0]            pos;
+    logic [TAG_BITS-1:0]            tag;
+  } tile_feed_t;
+
+  typedef struct packed {
+    logic                           llr_valid;
+    logic [LANES-1:0]               llr_own;
+    logic [LANES*LLR_BITS-1:0]      llr_data;
+    logic                           adp_valid;
+    logic [TAG_BITS-1:0]            adp_tag;
+    logic [SMP_BITS-1:0]            adp_smp;
+    logic [2:0]                     adp_dec;
+  } tile_result_t;
+
+  typedef struct packed {
+    logic                           llr_valid;
+    logic [LANES*LLR_BITS-1:0]      llr_data;
+    logic                           adp_valid;
+    logic [TAG_BITS-1:0]            adp_tag;
+    logic [SMP_BITS-1:0]            adp_smp;
+    logic [2:0]                     adp_dec;
+  } collect_t;
+
 endpackage
