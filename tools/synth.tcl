@@ -45,6 +45,12 @@ foreach line [split [read [set channel [open $file_list]]] \n] {
     lappend sources $path
 }
 close $channel
+# A trial of the top leaves its hardened tiles as black boxes.
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) {
+        read_rtl -blackbox $module
+    }
+}
 read_rtl -top $top {*}$sources
 
 # Registers as written
