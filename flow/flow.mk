@@ -3,7 +3,6 @@
 # of input hashes whose date moves only when a hash does.
 
 FLOW_THREADS ?= 6
-BLOCK_LEN ?=
 STREAM = klayout -zz -r flow/lib/stream_gds.py
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
@@ -14,7 +13,7 @@ TILE_SDC_FILES := $(TILE_SDC) constraints/mlse_tile.sdc constraints/ocv.sdc
 TILE_COMMON := $(TILE_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl $(TILE_SDC_FILES)
 TILE_ENV = FLOW_OUT=$(TILE_OUT) FLOW_NETLIST=$(TILE_OUT)/synth.v FLOW_SDC=$(TILE_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-early flow-force
+.PHONY: tile-synth-trial top-synth-trial tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-early flow-force
 
 tile-synth: $(TILE_OUT)/synth.v
 tile-floorplan: $(TILE_OUT)/2_floorplan.odb
@@ -36,7 +35,7 @@ tile_views_inputs = $(TILE_OUT)/6_final.odb $(TILE_COMMON) $(TILE_FLOW)/views.tc
 
 $(TILE_OUT)/%.sum: flow-force
 	@mkdir -p $(@D)/logs
-	@{ sha256sum $(tile_$*_inputs); echo "BLOCK_LEN=$(BLOCK_LEN)"; } > $@.new
+	@sha256sum $(tile_$*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each stage's hashes are taken once the stage before it is built.
@@ -48,7 +47,7 @@ $(TILE_OUT)/final.sum: $(TILE_OUT)/5_route.odb
 $(TILE_OUT)/views.sum: $(TILE_OUT)/6_final.odb
 
 $(TILE_OUT)/synth.v: $(TILE_OUT)/synth.sum
-	$(call synthesize,mlse_tile,rtl/mlse_tile.f,$(TILE_SDC),$(TILE_OUT),$(BLOCK_LEN))
+	$(call synthesize,mlse_tile,rtl/mlse_tile.f,$(TILE_SDC),$(TILE_OUT),)
 
 $(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/floorplan.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/floorplan.tcl,$(TILE_OUT)/logs/2_floorplan.log)
@@ -74,10 +73,24 @@ $(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb
 $(TILE_OUT)/mlse_tile_%.lib: $(TILE_OUT)/views.sum
 	FLOW_CORNER=$* $(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/views.tcl,$(TILE_OUT)/logs/views_$*.log)
 
+# Trial synthesis at another block length, beside the flow's netlist
+tile-synth-trial:
+	@test -n "$(BLOCK_LEN)" || { echo "tile-synth-trial: give BLOCK_LEN"; exit 1; }
+	@mkdir -p $(TILE_OUT)/trial_L$(BLOCK_LEN)
+	$(call synthesize,mlse_tile,rtl/mlse_tile.f,$(TILE_SDC),$(TILE_OUT)/trial_L$(BLOCK_LEN),$(BLOCK_LEN))
+	@grep -E '^(cells|registers|area|worst)' $(TILE_OUT)/trial_L$(BLOCK_LEN)/results.txt
+
+# Trial synthesis of the top's own logic, the tiles left as black boxes
+TOP_TRIAL := build/synth_top
+top-synth-trial:
+	@mkdir -p $(TOP_TRIAL)
+	SYNTH_BLACKBOXES=mlse_tile $(call synthesize,mlse_top,rtl/mlse_top.f,constraints/mlse_top_func.sdc,$(TOP_TRIAL),)
+	@grep -E '^(cells|registers|area|worst)' $(TOP_TRIAL)/results.txt
+
 # Floorplan and scan targets of the placed tile
 tile-check: $(TILE_OUT)/3_place.odb
-	FLOW_OUT=$(TILE_OUT) $(call place_and_route,scripts/check_floorplan.tcl,$(TILE_OUT)/logs/check_floorplan.log); \
-	    status=$$?; cat $(TILE_OUT)/logs/check_floorplan.log | grep -E '^(check|CHECK)'; exit $$status
+	@FLOW_OUT=$(TILE_OUT) $(call place_and_route,scripts/check_floorplan.tcl,$(TILE_OUT)/logs/check_floorplan.log); \
+	    status=$$?; grep -E '^(check|CHECK)' $(TILE_OUT)/logs/check_floorplan.log; exit $$status
 
 # Constraints and taps of the placed tile in every mode and corner
 tile-early: $(TILE_OUT)/3_place.odb

@@ -172,26 +172,28 @@ foreach row [$block getRows] {
 verdict taps [expr {$rows_without == 0 && [dict size $tap_rows] > 0}] "[llength [$block getRows]] rows, $rows_without without a tap"
 
 # Scan: every flop a scan flop, chains traced from scan_in to scan_out
-# through buffers and inverters, equal lengths, scan_en at every SE
-proc follow {net} {
-    # Loads of net, passing through buffers and inverters, as {kind object}
+# through buffers and inverters, equal lengths, scan_en at every SE with its
+# own polarity
+proc follow {net {inverted 0}} {
+    # Loads of net through buffers and inverters, as {kind object inverted}
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set master [[$iterm getInst] getMaster]
-        if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} [$master getName] -> kind]} {
+            set parity [expr {$kind in {INV CKINV} ? !$inverted : $inverted}]
             foreach out [[$iterm getInst] getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend loads {*}[follow [$out getNet]]
+                    lappend loads {*}[follow [$out getNet] $parity]
                 }
             }
         } else {
-            lappend loads [list pin $iterm]
+            lappend loads [list pin $iterm $inverted]
         }
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend loads [list port $bterm]
+            lappend loads [list port $bterm $inverted]
         }
     }
     return $loads
@@ -252,13 +254,13 @@ set enable [$block findBTerm scan_en]
 set enabled 0
 if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
     foreach load [follow [$enable getNet]] {
-        lassign $load kind object
-        if {$kind eq "pin" && [[$object getMTerm] getName] eq "SE"} {
+        lassign $load kind object inverted
+        if {$kind eq "pin" && [[$object getMTerm] getName] eq "SE" && !$inverted} {
             incr enabled
         }
     }
 }
-verdict scan_enable [expr {$enabled == $scan_flops}] "scan_en reaches $enabled of $scan_flops SE pins"
+verdict scan_enable [expr {$enabled == $scan_flops}] "scan_en reaches $enabled of $scan_flops SE pins uninverted"
 
 puts [expr {$failures ? "CHECK FAIL $failures" : "CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]

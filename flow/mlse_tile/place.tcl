@@ -10,6 +10,10 @@ set chains [stitch_chains $scan_chains scan_in\[%d\] scan_out\[%d\] scan_en]
 write_chains $::env(FLOW_OUT)/scan_chains.txt $chains
 puts "place: chains of [lmap chain $chains {llength $chain}] flops"
 
+# Every port gets a buffer of its own, so that no pin of the tile meets logic
+# directly. The last flop of a chain also drives functional logic.
+buffer_ports
+
 # Timing-driven placement from there
 global_placement -timing_driven -incremental -density $placement_density
 estimate_parasitics -placement
