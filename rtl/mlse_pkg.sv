@@ -77,10 +77,6 @@ package mlse_pkg;
   typedef struct packed {
     logic                           llr_valid;
     logic [LANES*LLR_BITS-1:0]      llr_data;
-    logic                           adp_valid;
-    logic [TAG_BITS-1:0]            adp_tag;
-    logic [SMP_BITS-1:0]            adp_smp;
-    logic [2:0]                     adp_dec;
   } collect_t;
 
 endpackage
