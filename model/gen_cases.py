@@ -170,7 +170,9 @@ def gap_pattern(params, gaps, total):
             index += 1
         start = params.start_word(index)
         end = params.end_word(index)
-        gap = {"start": start, "after_start": start + 1, "middle": (start + end) // 2, "last": end}[phase]
+        earliest = max(start, params.end_word(index - 1)) + 1
+        gap = {"start": start, "after_start": start + 1, "middle": (start + end) // 2, "last": end,
+               "earliest": earliest}[phase]
         valids += [1] * gap + [0]
         complete = 0
         while params.end_word(complete) < gap:
@@ -190,6 +192,7 @@ def gap_busy(params):
         (24, "start", False),
         (96, "middle", True),
         (30, "after_start", True),
+        (40, "earliest", True),
     ]
     case.stimulus = lines_from_channel(channel, gap_pattern(params, gaps, 1500))
     case.commits = [preload(OFF_KERNEL, 1, 5, params.block_len // 2)]
@@ -279,15 +282,21 @@ def check_adapt(case, params):
 def check_pos_change(case, params):
     positions = {b.position for b in case.top.blocks}
     assert positions == {min(100, params.block_len - 1), 4}, positions
+    running = case.commits[1].bundle
+    assert case.top.applied[-1] == (running.boundary - 1, running)
     assert not case.top.late
 
 
 def check_gap_busy(case, params):
     streams = case.top.streams
-    assert len(streams) >= 6
+    assert len(streams) >= 8
     tile_zero = [b for b in case.top.blocks if b.tile == 0]
     assert sum(1 for b in tile_zero if not b.complete) >= 2, "fewer than two dropped tile-0 blocks"
     assert any(not b.first_send for b in case.top.blocks), "no resent level set"
+    starts = [b.line for b in case.top.blocks]
+    assert min(b - a for a, b in zip(starts, starts[1:])) == 2
+    firsts = [b.line for b in tile_zero]
+    assert min(b - a for a, b in zip(firsts, firsts[1:])) == 3
 
 
 def check_range_ends(case, params):

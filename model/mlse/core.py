@@ -139,7 +139,7 @@ class Core:
 
     def commit_stopped(self, bundle):
         self.apply(bundle, "stopped")
-        self.cache.clear()
+        self.cache = None
 
     def hold(self, bundle):
         self.held = bundle
@@ -151,16 +151,18 @@ class Core:
         # level set and position
         if first_send:
             sent = (level_set(self.kernel), self.position)
+            if self.cache is None:
+                self.cache = {}
             self.cache[number] = sent
             for old in [n for n in self.cache if n < number - 1]:
                 del self.cache[old]
-        elif number in self.cache:
-            assert number >= self.highest - 1, (number, self.highest)
-            sent = self.cache[number]
-        else:
-            # cache dropped by a bundle applied while stopped
+        elif self.cache is None:
+            # Sets dropped by a bundle applied while stopped are made again from
+            # the live kernel, with no release, since the number is not above H.
             sent = (level_set(self.kernel), self.position)
-            self.cache[number] = sent
+        else:
+            assert number in self.cache, f"block {number} sent again but not cached"
+            sent = self.cache[number]
 
         # release
         if first_send:
@@ -168,6 +170,9 @@ class Core:
             self.release(number - ADAPT_LAG + 1, line)
 
         # held bundle
+        # We take it at any block start once its boundary is at most B+1, resends
+        # included, and call it late when the boundary block was already sent.
+        # The specification names only the next first send for a late bundle.
         if self.held is not None and serial_at_most(self.held.boundary, (number + 1) % NUMBER_MODULUS):
             if serial_at_most(self.held.boundary, self.highest % NUMBER_MODULUS):
                 self.late = True
@@ -265,6 +270,8 @@ def run_top(params, stimulus, commits):
     for commit in commits:
         if commit.when == 0:
             core.commit_stopped(commit.bundle)
+    # A running commit is held from its line on. The bundle really arrives a few
+    # hundred cycles later, which changes nothing while the boundary is far ahead.
     running = sorted((c for c in commits if c.when == 1), key=lambda c: c.line)
     for commit in running:
         assert commit.line < len(stimulus) and valids[commit.line], "a running commit needs a running stream"
@@ -280,6 +287,7 @@ def run_top(params, stimulus, commits):
         while params.start_word(index) < stream.words:
             line = stream.start + params.start_word(index)
             number = stream.first_number + index
+            # Block numbers are kept unbounded, so the cases must stay below the 16-bit wrap.
             assert number < NUMBER_MODULUS, "cases stay below the 16-bit wrap of block numbers"
             while running and running[0].line <= line:
                 commit = running.pop(0)

@@ -67,9 +67,9 @@ def backward_pair_candidates(beta, gamma_first, gamma_second, state):
 
 
 def check_pair(candidates_of_state):
+    """A spread of at most 252 keeps every compare of 9-bit modulo metrics exact."""
     for candidates in candidates_of_state:
-        check_spread(candidates, RADIX4_SPREAD_MAX)
-        assert RADIX4_SPREAD_MAX <= MODULO_COMPARE_LIMIT
+        check_spread(candidates, min(RADIX4_SPREAD_MAX, MODULO_COMPARE_LIMIT))
 
 
 def run_forward(gammas, steps):
@@ -119,7 +119,6 @@ class BlockResult:
     tuple_transition: int
     peak_metric: int = 0
     crossings: int = 0
-    trace: dict = field(default_factory=dict, repr=False)
 
 
 def count_crossings(metric_sets):
@@ -127,7 +126,7 @@ def count_crossings(metric_sets):
     return sum(1 for m in metric_sets if min(m) // 512 != max(m) // 512)
 
 
-def decode_block(samples, levels, position, params, keep_trace=False):
+def decode_block(samples, levels, position, params):
     """Windowed max-log-MAP of one complete block.
 
     samples holds the block's L+32 samples, levels the eight expected levels and
@@ -148,7 +147,6 @@ def decode_block(samples, levels, position, params, keep_trace=False):
     # acquisition over window w+1, then backward over window w
     llrs = []
     backward_sets = []
-    beta_of_bit = {}
     for w in range(1, windows - 1):
         last = WINDOW * w + 2 * WINDOW - 1
         betas = run_backward(gammas, last, WINDOW * w)
@@ -161,11 +159,10 @@ def decode_block(samples, levels, position, params, keep_trace=False):
             for m in sums:
                 assert SUM_MIN <= m <= SUM_MAX, sums
             llrs.append(llr_from_sums(sums))
-            beta_of_bit[t] = betas[t]
 
     decisions = [1 if llr > 0 else 0 for llr in llrs]
     tr = 4 * decisions[position - 2] + 2 * decisions[position - 1] + decisions[position]
-    result = BlockResult(
+    return BlockResult(
         llrs=llrs,
         decisions=decisions,
         position=position,
@@ -174,9 +171,6 @@ def decode_block(samples, levels, position, params, keep_trace=False):
         peak_metric=max(max(m) for m in alphas + backward_sets),
         crossings=count_crossings(alphas) + count_crossings(backward_sets),
     )
-    if keep_trace:
-        result.trace = {"gammas": gammas, "alphas": alphas, "betas": beta_of_bit}
-    return result
 
 
 def word_placement(lane, params):
