@@ -161,7 +161,7 @@ module mlse_adapt
     end
   end
 
-  // Tuple input
+  // tuple input
   // Tuples of different tiles are at least four cycles apart, and a tile
   // drives zero on adp_* between its tuples, so a plain OR merges them.
   always_comb begin
@@ -325,6 +325,7 @@ module mlse_adapt
   end
 
 `ifndef SYNTHESIS
+  // tuple and send checks
   logic idle_tuple;
   logic [2:0] since_first;
 

@@ -43,7 +43,7 @@ module mlse_cfg_cdc
   logic        status_ack;
   logic        status_ack_core;
 
-  // Core reset as seen by APB logic
+  // core reset as seen by APB logic
   // The synchronizer's output rises asynchronously, so two plain flops take it
   // back to clock edges before any flop with a synchronous control reads it.
   always_ff @(posedge apb_pclk) begin

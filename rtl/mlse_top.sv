@@ -179,7 +179,7 @@ module mlse_top
     .core_status
   );
 
-  // Tiles
+  // tiles
   // Each tile's four chains run in series behind scan_in[i]. The top's own
   // flops join these chains when they are stitched by location after global
   // placement, which also drives scan_out, so it stays low here.
