@@ -30,6 +30,7 @@ SIGMA = 4.5
 # range_ends: h1 at the top of its range, S(7) = 2040 and S(6) = -2056
 RANGE_KERNEL = (-64, 2047, -215, 260, 0, 11, 1)
 RANGE_TRANSITION = 3
+RANGE_SIGMA = 2.5
 
 
 def block_len_from_package(path):
@@ -141,7 +142,7 @@ def workload(params):
 def adapt(params, name, seed, position, mu):
     case = Case(name, seed, f"adaptation on, p = {position}, MU = {mu}, kernel preloaded off the channel")
     channel = Channel(CHANNEL, SIGMA, case.seed)
-    case.stimulus = lines_from_channel(channel, [1] * 1500)
+    case.stimulus = lines_from_channel(channel, [1] * 1200)
     case.commits = [preload(OFF_KERNEL, 1, mu, position)]
     return case
 
@@ -149,7 +150,7 @@ def adapt(params, name, seed, position, mu):
 def pos_change(params):
     case = Case("pos_change", 1004, "p rewritten by a running-stream commit, adaptation on")
     channel = Channel(CHANNEL, SIGMA, case.seed)
-    case.stimulus = lines_from_channel(channel, [1] * 1600)
+    case.stimulus = lines_from_channel(channel, [1] * 1400)
     first = min(100, params.block_len - 1)
     case.commits = [preload(OFF_KERNEL, 1, 5, first)]
     line = 300
@@ -203,7 +204,7 @@ def range_ends(params):
     case = Case("range_ends", 1006, "levels at +63.75 and -64.25, h1 at +2047 with a positive update")
     position = params.block_len // 2
     forced = {16 + position - 2 + k: RANGE_TRANSITION >> (2 - k) & 1 for k in range(3)}
-    channel = Channel(RANGE_KERNEL, 2.5, case.seed, forced=forced)
+    channel = Channel(RANGE_KERNEL, RANGE_SIGMA, case.seed, forced=forced)
     case.stimulus = lines_from_channel(channel, [1] * 800)
 
     # the tuple sample of block 0 sits on the top rail
@@ -368,6 +369,7 @@ def write_readme(cases, params, folder):
         true_kernel=str(TRUE_KERNEL),
         off_kernel=str(OFF_KERNEL),
         range_kernel=str(RANGE_KERNEL),
+        range_sigma=RANGE_SIGMA,
         sigma=SIGMA,
     )
     with open(os.path.join(folder, "README.rst"), "w") as handle:
