@@ -16,12 +16,31 @@ package mlse_pkg;
   localparam int TILE_LAT    = SLOT_CYCLES * WINDOWS + 16;
   localparam int LATENCY     = TILE_LAT + 6;
 
+  // tile storage
+  localparam int RING_WINDOWS = WINDOWS + 2;
+  localparam int LLR_WORDS    = (BLOCK_LEN + 16 + LANES - 1) / LANES;
+
   // number formats
   localparam int LVL_BITS    = 8;
   localparam int BM_BITS     = 6;
   localparam int PM_BITS     = 9;
+  localparam int NORM_BITS   = 8;
   localparam int KERNEL_BITS = 12;
   localparam int KERNEL_TERMS = 7;
+
+  // trellis
+  localparam int STATES      = 4;
+  localparam int TRANSITIONS = 8;
+
+  // Metrics of one step spread by at most 126, so a metric taken relative to
+  // state 0 is exact in NORM_BITS.
+  function automatic logic [STATES-1:1][NORM_BITS-1:0] normalized(
+    input logic [STATES-1:0][PM_BITS-1:0] metric
+  );
+    for (int state = 1; state < STATES; state++) begin
+      normalized[state] = NORM_BITS'(metric[state] - metric[0]);
+    end
+  endfunction
 
   // adaptation
   localparam int ADAPT_LAG  = 24;
