@@ -264,10 +264,11 @@ module mlse_adapt
     end
   end
 
-  // Configuration take. A bundle is taken only when no start, release or
-  // update is in progress, so a bundle applied at once meets a final kernel
-  // and a start in the next cycle already sees its levels.
-  assign quiet = ~start & ~event_valid & ~update_valid & ~step_valid;
+  // Configuration take. A bundle is never taken beside a block start, so the
+  // boundary test of that start sees one bundle. One applied at once also
+  // waits for the update in flight, so it meets the final kernel, and a start
+  // in the next cycle already sees its levels.
+  assign quiet = ~start & ~event_valid & (stream_active | ~update_valid & ~step_valid);
   assign cfg_take = cfg_valid & quiet;
   assign apply_now = cfg_take & ~stream_active;
   assign hold_now = cfg_take & stream_active;
