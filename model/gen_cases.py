@@ -229,7 +229,7 @@ def tile_min_spacing(params):
                 "tile only, blocks at the shortest spacing, level set and p new every block")
     rng = random.Random(case.seed)
     spacing = TILES * params.block_len // LANES
-    blocks = 24
+    blocks = min(24, 2400 // spacing)
     lanes = [0, 8, 16, 16, 0, 0, 8, 8, 16] + [rng.choice((0, 8, 16)) for _ in range(blocks - 9)]
     positions = [2, params.block_len - 1] + [rng.randint(2, params.block_len - 1) for _ in range(blocks - 2)]
     lead = 3
@@ -240,18 +240,23 @@ def tile_min_spacing(params):
     stimulus = lines_from_channel(channel, valids)
 
     lines = [TileLine(valid=v, samples=s) for v, s in stimulus]
+    starts = {}
     for k in range(blocks):
         if k % 2:
             levels = tuple(rng.randint(-128, 127) for _ in range(8))
         else:
             kernel = tuple(max(-2048, min(2047, h + rng.randint(-300, 300))) for h in TRUE_KERNEL)
             levels = level_set(kernel)
-        line = lines[lead + spacing * k]
-        line.first = 1
-        line.lane = lanes[k]
-        line.levels = levels
-        line.position = positions[k]
-        line.tag = rng.randrange(32)
+        starts[lead + spacing * k] = (lanes[k], levels, positions[k], rng.randrange(32))
+
+    # the level bus holds the last block start's values
+    bus = ((0,) * 8, 0, 0)
+    for n, line in enumerate(lines):
+        if n in starts:
+            line.first = 1
+            line.lane, *values = starts[n]
+            bus = tuple(values)
+        line.levels, line.position, line.tag = bus
     case.tile_lines = lines
     return case
 
@@ -312,7 +317,7 @@ def check_range_ends(case, params):
 
 def check_tile(case, params):
     complete = [b for b in case.tile_blocks if b.complete]
-    assert len(complete) >= 20
+    assert len(complete) >= 16
     assert all(b.result.crossings for b in complete), "a block whose metrics stay below 512"
     spacings = {b.first_line - a.first_line for a, b in zip(case.tile_blocks, case.tile_blocks[1:])}
     assert spacings == {TILES * params.block_len // LANES}, spacings
