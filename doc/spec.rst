@@ -243,9 +243,13 @@ at payload position p (block sample 16+p) and the decisions at p-2, p-1 and
 p, which form a transition index. The position p comes with the block's level
 set at ``smp_first`` and lies in 2 to L-1. The tile sends the tuple exactly
 ``TILE_LAT`` cycles after ``smp_first``, when every decision of the block is
-known, so tuples keep block order and block spacing. Blocks start at least
-floor(L/24) cycles apart (4 at L = 96), so tuples from different tiles never
-meet on the OR tree into ``mlse_adapt``. The tuple carries the block number
+known, so tuples keep block order and block spacing. Blocks of one stream
+start floor(L/24) or more cycles apart (4 at L = 96). A restart can bring two
+block starts as close as two cycles, and one tile can get a new ``smp_first``
+three cycles after a start whose block it dropped, but the earlier block is
+then dropped and sends no tuple. Complete blocks therefore start at least
+floor(L/24) cycles apart, and tuples from different tiles never meet on the OR
+tree into ``mlse_adapt``. The tuple carries the block number
 modulo 32 as a tag.
 
 Update
@@ -286,12 +290,12 @@ At each block start with number B, in this order:
    the configured one. Both are cached. Otherwise the cached level set and
    position of B are sent again.
 2. If B was above H, H becomes B, and tuple B-K+1 is released.
-3. If a configuration is pending with boundary B+1, it is applied now
-   (preload after the update of step 2, so a preload wins over an update that
-   meets it).
+3. If a bundle is held whose boundary is at most B+1 (in 16-bit modulo
+   order), it is applied now, after the update of step 2, so a preload wins
+   over an update that meets it. This holds for resends too.
 
 The levels for the next block are then recomputed, within four cycles, which
-is the shortest distance between two block starts. After a restart the cached
+is the shortest distance between two first sends. After a restart the cached
 sets of the last two numbers sent cover every dropped block, since at most
 two are dropped, and the first block above H starts at least five cycles after
 the last first send.
@@ -306,8 +310,9 @@ and the cached level sets are dropped, so the next blocks, whatever their
 numbers, use the new kernel and position. This is how a kernel preloaded
 before traffic reaches block 0. A bundle that arrives while a stream runs is
 held and applied at step 3 above for its boundary block. If that block was
-already sent, the bundle is applied at the next first send and the sticky
-``LATE`` status bit is set. A second bundle that arrives while one is held
+already sent when the bundle is applied, the sticky ``LATE`` status bit is
+set. Block numbers sent again after a bundle was applied while stopped take
+the live kernel and position, and release no tuple. A second bundle that arrives while one is held
 replaces it.
 
 Applying a bundle sets ``ADAPT_EN``, ``MU`` and the position, and with
