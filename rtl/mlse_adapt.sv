@@ -34,6 +34,8 @@ module mlse_adapt
   output logic                       late
 );
 
+  localparam int TAG_COUNT = 1 << TAG_BITS;
+
   // tuple B-K+1 has the tag of B plus this
   localparam logic [TAG_BITS-1:0] RELEASE_OFFSET = TAG_BITS'(1 - ADAPT_LAG);
 
@@ -75,7 +77,10 @@ module mlse_adapt
   logic [2:0]                 tuple_dec;
   logic [TAG_BITS+SMP_BITS+3:0] tuple_any;
 
-  // release and update
+  // queue, release and update
+  logic [TAG_COUNT-1:0]       present;
+  logic [SMP_BITS-1:0]        queue_smp [TAG_COUNT];
+  logic [2:0]                 queue_dec [TAG_COUNT];
   logic                       release_valid;
   logic                       entry_valid;
   logic [SMP_BITS-1:0]        entry_smp;
@@ -179,21 +184,30 @@ module mlse_adapt
   assign release_valid = event_valid & event_first;
   assign apply_held = event_valid & event_apply;
 
-  mlse_adapt_queue u_queue (
-    .clk,
-    .rst,
-    .tuple_valid,
-    .tuple_tag,
-    .tuple_smp,
-    .tuple_dec,
-    .done_valid,
-    .done_tag,
-    .release_valid,
-    .release_tag(event_tag),
-    .entry_valid,
-    .entry_smp,
-    .entry_dec
-  );
+  // tuple queue, one entry for each tag
+  always_ff @(posedge clk) begin
+    if (tuple_valid) begin
+      queue_smp[tuple_tag] <= tuple_smp;
+      queue_dec[tuple_tag] <= tuple_dec;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      present <= '0;
+    end else begin
+      if (tuple_valid) begin
+        present[tuple_tag] <= 1'b1;
+      end
+      if (release_valid) begin
+        present[event_tag] <= 1'b0;
+      end
+    end
+  end
+
+  assign entry_valid = present[event_tag];
+  assign entry_smp = queue_smp[event_tag];
+  assign entry_dec = queue_dec[event_tag];
 
   // A preload applied at the same start replaces the kernel after this
   // update, so the update is dropped here.
@@ -326,9 +340,30 @@ module mlse_adapt
   end
 
 `ifndef SYNTHESIS
-  // tuple and send checks
-  logic idle_tuple;
-  logic [2:0] since_first;
+  // Checks start once a reset has been held for eight cycles, because until
+  // then the tiles and the pipelines hold whatever state the power-up left.
+  logic [3:0] reset_cycles;
+
+  initial begin
+    reset_cycles = '0;
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst === 1'b1 ? reset_cycles + 1'b1 : 4'd0;
+    end
+  end
+
+  // tuple traffic
+  // Completed blocks are tracked here only for these checks.
+  logic                 idle_tuple;
+  logic [TAG_COUNT-1:0] expected;
+  logic [TAG_COUNT-1:0] done_mask;
+  logic [TAG_COUNT-1:0] release_mask;
+  logic                 seen_tuple;
+  logic [TAG_BITS-1:0]  last_tag;
+  logic [1:0]           tuple_gap;
+  logic [2:0]           since_first;
 
   always_comb begin
     idle_tuple = 1'b0;
@@ -337,6 +372,45 @@ module mlse_adapt
     end
   end
 
+  assign done_mask = done_valid ? TAG_COUNT'(1) << done_tag : '0;
+  assign release_mask = release_valid ? TAG_COUNT'(1) << event_tag : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected <= '0;
+    end else begin
+      expected <= (expected | done_mask) & ~release_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_tuple <= 1'b0;
+      last_tag <= '0;
+      tuple_gap <= 2'd3;
+    end else if (tuple_valid) begin
+      seen_tuple <= 1'b1;
+      last_tag <= tuple_tag;
+      tuple_gap <= 2'd0;
+    end else if (tuple_gap != 2'd3) begin
+      tuple_gap <= tuple_gap + 1'b1;
+    end
+  end
+
+  idle_tuple_zero: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+    !idle_tuple);
+  tuple_before_release: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+    release_valid & expected[event_tag] |-> present[event_tag]);
+  tuple_tag_free: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+    tuple_valid |-> !present[tuple_tag]);
+  tuple_of_complete_block: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+    tuple_valid |-> expected[tuple_tag]);
+  tuple_spacing: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+    tuple_valid |-> tuple_gap == 2'd3);
+  tuple_order: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+    tuple_valid & seen_tuple |-> tuple_tag == last_tag + 1'b1);
+
+  // level sets
   always_ff @(posedge clk) begin
     if (rst) begin
       since_first <= 3'd4;
@@ -347,10 +421,9 @@ module mlse_adapt
     end
   end
 
-  idle_tuple_zero: assert property (@(posedge clk) disable iff (rst !== 1'b0) !idle_tuple);
-  resend_recent: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  resend_recent: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
     start & ~first_send |-> highest - number <= BLOCK_BITS'(1));
-  update_before_send: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  update_before_send: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
     start & first_send |-> since_first == 3'd4);
 `endif
 

@@ -10,7 +10,6 @@ rtl/mlse_coll_centre.sv
 rtl/mlse_coll_output.sv
 rtl/mlse_coll.sv
 rtl/mlse_adapt_levels.sv
-rtl/mlse_adapt_queue.sv
 rtl/mlse_adapt.sv
 rtl/mlse_apb.sv
 rtl/mlse_cfg_cdc.sv
