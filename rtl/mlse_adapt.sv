@@ -151,16 +151,18 @@ module mlse_adapt
     end
   end
 
+  // Only first sends are cached. A number sent again after a bundle applied
+  // while stopped takes the live set each time it is sent.
   always_ff @(posedge clk) begin
     if (rst | apply_now) begin
       cache_valid <= '0;
-    end else if (event_valid) begin
+    end else if (release_valid) begin
       cache_valid[event_slot] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (event_valid) begin
+    if (release_valid) begin
       cache_lvl[event_slot] <= root_lvl;
       cache_pos[event_slot] <= root_pos;
     end
