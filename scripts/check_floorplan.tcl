@@ -252,15 +252,27 @@ verdict chains_balanced [expr {[llength $lengths] > 0 && [tcl::mathfunc::max {*}
 
 set enable [$block findBTerm scan_en]
 set enabled 0
+set gates_enabled 0
 if {$enable ne "NULL" && [$enable getNet] ne "NULL"} {
     foreach load [follow [$enable getNet]] {
         lassign $load kind object inverted
-        if {$kind eq "pin" && [[$object getMTerm] getName] eq "SE" && !$inverted} {
+        if {$kind ne "pin" || [[$object getMTerm] getName] ne "SE" || $inverted} continue
+        set master [[[$object getInst] getMaster] getName]
+        if {[string match SDF* $master]} {
             incr enabled
+        } elseif {[string match ICG* $master]} {
+            incr gates_enabled
         }
     }
 }
-verdict scan_enable [expr {$enabled == $scan_flops}] "scan_en reaches $enabled of $scan_flops SE pins uninverted"
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr gates
+    }
+}
+verdict scan_enable [expr {$enabled == $scan_flops}] "scan_en reaches $enabled of $scan_flops scan flops uninverted"
+verdict clock_gate_test [expr {$gates_enabled == $gates}] "scan_en reaches the test enable of $gates_enabled of $gates clock gates"
 
 puts [expr {$failures ? "CHECK FAIL $failures" : "CHECK PASS"}]
 exit [expr {$failures ? 1 : 0}]
