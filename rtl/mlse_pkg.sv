@@ -18,7 +18,10 @@ package mlse_pkg;
 
   // tile storage
   localparam int RING_WINDOWS = WINDOWS + 2;
+  localparam int RING_BITS    = $clog2(RING_WINDOWS);
   localparam int LLR_WORDS    = (BLOCK_LEN + 16 + LANES - 1) / LANES;
+  localparam int WORD_BITS    = $clog2(LLR_WORDS);
+  localparam int PAIR_BITS    = $clog2(BLOCK_LEN / 2);
 
   // number formats
   localparam int LVL_BITS    = 8;
@@ -41,6 +44,22 @@ package mlse_pkg;
       normalized[state] = NORM_BITS'(metric[state] - metric[0]);
     end
   endfunction
+
+  // tile buses between capture and schedule
+  typedef struct packed {
+    logic                 start;
+    logic [RING_BITS-1:0] base;
+    logic [1:0]           lane;
+    logic                 drop;
+  } block_frame_t;
+
+  typedef struct packed {
+    logic [RING_BITS-1:0] forward_window;
+    logic [2:0]           forward_pair;
+    logic [RING_BITS-1:0] acquisition_window;
+    logic [RING_BITS-1:0] backward_window;
+    logic [2:0]           descending_pair;
+  } sample_read_t;
 
   // adaptation
   localparam int ADAPT_LAG  = 24;
