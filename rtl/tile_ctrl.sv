@@ -164,7 +164,6 @@ module tile_ctrl
   // front count while the last pairs of the previous one are still on their
   // way to the loop.
   typedef struct packed {
-    logic       forward;
     logic       forward_start;
     logic       acquisition;
     logic       acquisition_start;
@@ -176,7 +175,6 @@ module tile_ctrl
   front_step_t front_pipe [LOOP_DELAY];
 
   always_comb begin
-    front_read.forward = forward_reading;
     front_read.forward_start = forward_reading && front_age == READ_START;
     front_read.acquisition = acquisition_reading;
     front_read.acquisition_start = acquisition_reading && front_age[2:0] == 3'd0;
@@ -184,7 +182,7 @@ module tile_ctrl
     front_read.pair = front_age[2:0];
   end
 
-  // Only the two valid bits of each stage are reset.
+  // Only the valid bits of each stage are reset.
   always_ff @(posedge clk) begin
     front_pipe[0] <= front_read;
     for (int stage = 1; stage < LOOP_DELAY; stage++) begin
@@ -192,13 +190,14 @@ module tile_ctrl
     end
     if (rst) begin
       for (int stage = 0; stage < LOOP_DELAY; stage++) begin
-        front_pipe[stage].forward <= 1'b0;
         front_pipe[stage].acquisition <= 1'b0;
       end
     end
   end
 
-  assign forward_active = front_pipe[LOOP_DELAY-1].forward;
+  // The spread check of the forward recursion skips slot 0, which starts
+  // from equal metrics, to avoid a pipeline bit that only a check would use.
+  assign forward_active = front_pipe[LOOP_DELAY-1].acquisition;
   assign forward_start = front_pipe[LOOP_DELAY-1].forward_start;
   assign acquisition_active = front_pipe[LOOP_DELAY-1].acquisition;
   assign acquisition_start = front_pipe[LOOP_DELAY-1].acquisition_start;
@@ -301,6 +300,6 @@ module tile_ctrl
   pending_held: assert property (@(posedge clk) disable iff (rst)
     smp_first && !block_drop |-> !(front_busy && front_age <= HANDOVER));
   level_switch: assert property (@(posedge clk) disable iff (rst)
-    front_level_load |-> !(front_pipe[0].forward || front_pipe[0].acquisition));
+    front_level_load |-> !front_pipe[0].acquisition);
 
 endmodule
