@@ -2,7 +2,7 @@
 package mlse_pkg;
 
   // framing
-  localparam int BLOCK_LEN  = 128;
+  localparam int BLOCK_LEN  = 192;
   localparam int LANES      = 24;
   localparam int SMP_BITS   = 7;
   localparam int LLR_BITS   = 6;
