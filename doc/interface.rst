@@ -34,7 +34,7 @@ port            dir width clock        meaning
 =============== === ===== ============ =========================================
 
 Samples are accepted in every cycle with ``smp_valid`` high; there is no
-back-pressure. LLR words leave exactly D = 102 cycles after the sample word
+back-pressure. LLR words leave exactly D = 134 cycles after the sample word
 with the same number (specification, section Output). Port budgets are
 330 ps before the clock on ``smp_*``, 440 ps on ``llr_*`` and 4.5 ns on APB
 ports, each driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
@@ -69,9 +69,9 @@ port             dir  width meaning
 ``lvl_data``, ``cfg_pos`` and ``cfg_tag`` are read only in the cycle of
 ``smp_first``. The tile registers every input in its first stage and drives
 every output from a register. Its first LLR word and its tuple leave exactly
-``TILE_LAT`` = 96 cycles after ``smp_first`` (cycle 0), so a tile with
-``smp_first`` in cycle 0 drives ``adp_valid`` in cycle 96 and its LLR words in
-cycles 96 to 101. A ``smp_valid`` low before the block's last sample has
+``TILE_LAT`` = 128 cycles after ``smp_first`` (cycle 0), so a tile with
+``smp_first`` in cycle 0 drives ``adp_valid`` in cycle 128 and its LLR words in
+cycles 128 to 135. A ``smp_valid`` low before the block's last sample has
 arrived drops the block: no LLR word and no tuple follow. While ``rst`` is
 high the tile drives all outputs low and ignores its inputs.
 
@@ -96,7 +96,7 @@ and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4A460080
+     - 0x4A4600C0
      - [31:16] 0x4A46, [15:0] ``BLOCK_LEN``
    * - 0x004
      - ``CTRL``

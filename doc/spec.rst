@@ -21,15 +21,15 @@ Parameters
 ============== ======= ====================================================
 name           value   meaning
 ============== ======= ====================================================
-``BLOCK_LEN``  128     decided bits per block (L), a multiple of 16 from
-                       96 to 192
+``BLOCK_LEN``  192     decided bits per block (L), a multiple of 16 from
+                       96 to 192, set from the first synthesis
 ``WINDOWS``    L/16+2  16-step windows per block, overlaps included
 ``TILES``      16      tiles, block k goes to tile k mod 16
 ``ADAPT_LAG``  24      K, the block distance of the adaptation loop
 ``TILE_LAT``   8W+16   cycles from a tile's ``smp_first`` to its first
-                       LLR word, both at the tile's pins (96 at L = 128)
+                       LLR word, both at the tile's pins (128 at L = 192)
 ``LATENCY``    8W+22   D, cycles from a word on ``smp_data`` to its LLRs on
-                       ``llr_data`` (102 at L = 128)
+                       ``llr_data`` (134 at L = 192)
 ============== ======= ====================================================
 
 The constants live in the package ``mlse_pkg``. The tile is instantiated with
@@ -48,7 +48,8 @@ Block i of a stream decides bits Li to Li+L-1 and needs samples Li to
 Li+L+31: 16 samples of leading overlap, L payload samples and 16 samples of
 trailing overlap. It starts in word floor(Li/24) at lane Li mod 24. Because L
 is a multiple of 16, a block starts at lane 0, 8 or 16. At L = 128 the start
-lanes repeat every three blocks (0, 8, 16) and a block spans six words.
+lanes repeat every three blocks (0, 8, 16). At L = 192, a multiple of 24,
+every block starts at lane 0 and its payload fills exactly eight words.
 
 Blocks carry a global number, 16 bits wide and modulo 2^16. After a core
 reset the first block is number 0. The distributor deals block number B to
@@ -71,10 +72,10 @@ had just given up block d. That tile's previous block, d-16, started at least
 16 block periods before d did, so the tile is always free in time. Restarting
 at tile 0 would hand a new block to a tile still working on a complete one.
 
-For example, at L = 128 a stream that stops after word 100 (samples up to
-2423) completes blocks 0 to 17 (block 17 ends at sample 2207) and drops
-block 18 (samples 2304 to 2463). The next stream's block 0 gets number 18 and
-goes to tile 2.
+For example, at L = 192 a stream that stops after word 100 (samples up to
+2423) completes blocks 0 to 11 (block 11 ends at sample 2335) and drops
+block 12 (samples 2304 to 2527). The next stream's block 0 gets number 12 and
+goes to tile 12.
 
 A level set and an adaptation position are sent with every block start
 (section Adaptation loop). A block number that is sent again after a restart
@@ -90,8 +91,8 @@ Output
 
 The output has a fixed latency. Word n of ``llr_data`` carries the LLRs of
 decided bits 24n to 24n+23 of the stream, lane 0 in the lowest bits, and
-leaves exactly D = 102 cycles after word n of ``smp_data`` entered: if word n
-is on ``smp_data`` in cycle c, its LLRs are on ``llr_data`` in cycle c+102.
+leaves exactly D = 134 cycles after word n of ``smp_data`` entered: if word n
+is on ``smp_data`` in cycle c, its LLRs are on ``llr_data`` in cycle c+134.
 ``llr_valid`` is high when at least one lane of the word holds an LLR. Lanes
 without an LLR read zero. All lanes of a word are filled except at the end of
 a stream, where the lanes of dropped blocks stay zero. When no word is due,
@@ -100,7 +101,7 @@ a stream, where the lanes of dropped blocks stay zero. When no word is due,
 Each tile drives its LLRs already placed in the right lanes of the right
 words, and drives zero on the lanes it does not own, so the collector is an OR
 tree. A tile emits a block's LLRs in ceil((lane + L)/24) consecutive words,
-starting exactly ``TILE_LAT`` = 96 cycles after the block's ``smp_first`` at
+starting exactly ``TILE_LAT`` = 128 cycles after the block's ``smp_first`` at
 its pins. Lane ownership is exclusive: no two tiles drive one lane in one
 cycle (asserted in the collector).
 
@@ -275,9 +276,9 @@ complete blocks up to B-K, K = 24, applied in block order. To keep this
 bit-exact whatever p is, ``mlse_adapt`` queues tuples by their tag and
 releases tuple j exactly when block j+K-1's level set is sent for the first
 time, never earlier. Tuple j reaches the queue about TILE_LAT + 6 cycles after
-block j starts at the distribution root (102 at L = 128, 86 at L = 96), and
-block j+K-1 starts at least 23 floor(L/24) cycles after block j (115 at
-L = 128, 92 at L = 96), so a tuple of a complete block is always queued before
+block j starts at the distribution root (134 at L = 192, 86 at L = 96), and
+block j+K-1 starts at least 23 floor(L/24) cycles after block j (184 at
+L = 192, 92 at L = 96), so a tuple of a complete block is always queued before
 its release. The RTL asserts that,
 and that no tuple arrives at a tag that is still occupied. A released tag
 that holds no tuple (a dropped block, or a number below zero after reset)
