@@ -13,3 +13,4 @@ write_verilog $::env(FLOW_OUT)/6_final.v
 write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT)/mlse_tile.lef
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 6_final
+report_recursion 6_final

@@ -25,3 +25,4 @@ check_placement
 estimate_parasitics -placement
 save_stage 3_place
 report_stage 3_place
+report_recursion 3_place

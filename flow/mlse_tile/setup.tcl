@@ -17,3 +17,17 @@ set clock_layers M3-M5
 
 # Scan
 set scan_chains 4
+
+# Recursion loops: the worst path into the state registers of each of the
+# three add-compare-select units, from anywhere and from the state alone
+proc report_recursion {stage} {
+    set report [open $::env(FLOW_OUT)/reports/$stage.recursion.rpt w]
+    close $report
+    foreach unit {u_forward u_acquisition u_backward} {
+        set state [get_cells $unit.state*]
+        set ends [lsearch -all -inline -glob [lmap pin [get_pins -of_objects $state] {get_full_name $pin}] */D]
+        report_checks -to $ends -path_delay max -format end >> $::env(FLOW_OUT)/reports/$stage.recursion.rpt
+        report_checks -from $state -to $ends -path_delay max -fields {slew cap fanout} -digits 1 \
+            >> $::env(FLOW_OUT)/reports/$stage.recursion.rpt
+    }
+}
