@@ -1,0 +1,476 @@
+# mlse_top floorplan: L-shaped die, tiles, spine rows, stage regions, pins, taps and grid
+
+source [file join [file dirname [info script]] setup.tcl]
+load_platform
+load_tile_views
+read_verilog $::env(FLOW_NETLIST)
+link_design mlse_top
+cells_kept_out
+read_constraints
+wire_values
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {double($value) / $::units}
+}
+
+proc snap {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# Tiles
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend tiles [list [$inst getName] $inst]
+    }
+}
+set tiles [lsort -dictionary -index 0 $tiles]
+set masters [lsort -unique [lmap entry $tiles {[[lindex $entry 1] getMaster] getName}]]
+if {[llength $tiles] != 16 || [llength $masters] != 1} {
+    error "floorplan: expected 16 placements of one abstract, found [llength $tiles] of {$masters}"
+}
+set tile_master [[lindex $tiles 0 1] getMaster]
+set tile [microns [$tile_master getWidth]]
+if {[$tile_master getWidth] != [$tile_master getHeight]} {
+    error "floorplan: the abstract is not square"
+}
+
+# Sizes
+# Tiles stand on a pitch of T + c, rounded down to the site width across and
+# the row height up, so that no channel is wider than c.
+set pitch_x [snap [expr {$tile + $channel}] $site_width]
+set pitch_y [snap [expr {$tile + $channel}] $row_height]
+set side_x [expr {4 * $pitch_x + $tile}]
+set side_y [expr {4 * $pitch_y + $tile}]
+set core_left $pin_margin
+set core_bottom $pin_margin
+set core_right [expr {$pin_margin + $side_x}]
+set core_top [expr {$pin_margin + $side_y}]
+set notch_x [expr {$pin_margin + [snap [expr {$side_x / 2}] $site_width]}]
+set notch_y [expr {$pin_margin + [snap [expr {$side_y / 2}] $row_height]}]
+set die_right [expr {$core_right + $pin_margin}]
+set die_top [expr {$core_top + $pin_margin}]
+puts [format "floorplan: T %.3f, channels %.3f x %.3f, S %.3f x %.3f, notch from (%.3f, %.3f)" \
+    $tile [expr {$pitch_x - $tile}] [expr {$pitch_y - $tile}] $side_x $side_y $notch_x $notch_y]
+
+# Die and core
+# The die is the L itself, so the notch holds no rows, tracks or pins. The
+# notch edges carry no margin: the spine runs up to them.
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_right 0 $die_right $notch_y $notch_x $notch_y $notch_x $die_top 0 $die_top] \
+    -core_area [list $core_left $core_bottom $core_right $core_bottom $core_right $notch_y \
+                    $notch_x $notch_y $notch_x $core_top $core_left $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Tile slots
+# Slots form a 5 x 5 grid without the notch and the spine: columns 0 and 1
+# make the left band, rows 0 and 1 the bottom right. Every tile is turned so
+# that its pin edge faces east or west as listed by column, toward the spine
+# or the channel that leads there, and its LLR pins face the inner corner.
+set facing {0 east 1 east 2 east 3 west 4 west}
+
+proc pin_side {master} {
+    set east 0
+    set west 0
+    set width [$master getWidth]
+    set llr_y {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        set box [$mterm getBBox]
+        if {[$box xMax] == $width} {
+            incr east
+        } elseif {[$box xMin] == 0} {
+            incr west
+        }
+        if {[string match llr_* [$mterm getName]]} {
+            lappend llr_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$llr_y] / double([llength $llr_y])}]
+    list [expr {$east >= $west ? "east" : "west"}] [expr {$mean < [$master getHeight] / 2 ? "low" : "high"}]
+}
+lassign [pin_side $tile_master] pin_edge llr_half
+
+proc slot_orient {column row} {
+    global facing pin_edge llr_half
+    set flip_x [expr {$pin_edge ne [dict get $facing $column]}]
+    set want [expr {$row < 2 ? "high" : "low"}]
+    set flip_y [expr {$llr_half ne $want}]
+    lindex {R0 MY MX R180} [expr {$flip_x + 2 * $flip_y}]
+}
+
+# The distributor's regional stage that drives a tile's sample pins decides
+# its region. Regions are laid out in the order of their lowest tile: the
+# vertical arm, the corner, then the horizontal arm.
+proc sequential {inst} {
+    dict exists $::register_masters [[$inst getMaster] getName]
+}
+set register_masters {}
+foreach cell [all_registers -cells] {
+    set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+    if {![$master isBlock]} {
+        dict set register_masters [$master getName] 1
+    }
+}
+
+proc stage_path {inst} {
+    regsub {[./][^./]*$} [$inst getName] {} path
+    return $path
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Registers in the fan-in (before) or fan-out (after) of a net, through logic
+# but through no register or tile
+proc registers_near {net side} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0 && [dict size $seen] < 400} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {$side eq "before" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $seen [$inst getName]]} continue
+            dict set seen [$inst getName] 1
+            if {[sequential $inst]} {
+                lappend found $inst
+            } elseif {[[$inst getMaster] isBlock]} {
+                continue
+            } elseif {$side eq "after"} {
+                lappend queue [output_net $inst]
+            } else {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend queue [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc registers_before {net} {
+    registers_near $net before
+}
+
+proc registers_after {net} {
+    registers_near $net after
+}
+
+proc common_path {insts what} {
+    set paths [lsort -unique [lmap inst $insts {stage_path $inst}]]
+    if {[llength $paths] != 1 || [lindex $paths 0] eq ""} {
+        error "floorplan: $what is not one module instance: {$paths}"
+    }
+    lindex $paths 0
+}
+
+set groups {}
+set return_paths {}
+foreach entry $tiles {
+    lassign $entry name inst
+    set source [common_path [registers_before [[$inst findITerm smp_data\[0\]] getNet]] "the register before $name"]
+    set sink [common_path [registers_after [[$inst findITerm llr_data\[0\]] getNet]] "the register after $name"]
+    dict lappend groups $source $name
+    dict set return_paths $source $sink
+}
+set group_order [lsort -command {apply {{a b} {
+    expr {[lsearch -index 0 $::tiles [lindex [dict get $::groups $a] 0]] - [lsearch -index 0 $::tiles [lindex [dict get $::groups $b] 0]]}
+}}} [dict keys $groups]]
+if {[lmap path $group_order {llength [dict get $groups $path]}] ne {6 4 6}} {
+    error "floorplan: regional stages serve [lmap path $group_order {llength [dict get $groups $path]}] tiles, not 6, 4 and 6"
+}
+lassign $group_order vertical_stage corner_stage horizontal_stage
+
+# Slots of each region, nearest the inner corner first
+set region_slots [dict create \
+    $vertical_stage {{1 2} {0 2} {1 3} {0 3} {1 4} {0 4}} \
+    $corner_stage {{1 1} {0 1} {1 0} {0 0}} \
+    $horizontal_stage {{2 1} {2 0} {3 1} {3 0} {4 1} {4 0}}]
+foreach path $group_order {
+    foreach name [dict get $groups $path] slot [dict get $region_slots $path] {
+        lassign $slot column row
+        set x [expr {$core_left + $column * $pitch_x}]
+        set y [expr {$core_bottom + $row * $pitch_y}]
+        place_macro -macro_name $name -location [list $x $y] -orientation [slot_orient $column $row] -exact
+        [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+    }
+}
+
+# Stages
+proc tile_net {name pin} {
+    [[[ord::get_db_block] findInst $name] findITerm $pin] getNet
+}
+proc port_net {name} {
+    [[ord::get_db_block] findBTerm $name] getNet
+}
+proc first_member {path} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "$path.*" [$inst getName]] && [sequential $inst]} {
+            return $inst
+        }
+    }
+    error "floorplan: no register under $path"
+}
+set input_path [common_path [registers_after [port_net smp_data\[0\]]] "the sample input stage"]
+set output_path [common_path [registers_before [port_net llr_data\[0\]]] "the LLR output stage"]
+set vertical_first [lindex [dict get $groups $vertical_stage] 0]
+set root_path [common_path [registers_before [[[lindex [registers_before [tile_net $vertical_first smp_data\[0\]]] 0] findITerm D] getNet]] \
+    "the distribution root"]
+set centre_path [common_path [registers_after [output_net [first_member [dict get $return_paths $vertical_stage]]]] \
+    "the collector's centre stage"]
+set adapt_path [common_path [registers_after [tile_net [lindex $tiles 0 0] adp_valid]] "the tuple input of the adaptation"]
+foreach {what path} [list input $input_path output $output_path root $root_path centre $centre_path \
+        adaptation $adapt_path vertical $vertical_stage corner $corner_stage horizontal $horizontal_stage] {
+    puts "floorplan: $what stage $path"
+}
+
+# Port buffers
+# Each port gets its buffer now, so that the buffers of the sample and LLR
+# pins join the input and output stages' regions.
+buffer_ports
+proc port_buffers {pattern} {
+    set found {}
+    foreach port [get_ports $pattern] {
+        foreach iterm [[port_net [get_full_name $port]] getITerms] {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
+# Region sizes
+# A stage's region holds its cells at half density, counting every flop as
+# the scan flop that it becomes after the floorplan.
+proc members {paths} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach path $paths {
+            if {[string first "$path." $name] == 0} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc scan_area {insts} {
+    set db [ord::get_db]
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavour]} {
+            set master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $::units / $::units}]
+    }
+    return $area
+}
+
+# Synthesis names only the registers after their module. The inverters and
+# buffers that a register alone drives, or that alone drive it, go with it,
+# or the fence would keep them in another part of the spine.
+proc single_input {inst} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        }
+    }
+    expr {$inputs == 1 && ![sequential $inst] && ![[$inst getMaster] isBlock]}
+}
+
+proc loads {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
+}
+
+proc with_chains {insts} {
+    set result $insts
+    foreach inst $insts {
+        set net [output_net $inst]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [loads $net]] == 1} {
+            set next [lindex [loads $net] 0]
+            if {![single_input $next]} break
+            lappend result $next
+            set net [output_net $next]
+        }
+        if {![sequential $inst]} continue
+        set net [[$inst findITerm D] getNet]
+        while {$net ne "NULL" && [llength [loads $net]] == 1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![single_input [$driver getInst]]} break
+            lappend result [$driver getInst]
+            set net [[lindex [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        }
+    }
+    lsort -unique $result
+}
+
+set region_density 0.5
+set stage_members [dict create \
+    input [with_chains [concat [members [list $input_path]] [port_buffers smp_*]]] \
+    output [with_chains [concat [members [list $output_path]] [port_buffers llr_*]]] \
+    vertical_arm [with_chains [members [list $vertical_stage [dict get $return_paths $vertical_stage]]]] \
+    horizontal_arm [with_chains [members [list $horizontal_stage [dict get $return_paths $horizontal_stage]]]] \
+    corner [with_chains [members [list $root_path $centre_path $adapt_path $corner_stage [dict get $return_paths $corner_stage]]]]]
+# A strip along a tile edge also takes the halo, and is never narrower than
+# 16 rows, which leaves room for the buffers between its flops.
+proc region_extent {name across} {
+    global stage_members region_density row_height tile_halo
+    set extent [expr {max(16 * $row_height, [scan_area [dict get $stage_members $name]] / $region_density / $across)}]
+    expr {$tile_halo + ceil($extent / $row_height) * $row_height}
+}
+
+# Spine
+# The spine is the L between the tiles and the notch. Its rows, and the foot
+# of the channel between the left band and the bottom right where the output
+# stage stands, are the only rows of the top. Every other channel is plain.
+set spine_left [expr {$core_left + $pitch_x + $tile}]
+set spine_bottom [expr {$core_bottom + $pitch_y + $tile}]
+set output_left $spine_left
+set output_right [expr {$core_left + 2 * $pitch_x}]
+set output_width [expr {$output_right - $output_left - 2 * $tile_halo}]
+set output_top [expr {$core_bottom + max(20 * $row_height, [region_extent output $output_width])}]
+
+cut_rows -halo_width_x $tile_halo -halo_width_y $tile_halo
+# The row along the notch's horizontal edge is left out: its rail would lie
+# on the die's edge, where the grid cuts it off from the straps.
+set areas [list \
+    [list $spine_left $spine_bottom $notch_x $core_top] \
+    [list $spine_left $spine_bottom $core_right [expr {$notch_y - $row_height}]] \
+    [list $output_left $core_bottom $output_right $output_top]]
+# A row keeps the parts of it that lie in an area, whole sites only.
+proc clip_rows {areas} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set spacing [$row getSpacing]
+        lassign [$row getOrigin] left y
+        set pieces {}
+        foreach area $areas {
+            lassign [lmap value $area {expr {round($value * $::units)}}] x0 y0 x1 y1
+            if {[$box yMin] < $y0 - 1 || [$box yMax] > $y1 + 1} continue
+            set first [expr {int(ceil(double(max($x0, [$box xMin]) - $left) / $spacing))}]
+            set last [expr {int(floor(double(min($x1, [$box xMax]) - $left) / $spacing))}]
+            if {$last > $first} {
+                lappend pieces [list $first $last]
+            }
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        set merged {}
+        foreach piece [lsort -integer -index 0 $pieces] {
+            lassign [lindex $merged end] low high
+            if {[llength $merged] > 0 && [lindex $piece 0] <= $high} {
+                lset merged end [list $low [expr {max($high, [lindex $piece 1])}]]
+            } else {
+                lappend merged $piece
+            }
+        }
+        set index 0
+        foreach piece $merged {
+            lassign $piece first last
+            odb::dbRow_create $block ${name}_$index $site [expr {$left + $first * $spacing}] $y $orient HORIZONTAL \
+                [expr {$last - $first}] $spacing
+            incr index
+        }
+    }
+}
+clip_rows $areas
+puts "floorplan: [llength [$block getRows]] row pieces"
+
+# Stage regions
+# Each register stage is fenced into the part of the spine that the plan
+# gives it: the vertical arm's stages along the tiles' edge, the horizontal
+# arm's along the bottom of that arm, the input stage under the sample pins
+# and the root, centre and adaptation in the middle of the inner corner. The
+# logic between the stages, and all other top cells, stand in the rest.
+proc stage_region {name box} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    lassign [lmap value $box grid [list $::site_width $::row_height $::site_width $::row_height] {
+        expr {round(round($value / $grid) * $grid * $::units)}
+    }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [dict get $::stage_members $name] {
+        $group addInst $inst
+    }
+    puts [format "floorplan: region %s {%.2f %.2f %.2f %.2f}, %d cells" $name {*}$box \
+        [llength [dict get $::stage_members $name]]]
+}
+
+# The sample pins run along the notch's horizontal edge from the inner
+# corner, four M7 tracks apart.
+set sample_ports [lsort -dictionary [lmap port [get_ports smp_*] {get_full_name $port}]]
+set pin_pitch 0.256
+set sample_start [expr {$notch_x + 2.0}]
+set sample_end [expr {$sample_start + [llength $sample_ports] * $pin_pitch}]
+set input_width [expr {$sample_end + 2.0 - $notch_x}]
+stage_region input [list $notch_x [expr {$notch_y - [region_extent input $input_width]}] [expr {$notch_x + $input_width}] $notch_y]
+
+set arm_width [expr {$notch_x - $spine_left}]
+set arm_length [expr {$core_right - $notch_x}]
+stage_region vertical_arm [list $spine_left $notch_y \
+    [expr {$spine_left + [region_extent vertical_arm [expr {$core_top - $notch_y}]]}] $core_top]
+stage_region horizontal_arm [list $notch_x $spine_bottom $core_right \
+    [expr {$spine_bottom + [region_extent horizontal_arm $arm_length]}]]
+set corner_side [expr {sqrt([scan_area [dict get $stage_members corner]] / $region_density)}]
+set corner_centre_x [expr {($spine_left + $notch_x) / 2}]
+set corner_centre_y [expr {($spine_bottom + $notch_y) / 2}]
+stage_region corner [list [expr {$corner_centre_x - $corner_side / 2}] [expr {$corner_centre_y - $corner_side / 2}] \
+    [expr {$corner_centre_x + $corner_side / 2}] [expr {$corner_centre_y + $corner_side / 2}]]
+stage_region output [list $output_left $core_bottom $output_right $output_top]
+
+# Pins
+set index 0
+foreach name $sample_ports {
+    place_pin -pin_name $name -layer M7 -location [list [expr {$sample_start + $index * $pin_pitch}] [expr {$notch_y - 0.035}]]
+    incr index
+}
+
+set llr_ports [get_ports llr_*]
+set llr_span [expr {[llength $llr_ports] * $pin_pitch}]
+set llr_centre [expr {($output_left + $output_right) / 2}]
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$llr_centre - $llr_span / 2}] [expr {$llr_centre + $llr_span / 2}]] \
+    -pin_names $llr_ports -group -order
+
+# The clock and the resets enter at the height of the channel between the
+# left band's second and third rows, which leads straight to the inner
+# corner where the clock tree's root stands. APB lies above, scan below.
+set clock_y [expr {$spine_bottom + 0.5 * ($pitch_y - $tile)}]
+place_pin -pin_name clk -layer M6 -location [list 0 $clock_y] -force_to_die_boundary
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$clock_y + 1}] [expr {$clock_y + 4}]] \
+    -pin_names [get_ports {rst_n apb_pclk apb_presetn}] -group -order
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$clock_y + 5}] [expr {$clock_y + 45}]] \
+    -pin_names [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}] -group -order
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$clock_y - 25}] [expr {$clock_y - 1}]] \
+    -pin_names [get_ports scan_*] -group -order
+place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 2
+
+# Taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $tile_halo -halo_width_y $tile_halo
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+save_stage 2_floorplan

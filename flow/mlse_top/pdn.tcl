@@ -1,0 +1,81 @@
+# mlse_top power grid
+# Rails and M5 straps feed the spine's cells. Horizontal M6 straps cross
+# every tile and meet its M5 supply pins, M7 joins the M6 straps, and an
+# M8/M9 mesh carries the current up to the bumps, whose M9 straps lie one
+# under each bump column.
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE
+# The spine's M5 straps stand at half the tile's pitch: at 5.4 um the rails
+# of the dense inner corner dropped 6% in a first estimate, 4% at 2.7 um.
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.352 -pitch 5.4 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2 -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles
+define_pdn_grid -name tiles -macro -cells [list [$tile_master getName]] -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+pdngen
+
+# Bumps
+# Each rail's bumps stand on a 50 um grid, VSS offset by half a pitch both
+# ways, so that every bump column lies over an M9 strap of its rail. A bump is
+# kept where its 16 um pad lies wholly in the die. It feeds its strap at five
+# points 4 um apart under the pad, since one point a bump overstates the drop
+# in the thin M9.
+set bump_pitch 50.0
+set pad_size 16.0
+proc strap_centres {net layer} {
+    set centres {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+            lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+        }
+    }
+    lsort -real -unique $centres
+}
+
+proc in_die {x y half} {
+    global die_right die_top notch_x notch_y
+    expr {$x - $half >= 0 && $y - $half >= 0 && $x + $half <= $die_right && $y + $half <= $die_top
+          && !($x + $half > $notch_x && $y + $half > $notch_y)}
+}
+
+set feed_points [open $::env(FLOW_OUT)/power_sources.toml w]
+puts $feed_points "# Bump feed points of mlse_top, written by the floorplan: layer, x, y in um"
+puts $feed_points "\[power\]"
+set bump_count {}
+foreach {net row_offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
+    set points {}
+    set bumps 0
+    set columns [strap_centres $net M9]
+    foreach x $columns {
+        for {set y [expr {$bump_pitch / 2 + $row_offset}]} {$y < $die_top} {set y [expr {$y + $bump_pitch}]} {
+            if {![in_die $x $y [expr {$pad_size / 2}]]} continue
+            incr bumps
+            foreach step {-8 -4 0 4 8} {
+                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+            }
+        }
+    }
+    puts $feed_points "sources.$net = \[\n    [join $points ",\n    "]\n\]"
+    dict set bump_count $net $bumps
+}
+close $feed_points
+puts "floorplan: bumps $bump_count, feed points in $::env(FLOW_OUT)/power_sources.toml"

@@ -1,0 +1,65 @@
+# Top flow: synthesis of the top's own logic, floorplan and placement of mlse_top
+# around its 16 tiles. Stages rerun on a change of their inputs' content, as
+# the tile's do (flow/flow.mk).
+
+TOP_OUT := build/mlse_top
+TOP_FLOW := flow/mlse_top
+TOP_SDC := constraints/mlse_top_func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/mlse_top.sdc constraints/ocv.sdc
+TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl $(TOP_SDC_FILES)
+
+# The tile's abstract and timing views, slow and fast
+TOP_TILE_LEF ?= $(TILE_OUT)/mlse_tile.lef
+TOP_TILE_SS ?= $(TILE_OUT)/mlse_tile_SS.lib
+TOP_TILE_FF ?= $(TILE_OUT)/mlse_tile_FF.lib
+TOP_ENV = FLOW_OUT=$(TOP_OUT) FLOW_NETLIST=$(TOP_OUT)/synth.v FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+    TILE_LEF=$(TOP_TILE_LEF) TILE_LIBS="ss $(TOP_TILE_SS) ff $(TOP_TILE_FF)"
+
+.PHONY: top-synth top-floorplan top-place top-check top-early top-ir
+
+top-synth: $(TOP_OUT)/1_synth.v
+top-floorplan: $(TOP_OUT)/2_floorplan.odb
+top-place: $(TOP_OUT)/3_place.odb
+
+# Input sets
+top_synth_inputs = rtl/mlse_top.f $(shell cat rtl/mlse_top.f 2>/dev/null) tools/synth.tcl tools/tools.mk $(TOP_SDC_FILES)
+top_floorplan_inputs = $(TOP_OUT)/synth.v $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
+    $(TOP_TILE_LEF) $(TOP_TILE_SS) $(TOP_TILE_FF)
+top_place_inputs = $(TOP_OUT)/2_floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/place.tcl
+
+$(TOP_OUT)/%.sum: flow-force
+	@mkdir -p $(@D)/logs
+	@sha256sum $(top_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_OUT)/floorplan.sum: $(TOP_OUT)/synth.v $(TOP_TILE_LEF) $(TOP_TILE_SS) $(TOP_TILE_FF)
+$(TOP_OUT)/place.sum: $(TOP_OUT)/2_floorplan.odb
+
+# The tiles stay black boxes in synthesis. 1_synth.v is the netlist under the
+# name that the early sign-off check reads.
+$(TOP_OUT)/synth.v: $(TOP_OUT)/synth.sum
+	SYNTH_BLACKBOXES=mlse_tile $(call synthesize,mlse_top,rtl/mlse_top.f,$(TOP_SDC),$(TOP_OUT),)
+
+$(TOP_OUT)/1_synth.v: $(TOP_OUT)/synth.v
+	cp $< $@
+
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/floorplan.sum
+	$(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/floorplan.tcl,$(TOP_OUT)/logs/2_floorplan.log)
+
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/place.sum
+	$(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/place.tcl,$(TOP_OUT)/logs/3_place.log)
+
+# Floorplan targets of the placed top
+top-check: $(TOP_OUT)/3_place.odb
+	@$(TOP_ENV) $(call place_and_route,scripts/check_top_floorplan.tcl,$(TOP_OUT)/logs/check_top_floorplan.log); \
+	    status=$$?; grep -E '^check' $(TOP_OUT)/logs/check_top_floorplan.log; exit $$status
+
+# Constraints and taps of the placed top in every mode and corner
+top-early: $(TOP_OUT)/3_place.odb
+	signoff run signoff/mlse_top.toml --early $(TOP_OUT)/3_place.def
+
+# Static drop of the placed grid, the tiles at an assumed power each
+TILE_POWER_MW ?= 11.6
+top-ir: $(TOP_OUT)/3_place.odb
+	TILE_POWER_MW=$(TILE_POWER_MW) $(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/ir.tcl,$(TOP_OUT)/logs/ir.log)
+	@grep -E 'Worstcase IR drop|Percentage drop' $(TOP_OUT)/logs/ir.log

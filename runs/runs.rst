@@ -1,0 +1,20 @@
+Runs
+====
+
+One row a run that decided something; the records beside this file give the
+detail. Timing at SS with 5% OCV and 28 ps setup uncertainty, hold at SS and
+FF. Area is the cell area (no fill) over the core. Overflow counts the gcell edges
+over the global router's capacity less its 25% adjustment; none was over the
+full capacity.
+
+===================  =========  ========  =======  =======  ========  =====  =====================
+Run                  Stage      WNS (ps)  TNS      Hold     Overflow  DRC    Area
+===================  =========  ========  =======  =======  ========  =====  =====================
+tile L=128           placed     +50.8     0        -0.2     n/a       n/a    60.3% of 77.5 um core
+tile L=128           routed     +33.4     0        +5.8     2 edges   0      63.9% of 77.5 um core
+tile L=192           placed     +63.4     0        -0.1     n/a       n/a    60.4% of 84.3 um core
+tile L=192           routed     +58.0     0        +5.6     10 edges  0      64.4% of 84.3 um core
+===================  =========  ========  =======  =======  ========  =====  =====================
+
+Records: ``synth_block_len.rst`` (cell counts by block length),
+``mlse_tile_first_layout.rst`` (first tile layouts).
