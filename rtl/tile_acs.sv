@@ -24,7 +24,7 @@ module tile_acs
 
   logic [STATES-1:0][PM_BITS-1:0] next_metric;
 
-  // Kogge-Stone carries: four levels for nine bits
+  // Kogge-Stone carries, four levels for nine bits
   function automatic logic [PM_BITS-1:0] modulo_sum(
     input logic [PM_BITS-1:0] left,
     input logic [PM_BITS-1:0] right
@@ -82,7 +82,7 @@ module tile_acs
       assign candidate[source] = modulo_sum(metric[source], PM_BITS'(branch_sum[SUM_INDEX]));
     end
 
-    // less[i][j], i < j: candidate i strictly below candidate j
+    // less[i][j] for i < j, set when candidate i is strictly below candidate j
     always_comb begin
       less = '0;
       for (int i = 0; i < STATES; i++) begin

@@ -1,4 +1,4 @@
-// Adaptation tuple: the sample at payload position p and the decisions at
+// The adaptation tuple, the sample at payload position p and the decisions at
 // p-2, p-1 and p, taken as the backward recursion passes them.
 module tile_adapt_tap
   import mlse_pkg::*;

@@ -1,5 +1,5 @@
 // Forward metrics of two windows, one written while the other is read.
-// An entry holds a step pair: the alphas before its even and its odd step.
+// An entry holds the alphas before the even and the odd step of a step pair.
 // They are kept relative to state 0, which is what the LLR unit needs and
 // saves a ninth bit and state 0 itself.
 module tile_alpha_store

@@ -49,8 +49,8 @@ module tile_bm
     end
   end
 
-  // Sum index is earlier state * 4 + later state: the earlier step leaves the
-  // earlier state and the later step enters the later one.
+  // The sum index is earlier state * 4 + later state, since the earlier step
+  // leaves the earlier state and the later step enters the later one.
   always_ff @(posedge clk) begin
     for (int earlier = 0; earlier < STATES; earlier++) begin
       for (int later = 0; later < STATES; later++) begin

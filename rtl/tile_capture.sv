@@ -1,10 +1,10 @@
 // Input registers, the sample store and its three read ports.
-// The store is a ring of RING_WINDOWS windows kept as octets of eight samples,
-// since a block starts at lane 0, 8 or 16: each broadcast word brings three
-// octets, and each ring octet takes one of them through its own clock gate. A
-// block starts writing where the previous one ended, two windows short of the
-// ring, so the last two windows of the previous block survive it; a dropped
-// block gives its place back.
+// The store is a ring of RING_WINDOWS windows held as octets of eight samples,
+// because a block starts at lane 0, 8 or 16 and each broadcast word then brings
+// three whole octets. Each ring octet takes one of them through its own clock
+// gate. A block starts writing where the previous one ended, two windows short
+// of a full turn, so the last two windows of the previous block survive it, and
+// a dropped block gives its place back.
 module tile_capture
   import mlse_pkg::*;
 #(
@@ -160,7 +160,7 @@ module tile_capture
     assign octet[q] = stored;
   end
 
-  // Pair c of ring window r: octet 2r + c / 4, pair c mod 4 of that octet.
+  // Pair c of ring window r is pair c mod 4 of octet 2r + c / 4.
   logic [RING_WINDOWS-1:0][7:0][1:0][SMP_BITS-1:0] window_pairs;
   logic [RING_WINDOWS-1:0][1:0][SMP_BITS-1:0]      descending;
 

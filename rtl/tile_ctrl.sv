@@ -54,7 +54,7 @@ module tile_ctrl
 );
 
   // Ages are those of the sample read. A read at age a reaches the recursion
-  // loop at a + 3 and the LLR store at a + 7; with slot 0 read from age 8, the
+  // loop at a + 3 and the LLR store at a + 7. With slot 0 read from age 8, the
   // last LLR is stored at 8W + 14 and the first word leaves its register at
   // TILE_LAT = 8W + 16.
   localparam int LOOP_DELAY  = 3;
@@ -203,7 +203,7 @@ module tile_ctrl
   assign acquisition_start = front_pipe[LOOP_DELAY-1].acquisition_start;
 
   // Window 0 only leads the forward recursion in, and its alphas are never
-  // read, so the store takes windows 1 to W-2: the acquisition's span.
+  // read, so the store takes windows 1 to W-2, which is the acquisition's span.
   assign alpha_write = front_pipe[LOOP_DELAY-1].acquisition;
   assign alpha_write_buffer = front_pipe[LOOP_DELAY-1].alpha_buffer;
   assign alpha_write_pair = front_pipe[LOOP_DELAY-1].pair;
@@ -259,19 +259,31 @@ module tile_ctrl
 
   // backward loop
   assign backward_active = back_busy && back_age >= BACK_START + age_t'(LOOP_DELAY) && back_age < BACK_END + age_t'(LOOP_DELAY);
-  assign backward_start = backward_active && back_age[2:0] == 3'(LOOP_DELAY);
+
+  // The start selects the metric entering the loop, so it is decoded a cycle
+  // early and comes straight from a register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backward_start <= 1'b0;
+    end else begin
+      backward_start <= back_busy
+                     && back_age >= BACK_START + age_t'(LOOP_DELAY - 1)
+                     && back_age < BACK_END + age_t'(LOOP_DELAY - 1)
+                     && back_age[2:0] == 3'(LOOP_DELAY - 1);
+    end
+  end
 
   // alpha read, one cycle after the loop
   assign alpha_age = back_age[3:0] - 4'(ALPHA_DELAY);
   assign alpha_read_buffer = alpha_age[3];
   assign alpha_read_pair = ~alpha_age[2:0];
 
-  // LLR store and decisions: payload pair 8 (w - 1) + 7 - c
+  // LLR store and decisions, at payload pair 8 (w - 1) + 7 - c
   assign llr_age = back_age - BACK_START - age_t'(LLR_DELAY);
   assign llr_write = back_busy && back_age >= BACK_START + age_t'(LLR_DELAY) && back_age < BACK_END + age_t'(LLR_DELAY);
   assign llr_pair = PAIR_BITS'({llr_age[AGE_BITS-1:3], ~llr_age[2:0]});
 
-  // tuple sample: block pair 8 w + 7 - c, at the read
+  // tuple sample at block pair 8 w + 7 - c, seen at the read
   assign tap_age = back_age - ACQUISITION_START;
   assign tap_read = backward_reading;
   assign tap_pair = POS_BITS'({tap_age[AGE_BITS-1:3], ~tap_age[2:0]});
@@ -281,8 +293,8 @@ module tile_ctrl
   assign word_send = back_busy && back_age >= OUTPUT_START && !rst;
   assign word_index = WORD_BITS'(back_age - OUTPUT_START);
 
-  // Windows of the back block that are still to be read: from the one the
-  // backward recursion reads now up to window W-1.
+  // Windows of the back block still to be read run from the one the backward
+  // recursion reads now up to window W-1.
   always_comb begin
     age_t window_now;
     window_now = (back_age >> 3) - age_t'(2);

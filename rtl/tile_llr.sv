@@ -63,7 +63,7 @@ module tile_llr
     end
   end
 
-  // least sum for each bit value: even transitions decide 0, odd ones 1
+  // least sum of each bit value, even transitions deciding 0
   function automatic sum_t least(input sum_t first, input sum_t second, input sum_t third, input sum_t fourth);
     sum_t low_pair;
     sum_t high_pair;

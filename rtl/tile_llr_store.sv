@@ -2,7 +2,7 @@
 // An LLR is stored at its output position, lane plus payload index, modulo
 // BLOCK_LEN. The L positions that a block fills are consecutive, so modulo L
 // they never collide, and output lane i of word k always reads position
-// 24k + i: each lane needs only a LLR_WORDS-way mux and no shifter.
+// 24k + i, so each lane needs only an LLR_WORDS-way mux and no shifter.
 module tile_llr_store
   import mlse_pkg::*;
 (
