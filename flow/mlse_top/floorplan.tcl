@@ -33,18 +33,23 @@ if {[llength $tiles] != 16 || [llength $masters] != 1} {
     error "floorplan: expected 16 placements of one abstract, found [llength $tiles] of {$masters}"
 }
 set tile_master [[lindex $tiles 0 1] getMaster]
-set tile [microns [$tile_master getWidth]]
-if {[$tile_master getWidth] != [$tile_master getHeight]} {
-    error "floorplan: the abstract is not square"
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set tile $tile_width
+
+# The tile's core is square, and its outline may differ by the rounding of
+# rows and sites, which stays under a row height.
+if {abs($tile_width - $tile_height) >= $row_height} {
+    error "floorplan: the abstract is not square ($tile_width x $tile_height um)"
 }
 
 # Sizes
 # Tiles stand on a pitch of T + c, rounded down to the site width across and
 # the row height up, so that no channel is wider than c.
 set pitch_x [snap [expr {$tile + $channel}] $site_width]
-set pitch_y [snap [expr {$tile + $channel}] $row_height]
+set pitch_y [snap [expr {$tile_height + $channel}] $row_height]
 set side_x [expr {4 * $pitch_x + $tile}]
-set side_y [expr {4 * $pitch_y + $tile}]
+set side_y [expr {4 * $pitch_y + $tile_height}]
 set core_left $pin_margin
 set core_bottom $pin_margin
 set core_right [expr {$pin_margin + $side_x}]
@@ -54,7 +59,7 @@ set notch_y [expr {$pin_margin + [snap [expr {$side_y / 2}] $row_height]}]
 set die_right [expr {$core_right + $pin_margin}]
 set die_top [expr {$core_top + $pin_margin}]
 puts [format "floorplan: T %.3f, channels %.3f x %.3f, S %.3f x %.3f, notch from (%.3f, %.3f)" \
-    $tile [expr {$pitch_x - $tile}] [expr {$pitch_y - $tile}] $side_x $side_y $notch_x $notch_y]
+    $tile [expr {$pitch_x - $tile}] [expr {$pitch_y - $tile_height}] $side_x $side_y $notch_x $notch_y]
 
 # Die and core
 # The die is the L itself, so the notch holds no rows, tracks or pins. The
@@ -342,7 +347,7 @@ proc region_extent {name across} {
 # of the channel between the left band and the bottom right where the output
 # stage stands, are the only rows of the top. Every other channel is plain.
 set spine_left [expr {$core_left + $pitch_x + $tile}]
-set spine_bottom [expr {$core_bottom + $pitch_y + $tile}]
+set spine_bottom [expr {$core_bottom + $pitch_y + $tile_height}]
 set output_left $spine_left
 set output_right [expr {$core_left + 2 * $pitch_x}]
 set output_width [expr {$output_right - $output_left - 2 * $tile_halo}]
@@ -457,7 +462,7 @@ set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$llr_centre - $l
 # The clock and the resets enter at the height of the channel between the
 # left band's second and third rows, which leads straight to the inner
 # corner where the clock tree's root stands. APB lies above, scan below.
-set clock_y [expr {$spine_bottom + 0.5 * ($pitch_y - $tile)}]
+set clock_y [expr {$spine_bottom + 0.5 * ($pitch_y - $tile_height)}]
 place_pin -pin_name clk -layer M6 -location [list 0 $clock_y] -force_to_die_boundary
 set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$clock_y + 1}] [expr {$clock_y + 4}]] \
     -pin_names [get_ports {rst_n apb_pclk apb_presetn}] -group -order
