@@ -190,7 +190,7 @@ module tile_capture
     end
   end
 
-  store_overwrite: assert property (@(posedge clk) disable iff (rst) !protected_write);
-  capture_overlap: assert property (@(posedge clk) disable iff (rst) !(block_start && capturing));
+  store_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0) !protected_write);
+  capture_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(block_start && capturing));
 
 endmodule

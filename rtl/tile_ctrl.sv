@@ -307,11 +307,11 @@ module tile_ctrl
   end
 
   // checks
-  front_overlap: assert property (@(posedge clk) disable iff (rst) block_start |-> !front_busy);
-  back_overlap: assert property (@(posedge clk) disable iff (rst) handover |-> !back_busy);
-  pending_held: assert property (@(posedge clk) disable iff (rst)
+  front_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0) block_start |-> !front_busy);
+  back_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0) handover |-> !back_busy);
+  pending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     smp_first && !block_drop |-> !(front_busy && front_age <= HANDOVER));
-  level_switch: assert property (@(posedge clk) disable iff (rst)
+  level_switch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     front_level_load |-> !front_pipe[0].acquisition);
 
 endmodule
