@@ -1,0 +1,36 @@
+include = "signoff/mlse_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mlse_top/1_synth.v"
+def = "build/mlse_top/6_final.def"
+gds = "build/mlse_top/6_final.gds"
+
+[[macro]]
+name = "mlse_tile"
+lef = "build/mlse_tile/mlse_tile.lef"
+gds = "build/mlse_tile/6_final.gds"
+lib = { SS = "build/mlse_tile/mlse_tile_SS.lib", TT = "build/mlse_tile/mlse_tile_TT.lib", FF = "build/mlse_tile/mlse_tile_FF.lib" }
+report = "build/signoff/mlse_tile/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are chained by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+reason = "asynchronous reset pins, each with a synchronizer of asynchronous assertion and synchronous release"
+
+[power]
+workload = "test=workload"
