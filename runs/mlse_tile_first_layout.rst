@@ -79,6 +79,31 @@ has slack. The loop therefore needs no SLVT, against the plan's 2,000 SLVT
 cells a tile. If a later RTL change tightens it, the ripple adder is where time
 goes first.
 
+Rebuild on the RTL of 5d8d4ce
+-----------------------------
+
+The slot schedule then gained a register for the backward start, and the
+package was set to L = 192. The earlier netlist failed sign-off's rtl check
+on that RTL (backward_start had no partner, and 100 state registers differed
+through it) only because the RTL had moved. Rebuilt with the same flow, the
+tile has 22,801 synthesized and 27,115 routed cells in an 84.5 um core:
+
+====================  ===========
+Figure                Value
+====================  ===========
+Placed WNS / TNS      +65.3 / 0 ps
+Routed WNS / TNS      +52.2 / 0 ps
+Routed hold WNS       +6.6 ps
+Final SLVT share      2.8%
+Final utilization     64.7%
+Recursion, worst      +76.9 ps (into u_backward.state), +97.6 ps state to state
+====================  ===========
+
+Sign-off, run on it from a configuration outside the repository with
+``--only timing,layout,structure,equiv,size,rtl,crossings,drc,lvs``, passed
+all 18 of those checks but power and ir (setup slack 58.3 ps, hold 6.3 ps,
+cell area 4,588 um2 in a core of 7,142 um2).
+
 What was not run
 ----------------
 

@@ -14,6 +14,8 @@ tile L=128           placed     +50.8     0        -0.2     n/a       n/a    60.
 tile L=128           routed     +33.4     0        +5.8     2 edges   0      63.9% of 77.5 um core
 tile L=192           placed     +63.4     0        -0.1     n/a       n/a    60.4% of 84.3 um core
 tile L=192           routed     +58.0     0        +5.6     10 edges  0      64.4% of 84.3 um core
+tile L=192, 5d8d4ce  placed     +65.3     0        -0.1     n/a       n/a    60.7% of 84.5 um core
+tile L=192, 5d8d4ce  routed     +52.2     0        +6.6     10 edges  0      64.7% of 84.5 um core
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
