@@ -21,6 +21,18 @@ sdc = ["constraints/mlse_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mlse_top_shift.sdc"]
 
+# Scan ports are static in function and shifted at 10 ns, so they take the
+# shift mode's 40% budgets in both modes.
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out"]
+output_ns = [0.0, 4.0]
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
