@@ -1,0 +1,63 @@
+# mlse_top flat, every tile by its routed netlist and parasitics, read by the
+# flat timing and boundary skew checks
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set out $::env(CHECK_OUT)
+set_thread_count $::env(CHECK_THREADS)
+file mkdir $out
+
+proc verdict {result text} {
+    puts "CHECK $result $::mode $::corner $text"
+    exit [expr {$result eq "PASS" ? 0 : 1}]
+}
+
+# Kit views of the corner
+foreach flavour {LVT SLVT RVT} {
+    foreach {group date} {SEQ 220123 INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120} {
+        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib*]
+        if {[llength $files] != 1} {
+            verdict FAIL "no single Liberty file for $group $flavour $corner"
+        }
+        read_liberty [lindex $files 0]
+    }
+}
+
+# Netlists, tile first
+foreach name {CHECK_TILE_NETLIST CHECK_TOP_NETLIST CHECK_TILE_SPEF} {
+    if {![file exists $::env($name)]} {
+        verdict FAIL "missing $::env($name)"
+    }
+}
+read_verilog $::env(CHECK_TILE_NETLIST)
+read_verilog $::env(CHECK_TOP_NETLIST)
+link_design mlse_top
+
+# Parasitics, one copy of the tile's for each placement
+set tiles [get_cells -filter "ref_name == mlse_tile" *]
+if {[llength $tiles] != 16} {
+    verdict FAIL "[llength $tiles] instances of mlse_tile, not 16"
+}
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
+}
+
+# Without the top's own parasitics the run still gives its figures, but
+# fails.
+set missing {}
+if {[file exists $::env(CHECK_TOP_SPEF)]} {
+    read_spef $::env(CHECK_TOP_SPEF)
+} else {
+    lappend missing "no top parasitics"
+}
+
+# Constraints as sign-off reads them, behind the clock tree. The port loads
+# that they set are timed only once the top's parasitics are read again.
+set ::clock_tree_built 1
+read_sdc constraints/mlse_top_$mode.sdc
+set_propagated_clock [all_clocks]
+if {[file exists $::env(CHECK_TOP_SPEF)]} {
+    read_spef $::env(CHECK_TOP_SPEF)
+}
+
