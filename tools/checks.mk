@@ -1,0 +1,161 @@
+# Own sign-off checks, run by Poppy and laypnr (`make -k own-checks` for all)
+
+SHELL := /bin/bash
+CHECKS_DIR ?= build/checks
+CHECKS_THREADS ?= 3
+CHECKS_TIMEOUT ?= 3600
+CHECKS_SIM ?= poppy
+CHECKS_PNR ?= laypnr
+CHECKS_TILE_OUT ?= build/mlse_tile
+CHECKS_TOP_OUT ?= build/mlse_top
+CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_OUT)/6_final.v
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_OUT)/6_final.v
+CHECKS_TILE_DEF ?= $(CHECKS_TILE_OUT)/6_final.def
+CHECKS_TOP_DEF ?= $(CHECKS_TOP_OUT)/6_final.def
+CHECKS_TILE_CHAINS ?= $(CHECKS_TILE_OUT)/scan_chains.txt
+CHECKS_TOP_CHAINS ?= $(CHECKS_TOP_OUT)/scan_chains.txt
+CHECKS_TILE_LEF ?= $(CHECKS_TILE_OUT)/mlse_tile.lef
+
+CHECKS_SIM_RUN = $(CHECKS_SIM) sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+    --cache $(CHECKS_DIR)/sim_cache -nospecify --timescale 1ns/1ps
+CHECKS_CELLS = $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v
+CHECKS_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Shell helpers of every recipe below: need FILES fails on a missing input,
+# check LOG COMMAND runs a command under the time-out and prints the last
+# CHECK line of its log, models writes the kit's cell models for the L and SL
+# flavours, and extract LEVEL DEF LEFS brings that level's SPEF up to date.
+CHECKS_SHELL = \
+    need() { for file in "$$@"; do [ -e "$$file" ] || { echo "$$name: FAIL missing $$file"; exit 1; }; done; }; \
+    check() { \
+        log=$$1; shift; mkdir -p $$(dirname $$log); \
+        timeout $(CHECKS_TIMEOUT) "$$@" > $$log 2>&1; status=$$?; \
+        verdict=$$(grep '^CHECK ' $$log | tail -n 1); \
+        if [ $$status -eq 124 ]; then echo "$$name: FAIL timed out after $(CHECKS_TIMEOUT) s ($$log)"; return 1; fi; \
+        if [ -z "$$verdict" ]; then echo "$$name: FAIL no verdict, exit status $$status ($$log)"; return 1; fi; \
+        if [ $$status -eq 0 ] && [ "$${verdict\#CHECK PASS}" != "$$verdict" ]; then echo "$$name: $${verdict\#CHECK }"; return 0; fi; \
+        echo "$$name: $${verdict\#CHECK } ($$log)"; return 1; \
+    }; \
+    models() { \
+        need $(CHECKS_KIT_CELLS)/empty.v; mkdir -p $(CHECKS_DIR)/cells; \
+        cat $(CHECKS_KIT_CELLS)/asap7sc7p5t_*_RVT_TT_*.v $(CHECKS_KIT_CELLS)/empty.v > $(CHECKS_DIR)/cells/kit_R.v; \
+        sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CHECKS_DIR)/cells/kit_R.v > $(CHECKS_DIR)/cells/asap7_L.v; \
+        sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' \
+            $(CHECKS_DIR)/cells/kit_R.v > $(CHECKS_DIR)/cells/asap7_SL.v; \
+    }; \
+    extract() { \
+        spef=$(CHECKS_DIR)/spef/$$1.spef; mkdir -p $(CHECKS_DIR)/spef; \
+        [ -s $$spef ] && [ $$spef -nt $$2 ] && return 0; \
+        CHECK_THREADS=$(CHECKS_THREADS) CHECK_DEF=$$2 CHECK_BLOCK_LEFS="$$3" CHECK_SPEF=$$spef.new \
+            timeout $(CHECKS_TIMEOUT) $(CHECKS_PNR) -exit scripts/flat_timing_extract.tcl > $(CHECKS_DIR)/spef/$$1.log 2>&1 \
+            && [ -s $$spef.new ] && mv $$spef.new $$spef \
+            || { echo "$$name: FAIL no parasitics of $$1 ($(CHECKS_DIR)/spef/$$1.log)"; exit 1; }; \
+    }
+
+.PHONY: own-checks scan-flush-tile scan-flush-top xreset-netlist-tile xreset-netlist-top flat-timing slvt-share \
+    boundary-skew
+
+own-checks: scan-flush-tile scan-flush-top xreset-netlist-tile xreset-netlist-top flat-timing slvt-share boundary-skew
+
+# Scan flush
+scan-flush-tile:
+	@$(CHECKS_SHELL); name=$@; need $(CHECKS_TILE_NETLIST) $(CHECKS_TILE_CHAINS); models; \
+	mkdir -p $(CHECKS_DIR)/scan/tile; \
+	check $(CHECKS_DIR)/scan/tile/run.log bash -c "python3 scripts/scan_flush.py --top mlse_tile \
+	    --netlist $(CHECKS_TILE_NETLIST) --chains $(CHECKS_TILE_CHAINS) --out $(CHECKS_DIR)/scan/tile/scan_flush_dut.svh \
+	    && $(CHECKS_SIM_RUN) -I $(CHECKS_DIR)/scan/tile $(CHECKS_CELLS) $(CHECKS_TILE_NETLIST) \
+	    tb/scan/scan_flush_tb.sv --top scan_flush_tb"
+
+scan-flush-top:
+	@$(CHECKS_SHELL); name=$@; need $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_CHAINS) $(CHECKS_TILE_NETLIST) $(CHECKS_TILE_CHAINS); \
+	models; mkdir -p $(CHECKS_DIR)/scan/top; \
+	check $(CHECKS_DIR)/scan/top/run.log bash -c "python3 scripts/scan_flush.py --top mlse_top \
+	    --netlist $(CHECKS_TILE_NETLIST) --netlist $(CHECKS_TOP_NETLIST) --chains $(CHECKS_TOP_CHAINS) \
+	    --tile-chains $(CHECKS_TILE_CHAINS) --out $(CHECKS_DIR)/scan/top/scan_flush_dut.svh \
+	    && $(CHECKS_SIM_RUN) -I $(CHECKS_DIR)/scan/top $(CHECKS_CELLS) $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) \
+	    tb/scan/scan_flush_tb.sv --top scan_flush_tb"
+
+# Four-state reset of the routed netlists
+xreset-netlist-tile:
+	@$(CHECKS_SHELL); name=$@; need $(CHECKS_TILE_NETLIST); models; \
+	check $(CHECKS_DIR)/xreset/tile.log $(CHECKS_SIM_RUN) rtl/mlse_pkg.sv $(CHECKS_CELLS) $(CHECKS_TILE_NETLIST) \
+	    tb/xnet/tile_xreset_tb.sv --top tile_xreset_tb
+
+# The top runs the RTL's reset bench as it is, which ends with BENCH PASS.
+xreset-netlist-top:
+	@$(CHECKS_SHELL); name=$@; need $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_NETLIST); models; \
+	check $(CHECKS_DIR)/xreset/top.log bash -c "$(CHECKS_SIM_RUN) -I tb $(CHECKS_CELLS) $(CHECKS_TILE_NETLIST) \
+	    $(CHECKS_TOP_NETLIST) tb/mlse_bench_pkg.sv tb/mlse_bench_clocks.sv tb/mlse_xreset_tb.sv --top mlse_xreset_tb \
+	    && tail -n 1 $(CHECKS_DIR)/xreset/top.log | grep -qx 'BENCH PASS' \
+	    && echo \"CHECK PASS \$$(grep '^note:' $(CHECKS_DIR)/xreset/top.log | tail -n 1 | cut -c7-)\" \
+	    || { echo 'CHECK FAIL the reset bench did not pass'; exit 1; }"
+
+# SLVT share of each level
+slvt-share:
+	@$(CHECKS_SHELL); name=$@; failed=0; \
+	check $(CHECKS_DIR)/slvt/tile.log tclsh scripts/slvt_share.tcl mlse_tile $(CHECKS_TILE_DEF) || failed=1; \
+	check $(CHECKS_DIR)/slvt/top.log tclsh scripts/slvt_share.tcl mlse_top $(CHECKS_TOP_DEF) || failed=1; \
+	exit $$failed
+
+# Flat timing and boundary skew, both levels' netlists with their own extraction
+CHECKS_FLAT_ENV = CHECK_THREADS=$(CHECKS_THREADS) CHECK_TILE_NETLIST=$(CHECKS_TILE_NETLIST) \
+    CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TILE_SPEF=$(CHECKS_DIR)/spef/mlse_tile.spef \
+    CHECK_TOP_SPEF=$(CHECKS_DIR)/spef/mlse_top.spef
+
+# A missing top layout leaves no top SPEF, and the runs then fail with the
+# figures that they have.
+CHECKS_FLAT_PREPARE = need $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_DEF) $(CHECKS_TILE_LEF); \
+    extract mlse_tile $(CHECKS_TILE_DEF) ""; \
+    if [ -e $(CHECKS_TOP_DEF) ]; then extract mlse_top $(CHECKS_TOP_DEF) "$(CHECKS_TILE_LEF)"; \
+    else rm -f $(CHECKS_DIR)/spef/mlse_top.spef; fi
+
+flat-timing:
+	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
+	failed=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	    $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/flat/$$mode.$$corner \
+	        check $(CHECKS_DIR)/flat/$$mode.$$corner/run.log $(CHECKS_PNR) -exit scripts/flat_timing.tcl || failed=1; \
+	done; done; \
+	exit $$failed
+
+boundary-skew:
+	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
+	failed=0; \
+	for corner in SS FF; do \
+	    $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/skew/$$corner \
+	        check $(CHECKS_DIR)/skew/$$corner/run.log $(CHECKS_PNR) -exit scripts/boundary_skew.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# Each check on a bad input of its own, made from the tile's current layout.
+# The target passes when every check fails, for the reason that the input
+# carries.
+CHECKS_BAD = $(CHECKS_DIR)/bad
+
+.PHONY: own-checks-bad
+
+own-checks-bad:
+	@$(CHECKS_SHELL); name=$@; need $(CHECKS_TILE_NETLIST) $(CHECKS_TILE_CHAINS) $(CHECKS_TILE_DEF); \
+	mkdir -p $(CHECKS_BAD); failed=0; \
+	expect() { \
+	    what=$$1; pattern=$$2; shift 2; \
+	    output=$$("$$@" 2>&1); status=$$?; \
+	    line=$$(echo "$$output" | grep -m 1 -E ': (PASS|FAIL)'); \
+	    if [ $$status -eq 0 ]; then echo "$$name: MISS $$what passed: $$line"; failed=1; \
+	    elif echo "$$line" | grep -q "$$pattern"; then echo "$$name: seen to fail, $$what: $$line"; \
+	    else echo "$$name: MISS $$what failed for another reason: $$output"; failed=1; fi; \
+	}; \
+	awk 'NR == 3 { held = $$0; next } NR == 4 { print; print held; next } { print }' $(CHECKS_TILE_CHAINS) \
+	    > $(CHECKS_BAD)/swapped_chains.txt; \
+	expect "two neighbours swapped in the chain order" "FAIL [0-9]* errors in" \
+	    $(MAKE) --no-print-directory -f tools/checks.mk scan-flush-tile CHECKS_DIR=$(CHECKS_BAD) \
+	    CHECKS_TILE_CHAINS=$(CHECKS_BAD)/swapped_chains.txt; \
+	sed 's/\.A(rst)/.A(rst_lost)/' $(CHECKS_TILE_NETLIST) > $(CHECKS_BAD)/lost_reset.v; \
+	grep -q rst_lost $(CHECKS_BAD)/lost_reset.v || { echo "$$name: FAIL rst has no buffer to cut"; exit 1; }; \
+	expect "the buffer on rst left unconnected" "FAIL.*errors in" \
+	    $(MAKE) --no-print-directory -f tools/checks.mk xreset-netlist-tile CHECKS_DIR=$(CHECKS_BAD) \
+	    CHECKS_TILE_NETLIST=$(CHECKS_BAD)/lost_reset.v; \
+	sed -E 's/ ((SDFH|INV)x[0-9]+)_ASAP7_75t_L / \1_ASAP7_75t_SL /' $(CHECKS_TILE_DEF) > $(CHECKS_BAD)/slvt.def; \
+	slvt_share() { name=slvt-share check $(CHECKS_BAD)/slvt/tile.log tclsh scripts/slvt_share.tcl mlse_tile $$1; }; \
+	expect "every scan flop and inverter swapped to SLVT" "FAIL mlse_tile SLVT" slvt_share $(CHECKS_BAD)/slvt.def; \
+	exit $$failed
