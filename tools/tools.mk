@@ -11,3 +11,6 @@ place_and_route = $(PNR_TOOL) -exit $(1) > $(2) 2>&1
 
 SYNTH_VERSION_COMMAND = $(SYNTH_TOOL) --version
 PNR_VERSION_COMMAND = $(PNR_TOOL) -version
+
+# $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,OUT_DIR)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(FLOW_THREADS)
