@@ -47,6 +47,8 @@ def read_netlist(path):
 
 
 def read_chains(path):
+    """Chains as written by the layout scripts. A top chain's header names the
+    tile whose four chains, joined in series by the RTL, come first."""
     chains = []
     with open(path) as order:
         for number, line in enumerate(order, 1):
@@ -54,11 +56,17 @@ def read_chains(path):
             if not words:
                 continue
             if words[0] == "chain":
-                if len(words) != 3 or int(words[1]) != len(chains):
-                    fail(f"{path}:{number}: unexpected chain header '{line.strip()}'")
-                chains.append({"declared": int(words[2]), "entries": []})
-            elif chains and line[0].isspace():
-                chains[-1]["entries"].append(words)
+                if len(words) == 3:
+                    tile = None
+                elif len(words) == 6 and words[2] == "tile" and words[4] == "top":
+                    tile = words[3]
+                else:
+                    fail(f"{path}:{number}: unparsed chain header '{line.strip()}'")
+                if int(words[1]) != len(chains):
+                    fail(f"{path}:{number}: chain {words[1]} out of order")
+                chains.append({"tile": tile, "declared": int(words[-1]), "entries": []})
+            elif chains and line[0].isspace() and len(words) == 1:
+                chains[-1]["entries"].append(words[0])
             else:
                 fail(f"{path}:{number}: unparsed line '{line.strip()}'")
     for index, chain in enumerate(chains):
@@ -85,26 +93,21 @@ def flop_reference(scope, name, masters):
 
 
 def expand(chains, top, masters, tile_chains):
-    """Every chain as a list of QN references, with tile chains (INSTANCE CHAIN) expanded."""
+    """Every chain as a list of QN references, tile chains first."""
     expanded = []
     for chain in chains:
         references = []
-        for words in chain["entries"]:
-            if len(words) == 1:
-                references.append(flop_reference("", escaped(words[0]), masters[top]))
-                continue
-            if len(words) != 2 or not words[1].isdigit():
-                fail(f"entry '{' '.join(words)}' is neither a flop nor a tile chain")
-            instance = escaped(words[0])
+        if chain["tile"] is not None:
+            instance = chain["tile"]
             if masters[top].get(instance) != TILE_MODULE:
                 fail(f"{instance} is not an instance of {TILE_MODULE}")
             if tile_chains is None or TILE_MODULE not in masters:
-                fail(f"{instance}: a tile chain needs the tile's netlist and chain order")
-            tile_chain = int(words[1])
-            if tile_chain >= len(tile_chains):
-                fail(f"{instance}: the tile has no chain {tile_chain}")
-            for tile_words in tile_chains[tile_chain]["entries"]:
-                references.append(flop_reference(instance, escaped(tile_words[0]), masters[TILE_MODULE]))
+                fail(f"{instance}: a tile's chains need the tile's netlist and chain order")
+            for tile_chain in tile_chains:
+                for name in tile_chain["entries"]:
+                    references.append(flop_reference(instance, escaped(name), masters[TILE_MODULE]))
+        for name in chain["entries"]:
+            references.append(flop_reference("", escaped(name), masters[top]))
         expanded.append(references)
     return expanded
 
