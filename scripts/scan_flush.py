@@ -13,7 +13,7 @@ PORT = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 
 
 def fail(message):
-    print(f"scan_flush.py: {message}", file=sys.stderr)
+    print(f"CHECK FAIL {message}")
     sys.exit(1)
 
 
