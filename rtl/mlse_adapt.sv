@@ -342,19 +342,13 @@ module mlse_adapt
   end
 
 `ifndef SYNTHESIS
-  // Checks start once a reset has been held for eight cycles, because until
-  // then the tiles and the pipelines hold whatever state the power-up left.
-  logic [3:0] reset_cycles;
+  logic checks_armed;
 
-  initial begin
-    reset_cycles = '0;
-  end
-
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst === 1'b1 ? reset_cycles + 1'b1 : 4'd0;
-    end
-  end
+  mlse_check_armed u_checks_armed (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
 
   // tuple traffic
   // Completed blocks are tracked here only for these checks.
@@ -399,17 +393,17 @@ module mlse_adapt
     end
   end
 
-  idle_tuple_zero: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+  idle_tuple_zero: assert property (@(posedge clk) disable iff (!checks_armed)
     !idle_tuple);
-  tuple_before_release: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+  tuple_before_release: assert property (@(posedge clk) disable iff (!checks_armed)
     release_valid & expected[event_tag] |-> present[event_tag]);
-  tuple_tag_free: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+  tuple_tag_free: assert property (@(posedge clk) disable iff (!checks_armed)
     tuple_valid |-> !present[tuple_tag]);
-  tuple_of_complete_block: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+  tuple_of_complete_block: assert property (@(posedge clk) disable iff (!checks_armed)
     tuple_valid |-> expected[tuple_tag]);
-  tuple_spacing: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+  tuple_spacing: assert property (@(posedge clk) disable iff (!checks_armed)
     tuple_valid |-> tuple_gap == 2'd3);
-  tuple_order: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+  tuple_order: assert property (@(posedge clk) disable iff (!checks_armed)
     tuple_valid & seen_tuple |-> tuple_tag == last_tag + 1'b1);
 
   // level sets
@@ -423,9 +417,9 @@ module mlse_adapt
     end
   end
 
-  resend_recent: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+  resend_recent: assert property (@(posedge clk) disable iff (!checks_armed)
     start & ~first_send |-> highest - number <= BLOCK_BITS'(1));
-  update_before_send: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0)
+  update_before_send: assert property (@(posedge clk) disable iff (!checks_armed)
     start & first_send |-> since_first == 3'd4);
 `endif
 

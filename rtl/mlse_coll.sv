@@ -49,19 +49,13 @@ module mlse_coll
   );
 
 `ifndef SYNTHESIS
-  // Checks start once a reset has been held for eight cycles, because until
-  // then the tiles and the pipelines hold whatever state the power-up left.
-  logic [3:0] reset_cycles;
+  logic checks_armed;
 
-  initial begin
-    reset_cycles = '0;
-  end
-
-  always @(posedge clk) begin
-    if (reset_cycles != 4'd8) begin
-      reset_cycles <= rst === 1'b1 ? reset_cycles + 1'b1 : 4'd0;
-    end
-  end
+  mlse_check_armed u_checks_armed (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
 
   // tile output rules
   logic [LANES-1:0] owned;
@@ -84,9 +78,9 @@ module mlse_coll
     end
   end
 
-  lane_owner_unique: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0) clash == '0);
-  unowned_lane_zero: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0) !stray_data);
-  llr_valid_owned: assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst !== 1'b0) !valid_mismatch);
+  lane_owner_unique: assert property (@(posedge clk) disable iff (!checks_armed) clash == '0);
+  unowned_lane_zero: assert property (@(posedge clk) disable iff (!checks_armed) !stray_data);
+  llr_valid_owned: assert property (@(posedge clk) disable iff (!checks_armed) !valid_mismatch);
 `endif
 
 endmodule

@@ -1,5 +1,6 @@
 rtl/mlse_pkg.sv
 rtl/mlse_clock_gate.sv
+rtl/mlse_check_armed.sv
 rtl/tile_capture.sv
 rtl/tile_ctrl.sv
 rtl/tile_bm.sv

@@ -160,6 +160,7 @@ module mlse_tile
   // recursions
   tile_acs #(.BACKWARD(1'b0)) u_forward (
     .clk           (clk),
+    .rst           (rst),
     .active        (forward_active),
     .start         (forward_start),
     .start_metric  ('0),
@@ -172,6 +173,7 @@ module mlse_tile
 
   tile_acs #(.BACKWARD(1'b1)) u_acquisition (
     .clk           (clk),
+    .rst           (rst),
     .active        (acquisition_active),
     .start         (acquisition_start),
     .start_metric  ('0),
@@ -186,6 +188,7 @@ module mlse_tile
   // read from its register in the cycle before the acquisition restarts.
   tile_acs #(.BACKWARD(1'b1)) u_backward (
     .clk           (clk),
+    .rst           (rst),
     .active        (backward_active),
     .start         (backward_start),
     .start_metric  (acquired),

@@ -10,6 +10,7 @@ module tile_acs
   parameter bit BACKWARD = 1'b0
 ) (
   input  logic                                   clk,
+  input  logic                                   rst,
   input  logic                                   active,
   input  logic                                   start,
   input  logic [STATES-1:0][PM_BITS-1:0]         start_metric,
@@ -148,6 +149,16 @@ module tile_acs
     end
   end
 
-  metric_spread: assert property (@(posedge clk) active |-> spread_fits);
+`ifndef SYNTHESIS
+  logic checks_armed;
+
+  mlse_check_armed u_checks_armed (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
+  metric_spread: assert property (@(posedge clk) disable iff (!checks_armed) active |-> spread_fits);
+`endif
 
 endmodule

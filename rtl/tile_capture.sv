@@ -190,7 +190,17 @@ module tile_capture
     end
   end
 
-  store_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0) !protected_write);
-  capture_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(block_start && capturing));
+`ifndef SYNTHESIS
+  logic checks_armed;
+
+  mlse_check_armed u_checks_armed (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
+  store_overwrite: assert property (@(posedge clk) disable iff (!checks_armed) !protected_write);
+  capture_overlap: assert property (@(posedge clk) disable iff (!checks_armed) !(block_start && capturing));
+`endif
 
 endmodule

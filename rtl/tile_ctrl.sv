@@ -306,12 +306,22 @@ module tile_ctrl
     end
   end
 
+`ifndef SYNTHESIS
+  logic checks_armed;
+
+  mlse_check_armed u_checks_armed (
+    .clk(clk),
+    .rst(rst),
+    .armed(checks_armed)
+  );
+
   // checks
-  front_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0) block_start |-> !front_busy);
-  back_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0) handover |-> !back_busy);
-  pending_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  front_overlap: assert property (@(posedge clk) disable iff (!checks_armed) block_start |-> !front_busy);
+  back_overlap: assert property (@(posedge clk) disable iff (!checks_armed) handover |-> !back_busy);
+  pending_held: assert property (@(posedge clk) disable iff (!checks_armed)
     smp_first && !block_drop |-> !(front_busy && front_age <= HANDOVER));
-  level_switch: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  level_switch: assert property (@(posedge clk) disable iff (!checks_armed)
     front_level_load |-> !front_pipe[0].acquisition);
+`endif
 
 endmodule
