@@ -3,6 +3,7 @@
   "files": [
     "rtl/mlse_pkg.sv",
     "rtl/mlse_clock_gate.sv",
+    "rtl/mlse_check_armed.sv",
     "rtl/tile_capture.sv",
     "rtl/tile_ctrl.sv",
     "rtl/tile_bm.sv",
@@ -57,9 +58,12 @@
     "top": "mlse_top_tb",
     "files": [
       "tb/mlse_bench_pkg.sv",
+      "tb/mlse_bench_clocks.sv",
       "tb/mlse_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -3,6 +3,7 @@
   "files": [
     "rtl/mlse_pkg.sv",
     "rtl/mlse_clock_gate.sv",
+    "rtl/mlse_check_armed.sv",
     "rtl/tile_capture.sv",
     "rtl/tile_ctrl.sv",
     "rtl/tile_bm.sv",
@@ -30,9 +31,12 @@
     "top": "mlse_tile_tb",
     "files": [
       "tb/mlse_bench_pkg.sv",
+      "tb/mlse_bench_clocks.sv",
       "tb/mlse_tile_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -44,8 +44,8 @@ top = {
     "more_resets": [{"port": "apb_presetn", "active": "low", "sync": False}],
     "bench": {
         "top": "mlse_top_tb",
-        "files": ["tb/mlse_bench_pkg.sv", "tb/mlse_top_tb.sv"],
-        "inc": [],
+        "files": ["tb/mlse_bench_pkg.sv", "tb/mlse_bench_clocks.sv", "tb/mlse_top_tb.sv"],
+        "inc": ["tb"],
         "data": ["tests/cases"],
         "seconds": 40,
         "timescale": "1ns/1ps",
@@ -68,8 +68,8 @@ tile = {
     "reset": {"port": "rst", "active": "high", "sync": True},
     "bench": {
         "top": "mlse_tile_tb",
-        "files": ["tb/mlse_bench_pkg.sv", "tb/mlse_tile_tb.sv"],
-        "inc": [],
+        "files": ["tb/mlse_bench_pkg.sv", "tb/mlse_bench_clocks.sv", "tb/mlse_tile_tb.sv"],
+        "inc": ["tb"],
         "data": ["tests/cases"],
         "seconds": 40,
         "timescale": "1ns/1ps",
