@@ -19,6 +19,12 @@ proc liberty_files {corner flavour} {
     return $files
 }
 
+# Views of hardened blocks that a level places, as pairs: lef FILE, or a
+# corner (ss, ff) and its Liberty FILE. A level sets it before load_platform.
+if {![info exists ::block_views]} {
+    set ::block_views {}
+}
+
 # Both corners of the layout, LEF, wire values and cell choice. SS times
 # setup and FF hold. LVT and SLVT are read in full; of RVT only the buffer
 # library, for the port driver of the constraints.
@@ -34,6 +40,20 @@ proc load_platform {} {
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
     foreach flavour {L SL R} {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+
+    # Block views
+    foreach {kind file} $::block_views {
+        if {![file exists $file]} {
+            error "block view $file is missing"
+        }
+        if {$kind eq "lef"} {
+            read_lef $file
+        } elseif {$kind in {ss ff}} {
+            read_liberty -corner $kind $file
+        } else {
+            error "block view $file: kind $kind is neither lef nor a corner"
+        }
     }
 }
 
@@ -75,27 +95,33 @@ proc read_constraints {{tree_built 0}} {
 }
 
 # SLVT share and utilization of standard cells (taps and fill excluded from
-# the count, taps included in the area).
+# the count, taps included in the area). Utilization is taken over the rows,
+# because a core that is not a rectangle, or has blocks in it, has rows on
+# only part of its bounding box.
 proc cell_figures {} {
     set block [ord::get_db_block]
     set cells 0
     set slvt 0
-    set area 0
+    set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master isBlock]} continue
         set name [$master getName]
         if {[string match FILLER* $name] || [string match DECAP* $name]} continue
-        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
         if {[string match TAPCELL* $name]} continue
         incr cells
         if {[string match *_ASAP7_75t_SL $name]} {
             incr slvt
         }
     }
-    set core [$block getCoreArea]
-    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+    }
     return [dict create cells $cells slvt_share [expr {double($slvt) / $cells}] \
-                utilization [expr {$area / $core_area}]]
+                utilization [expr {$area / $row_area}]]
 }
 
 proc report_stage {name} {
