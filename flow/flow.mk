@@ -6,14 +6,15 @@ FLOW_THREADS ?= 6
 STREAM = klayout -zz -r flow/lib/stream_gds.py
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 
-TILE_OUT := build/mlse_tile
+TILE_OUT ?= build/mlse_tile
 TILE_FLOW := flow/mlse_tile
 TILE_SDC := constraints/mlse_tile_func.sdc
 TILE_SDC_FILES := $(TILE_SDC) constraints/mlse_tile.sdc constraints/ocv.sdc
 TILE_COMMON := $(TILE_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl $(TILE_SDC_FILES)
 TILE_ENV = FLOW_OUT=$(TILE_OUT) FLOW_NETLIST=$(TILE_OUT)/synth.v FLOW_SDC=$(TILE_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
-.PHONY: tile-synth-trial top-synth-trial tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-early flow-force
+.PHONY: tile-synth-trial top-synth-trial tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-early \
+    tile-eco tile-eqcheck tile-picture flow-force
 
 tile-synth: $(TILE_OUT)/synth.v
 tile-floorplan: $(TILE_OUT)/2_floorplan.odb
@@ -21,6 +22,7 @@ tile-place: $(TILE_OUT)/3_place.odb
 tile-cts: $(TILE_OUT)/4_cts.odb
 tile-route: $(TILE_OUT)/5_route.odb
 tile-final: $(TILE_OUT)/6_final.gds $(TILE_OUT)/mlse_tile_SS.lib $(TILE_OUT)/mlse_tile_TT.lib $(TILE_OUT)/mlse_tile_FF.lib
+tile-eco: $(TILE_OUT)/7_eco.gds
 
 flow-force:
 
@@ -32,6 +34,13 @@ tile_cts_inputs = $(TILE_OUT)/3_place.odb $(TILE_COMMON) $(TILE_FLOW)/clock.tcl
 tile_route_inputs = $(TILE_OUT)/4_cts.odb $(TILE_COMMON) $(TILE_FLOW)/route.tcl
 tile_final_inputs = $(TILE_OUT)/5_route.odb $(TILE_COMMON) $(TILE_FLOW)/finish.tcl flow/lib/stream_gds.py
 tile_views_inputs = $(TILE_OUT)/6_final.odb $(TILE_COMMON) $(TILE_FLOW)/views.tcl
+tile_eco_inputs = $(TILE_OUT)/6_final.odb $(TILE_COMMON) $(TILE_FLOW)/eco.tcl $(wildcard $(TILE_ECO_SPEF)/*.spef)
+
+# $(call stream_tile,STAGE): STAGE.def to STAGE.gds with the kit's cell layouts
+stream_tile = $(STREAM) -rd def_file=$(TILE_OUT)/$(1).def -rd gds=$(TILE_OUT)/$(1).gds -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
+    -rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+    -rd cells="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+    > $(TILE_OUT)/logs/$(1)_gds.log 2>&1
 
 $(TILE_OUT)/%.sum: flow-force
 	@mkdir -p $(@D)/logs
@@ -45,6 +54,7 @@ $(TILE_OUT)/cts.sum: $(TILE_OUT)/3_place.odb
 $(TILE_OUT)/route.sum: $(TILE_OUT)/4_cts.odb
 $(TILE_OUT)/final.sum: $(TILE_OUT)/5_route.odb
 $(TILE_OUT)/views.sum: $(TILE_OUT)/6_final.odb
+$(TILE_OUT)/eco.sum: $(TILE_OUT)/6_final.odb
 
 $(TILE_OUT)/synth.v: $(TILE_OUT)/synth.sum
 	$(call synthesize,mlse_tile,rtl/mlse_tile.f,$(TILE_SDC),$(TILE_OUT),)
@@ -54,6 +64,8 @@ $(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/floorplan.sum
 
 $(TILE_OUT)/3_place.odb: $(TILE_OUT)/place.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/place.tcl,$(TILE_OUT)/logs/3_place.log)
+
+$(TILE_OUT)/3_place.v: $(TILE_OUT)/3_place.odb
 
 $(TILE_OUT)/4_cts.odb: $(TILE_OUT)/cts.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/clock.tcl,$(TILE_OUT)/logs/4_cts.log)
@@ -65,10 +77,18 @@ $(TILE_OUT)/6_final.odb: $(TILE_OUT)/final.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/finish.tcl,$(TILE_OUT)/logs/6_final.log)
 
 $(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb
-	$(STREAM) -rd def_file=$(TILE_OUT)/6_final.def -rd gds=$@ -rd lyt=$(ASAP7)/KLayout/asap7.lyt \
-	    -rd lefs="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
-	    -rd cells="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-	    > $(TILE_OUT)/logs/6_gds.log 2>&1
+	$(call stream_tile,6_final)
+
+# ECO round on the final database, with sign-off's SPEF where TILE_ECO_SPEF
+# names its folder (build/signoff/mlse_tile/parasitics after a sign-off run
+# of the same layout)
+TILE_ECO_SPEF ?=
+$(TILE_OUT)/7_eco.odb: $(TILE_OUT)/eco.sum
+	ECO_SPEF_DIR=$(TILE_ECO_SPEF) $(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/eco.tcl,$(TILE_OUT)/logs/7_eco.log); \
+	    status=$$?; grep '^eco:' $(TILE_OUT)/logs/7_eco.log; exit $$status
+
+$(TILE_OUT)/7_eco.gds: $(TILE_OUT)/7_eco.odb
+	$(call stream_tile,7_eco)
 
 $(TILE_OUT)/mlse_tile_%.lib: $(TILE_OUT)/views.sum
 	FLOW_CORNER=$* $(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/views.tcl,$(TILE_OUT)/logs/views_$*.log)
@@ -95,3 +115,17 @@ tile-check: $(TILE_OUT)/3_place.odb
 # Constraints and taps of the placed tile in every mode and corner
 tile-early: $(TILE_OUT)/3_place.odb
 	signoff run signoff/mlse_tile.toml --early $(TILE_OUT)/3_place.def
+
+# Equivalence of the placed netlist, scan stitched, with the RTL
+TILE_EQ_NETLIST ?= $(TILE_OUT)/3_place.v
+tile-eqcheck: $(TILE_OUT)/3_place.v
+	$(call equivalence,mlse_tile,rtl/mlse_tile.f,$(TILE_EQ_NETLIST),$(TILE_OUT)/stages,build/tile_eq)
+
+# Picture of the final tile, kept in the documents
+tile-picture: $(TILE_OUT)/mlse_tile.png
+	mkdir -p doc/images
+	cp $< doc/images/mlse_tile.png
+
+$(TILE_OUT)/mlse_tile.png: $(TILE_OUT)/6_final.odb $(TILE_FLOW)/picture.tcl
+	PICTURE_DEF=$(TILE_OUT)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit $(TILE_FLOW)/picture.tcl > $(TILE_OUT)/logs/picture.log 2>&1

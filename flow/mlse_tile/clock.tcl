@@ -14,10 +14,8 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # Repair
-# Flat timing of the top reads hold inside a tile a few ps worse than the
-# tile alone, so hold is repaired with that much in hand.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

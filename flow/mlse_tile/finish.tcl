@@ -3,8 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_stage 5_route 1
 
-# Each threshold gets its own fill, which keeps its implant layers joined.
-filler_placement {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
+filler_placement $fill_cells
 global_connect
 check_placement
 

@@ -24,5 +24,6 @@ check_placement
 
 estimate_parasitics -placement
 save_stage 3_place
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(FLOW_OUT)/3_place.v
 report_stage 3_place
 report_recursion 3_place

@@ -8,7 +8,7 @@ global_route -congestion_report_file $::env(FLOW_OUT)/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_global_route
 repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route
 

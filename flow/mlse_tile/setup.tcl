@@ -15,6 +15,18 @@ set row_height 0.27
 set signal_layers M2-M5
 set clock_layers M3-M5
 
+# Repair
+# Flat timing of the top reads hold inside a tile 4 to 6 ps worse than the
+# tile alone, so the tile keeps 10 ps of hold in hand at FF. Repair aims 2 ps
+# further, because detailed routing takes about 1 ps back and sign-off's
+# extraction reads hold 0.3 ps under the flow's.
+set hold_target 10
+set hold_margin 12
+
+# Fill
+# Each threshold gets its own fill, which keeps its implant layers joined.
+set fill_cells {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
+
 # Scan
 set scan_chains 4
 
