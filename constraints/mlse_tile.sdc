@@ -30,6 +30,13 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 }
 
 # Drivers and loads
+# In the top every tile pin meets a repeater in the channel beside it, and
+# the top holds every tile pin to 150 ps of slew. The BUFx4 gives at most
+# 19 ps at the pins. With 150 ps at every data input instead, the input paths
+# of the routed tile keep 105 ps of setup at SS (123 ps behind the BUFx4).
+# The 6 fF stand for a repeater's input and about 25 um of M4. The output
+# buffers (BUFx2) reach 150 ps at about 20 fF, so each output needs its
+# repeater within about 100 um of wire.
 # The views of the tile are written with ::tile_views set, because a driving
 # cell in the constraints would be counted into every arc of the timing model.
 set data_inputs [all_inputs -no_clocks]
