@@ -40,6 +40,11 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 load_ff = 6
 
+# Clock pins are driven like the data pins.
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

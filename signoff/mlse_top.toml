@@ -33,6 +33,11 @@ name = ["scan_out"]
 output_ns = [0.0, 4.0]
 load_ff = 4
 
+# Clock pins are driven like the data pins.
+[[timing.port]]
+name = ["clk", "apb_pclk"]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
