@@ -16,7 +16,9 @@ tile L=192           placed     +63.4     0        -0.1     n/a       n/a    60.
 tile L=192           routed     +58.0     0        +5.6     10 edges  0      64.4% of 84.3 um core
 tile L=192, 5d8d4ce  placed     +65.3     0        -0.1     n/a       n/a    60.7% of 84.5 um core
 tile L=192, 5d8d4ce  routed     +52.2     0        +6.6     10 edges  0      64.7% of 84.5 um core
+tile hold 12 ps      routed     +52.1     0        +10.7    12 edges  0      66.3% of 84.5 um core
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
-``mlse_tile_first_layout.rst`` (first tile layouts).
+``mlse_tile_first_layout.rst`` (first tile layouts), ``mlse_tile_signoff_1.rst``
+(first full sign-off of the tile, the clock's driver and the hold margin).
