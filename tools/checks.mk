@@ -127,9 +127,9 @@ boundary-skew:
 	done; \
 	exit $$failed
 
-# Each check on a bad input of its own, made from the tile's current layout.
-# The target passes when every check fails, for the reason that the input
-# carries.
+# Each check on a bad input of its own, made from the current layouts. The
+# target passes when every check fails, for the reason that the input
+# carries. The flat cases take the SPEF files of a flat-timing run.
 CHECKS_BAD = $(CHECKS_DIR)/bad
 
 .PHONY: own-checks-bad
@@ -158,4 +158,19 @@ own-checks-bad:
 	sed -E 's/ ((SDFH|INV)x[0-9]+)_ASAP7_75t_L / \1_ASAP7_75t_SL /' $(CHECKS_TILE_DEF) > $(CHECKS_BAD)/slvt.def; \
 	slvt_share() { name=slvt-share check $(CHECKS_BAD)/slvt/tile.log tclsh scripts/slvt_share.tcl mlse_tile $$1; }; \
 	expect "every scan flop and inverter swapped to SLVT" "FAIL mlse_tile SLVT" slvt_share $(CHECKS_BAD)/slvt.def; \
+	need $(CHECKS_TOP_NETLIST) $(CHECKS_DIR)/spef/mlse_tile.spef $(CHECKS_DIR)/spef/mlse_top.spef; \
+	flat() { \
+	    name=$$1 $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=SS CHECK_OUT=$(CHECKS_BAD)/$$1 CHECK_TILE_NETLIST=$$2 \
+	        CHECK_TILE_SPEF=$$3 check $(CHECKS_BAD)/$$1/run.log $(CHECKS_PNR) -exit scripts/$${1//-/_}.tcl; \
+	}; \
+	awk '/^\*D_NET/ { count++; drop = count % 2 == 0 } !drop { print } /^\*END/ { drop = 0 }' \
+	    $(CHECKS_DIR)/spef/mlse_tile.spef > $(CHECKS_BAD)/half.spef; \
+	expect "every second net left out of the tile's SPEF" "[1-9][0-9]* of them in tiles" \
+	    flat flat-timing $(CHECKS_TILE_NETLIST) $(CHECKS_BAD)/half.spef; \
+	sed 's/BUFx12f_ASAP7_75t_L clkbuf_0_clk /HB4xp67_ASAP7_75t_L clkbuf_0_clk /' $(CHECKS_TILE_NETLIST) \
+	    > $(CHECKS_BAD)/slow_clock.v; \
+	grep -q "HB4xp67_ASAP7_75t_L clkbuf_0_clk " $(CHECKS_BAD)/slow_clock.v \
+	    || { echo "$$name: FAIL no clock root buffer to slow down"; exit 1; }; \
+	expect "a hold buffer as the root of each tile's clock tree" "FAIL func SS worst skew" \
+	    flat boundary-skew $(CHECKS_BAD)/slow_clock.v $(CHECKS_DIR)/spef/mlse_tile.spef; \
 	exit $$failed
