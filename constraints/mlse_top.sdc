@@ -82,9 +82,21 @@ if {$top_mode eq "shift"} {
     set_output_delay {*}$core_outside -max 440 $llr_ports
     set_input_delay {*}$apb_outside -max 4500 $apb_inputs
     set_output_delay {*}$apb_outside -max 4500 $apb_outputs
-    # Scan ports are idle in this mode and share the sample budget.
-    set_input_delay {*}$core_outside -max 330 $scan_inputs
-    set_output_delay {*}$core_outside -max 440 $scan_outputs
+    # Scan ports carry data only while shifting, from a tester at 100 MHz,
+    # and are held otherwise. They keep the shift mode's budgets, and their
+    # paths are bounded by the shift period instead of the core period.
+    set_input_delay {*}$core_outside -max 4000 [get_ports scan_in*]
+    set_output_delay {*}$core_outside -max 4000 $scan_outputs
+    # Scan data, bounded by the shift period
+    set_max_delay 10000 -from [get_ports scan_in*]
+    # Scan data, bounded by the shift period
+    set_max_delay 10000 -to $scan_outputs
+    # scan_en is held in this mode, where sign-off keeps it at 0. Where the
+    # flow leaves it free for hold repair, it is bounded like the scan data.
+    set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+    if {[info exists ::scan_en_free] && $::scan_en_free} {
+        set_max_delay 10000 -from [get_ports scan_en]
+    }
 }
 set_input_delay {*}$core_outside -min 0 [concat $sample_ports $scan_inputs]
 set_output_delay {*}$core_outside -min 0 [concat $llr_ports $scan_outputs]

@@ -15,25 +15,37 @@ TOP_TILE_FF ?= $(TILE_OUT)/mlse_tile_FF.lib
 TOP_ENV = FLOW_OUT=$(TOP_OUT) FLOW_NETLIST=$(TOP_OUT)/synth.v FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(FLOW_THREADS) \
     TILE_LEF=$(TOP_TILE_LEF) TILE_LIBS="ss $(TOP_TILE_SS) ff $(TOP_TILE_FF)"
 
-.PHONY: top-synth top-floorplan top-place top-check top-early top-ir
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-picture top-check top-early top-ir
 
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-place: $(TOP_OUT)/3_place.odb
+top-cts: $(TOP_OUT)/4_cts.odb
+top-route: $(TOP_OUT)/5_route.odb
+top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.v
+top-picture: $(TOP_OUT)/mlse_top.png
 
 # Input sets
 top_synth_inputs = rtl/mlse_top.f $(shell cat rtl/mlse_top.f 2>/dev/null) tools/synth.tcl tools/tools.mk $(TOP_SDC_FILES)
 top_floorplan_inputs = $(TOP_OUT)/synth.v $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl \
     $(TOP_TILE_LEF) $(TOP_TILE_SS) $(TOP_TILE_FF)
 top_place_inputs = $(TOP_OUT)/2_floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/place.tcl
+top_cts_inputs = $(TOP_OUT)/3_place.odb $(TOP_COMMON) $(TOP_FLOW)/clock.tcl
+top_route_inputs = $(TOP_OUT)/4_cts.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl
+top_final_inputs = $(TOP_OUT)/5_route.odb $(TOP_COMMON) $(TOP_FLOW)/finish.tcl
 
 $(TOP_OUT)/%.sum: flow-force
 	@mkdir -p $(@D)/logs
 	@sha256sum $(top_$*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP_OUT)/floorplan.sum: $(TOP_OUT)/synth.v $(TOP_TILE_LEF) $(TOP_TILE_SS) $(TOP_TILE_FF)
+# The tile's views are hashed but never made from here: a change in the tile's
+# RTL must not start the tile's flow from the top's targets.
+$(TOP_OUT)/floorplan.sum: $(TOP_OUT)/synth.v
 $(TOP_OUT)/place.sum: $(TOP_OUT)/2_floorplan.odb
+$(TOP_OUT)/cts.sum: $(TOP_OUT)/3_place.odb
+$(TOP_OUT)/route.sum: $(TOP_OUT)/4_cts.odb
+$(TOP_OUT)/final.sum: $(TOP_OUT)/5_route.odb
 
 # The tiles stay black boxes in synthesis. 1_synth.v is the netlist under the
 # name that the early sign-off check reads.
@@ -48,6 +60,26 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/floorplan.sum
 
 $(TOP_OUT)/3_place.odb: $(TOP_OUT)/place.sum
 	$(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/place.tcl,$(TOP_OUT)/logs/3_place.log)
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/cts.sum
+	$(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/clock.tcl,$(TOP_OUT)/logs/4_cts.log)
+
+$(TOP_OUT)/5_route.odb: $(TOP_OUT)/route.sum
+	$(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/route.tcl,$(TOP_OUT)/logs/5_route.log)
+
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/final.sum
+	$(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/finish.tcl,$(TOP_OUT)/logs/6_final.log)
+
+$(TOP_OUT)/6_final.v: $(TOP_OUT)/6_final.odb
+
+# The top's GDS holds the tile's GDS under the abstract's name.
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/stream_gds.py
+	$(PYTHON_EXE) $(TOP_FLOW)/stream_gds.py $(TOP_OUT)/6_final.def $(TILE_OUT)/6_final.gds $@ \
+	    > $(TOP_OUT)/logs/6_gds.log 2>&1
+
+$(TOP_OUT)/mlse_top.png: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_OUT)/6_final.def PICTURE=$@ TILE_LEF=$(TOP_TILE_LEF) \
+	    openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/logs/picture.log 2>&1
 
 # Floorplan targets of the placed top
 top-check: $(TOP_OUT)/3_place.odb

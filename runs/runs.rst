@@ -17,8 +17,19 @@ tile L=192           routed     +58.0     0        +5.6     10 edges  0      64.
 tile L=192, 5d8d4ce  placed     +65.3     0        -0.1     n/a       n/a    60.7% of 84.5 um core
 tile L=192, 5d8d4ce  routed     +52.2     0        +6.6     10 edges  0      64.7% of 84.5 um core
 tile hold 12 ps      routed     +52.1     0        +10.7    12 edges  0      66.3% of 84.5 um core
+top first views      placed     -354      -7.5 ns  -5.0     6 short   n/a    n/a
+top scan budgets     placed     +43.4     0        -1.6     0         n/a    n/a
+top routed, run 5    routed     +35.3     0        +7.3     2,574     502    n/a
+top routed, run 6    routed     +22.8     0        -7.2     2,685     525    8.9% of 44,662 um2 rows
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
 ``mlse_tile_first_layout.rst`` (first tile layouts), ``mlse_tile_signoff_1.rst``
-(first full sign-off of the tile, the clock's driver and the hold margin).
+(first full sign-off of the tile, the clock's driver and the hold margin),
+``mlse_top_placement.rst`` (scan budgets, regions and repeater rows of the
+top) and ``mlse_top_clock_route.rst`` (the top's first trees and routes).
+
+The top's placed rows give the trial global route without adjustment, where
+"short" counts gcell edges over the full capacity. Its area is the cell area
+of the top's own cells, tiles left out, over the rows of the spine and the
+channels, at placement.

@@ -141,8 +141,10 @@ foreach a $tiles {
 verdict channels [expr {$widest <= $channel_limit + 1e-6 && [llength $overlaps] == 0}] \
     [format "widest %.3f um, %d overlaps %s" $widest [llength $overlaps] [lrange $overlaps 0 3]]
 
-# Channels are plain: no cell stands between two tiles, but for the output
-# stage at the foot of a channel, in the lower half of the first tile row.
+# Channels hold repeaters only: a cell between two tiles, or in a crossing of
+# channels with tiles at all four corners, is a buffer, an inverter or a
+# physical cell. The output stage at the foot of a channel, in the lower half
+# of the first tile row, is left out.
 proc between {x y tiles limit} {
     set sides {}
     foreach tile_inst $tiles {
@@ -151,19 +153,33 @@ proc between {x y tiles limit} {
         set x1 [microns [$box xMax]]
         set y0 [microns [$box yMin]]
         set y1 [microns [$box yMax]]
-        if {$y > $y0 && $y < $y1 && $x >= $x1 && $x - $x1 <= $limit} {
+        set west [expr {$x >= $x1 && $x - $x1 <= $limit}]
+        set east [expr {$x <= $x0 && $x0 - $x <= $limit}]
+        set south [expr {$y >= $y1 && $y - $y1 <= $limit}]
+        set north [expr {$y <= $y0 && $y0 - $y <= $limit}]
+        if {$y > $y0 && $y < $y1 && $west} {
             lappend sides west
-        } elseif {$y > $y0 && $y < $y1 && $x <= $x0 && $x0 - $x <= $limit} {
+        } elseif {$y > $y0 && $y < $y1 && $east} {
             lappend sides east
-        } elseif {$x > $x0 && $x < $x1 && $y >= $y1 && $y - $y1 <= $limit} {
+        } elseif {$x > $x0 && $x < $x1 && $south} {
             lappend sides south
-        } elseif {$x > $x0 && $x < $x1 && $y <= $y0 && $y0 - $y <= $limit} {
+        } elseif {$x > $x0 && $x < $x1 && $north} {
             lappend sides north
+        } elseif {$west && $south} {
+            lappend sides south_west
+        } elseif {$east && $south} {
+            lappend sides south_east
+        } elseif {$west && $north} {
+            lappend sides north_west
+        } elseif {$east && $north} {
+            lappend sides north_east
         }
     }
-    expr {("west" in $sides && "east" in $sides) || ("south" in $sides && "north" in $sides)}
+    expr {("west" in $sides && "east" in $sides) || ("south" in $sides && "north" in $sides)
+          || ([llength [lsort -unique [lsearch -all -inline -glob $sides *_*]]] == 4)}
 }
 set in_channel {}
+set repeaters 0
 set cell_area 0.0
 foreach inst $cells {
     set box [$inst getBBox]
@@ -172,10 +188,15 @@ foreach inst $cells {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {$y > $tile / 2 && [between $x $y $tiles $channel_limit]} {
-        lappend in_channel [$inst getName]
+        if {[regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            incr repeaters
+        } else {
+            lappend in_channel "[$inst getName] ([$master getName])"
+        }
     }
 }
-verdict plain_channels [expr {[llength $in_channel] == 0}] "[llength $in_channel] cells in a channel [lrange $in_channel 0 3]"
+verdict channel_cells [expr {[llength $in_channel] == 0}] \
+    "$repeaters repeaters and physical cells, [llength $in_channel] other cells in a channel [lrange $in_channel 0 3]"
 set spine_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]

@@ -9,6 +9,17 @@ cells_kept_out
 read_constraints
 wire_values
 
+# Scan flops
+# Every flop but the synchronizers' becomes its scan twin now, before the
+# stages are traced and their regions sized.
+set kept {}
+foreach module $scan_kept_modules {
+    foreach path [module_paths $module] {
+        lappend kept "$path.*"
+    }
+}
+puts "floorplan: [swap_scan_flops $kept] flops swapped to scan flops, kept {$kept}"
+
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -47,7 +58,7 @@ if {abs($tile_width - $tile_height) >= $row_height} {
 # Tiles stand on a pitch of T + c, rounded down to the site width across and
 # the row height up, so that no channel is wider than c.
 set pitch_x [snap [expr {$tile + $channel}] $site_width]
-set pitch_y [snap [expr {$tile_height + $channel}] $row_height]
+set pitch_y [snap [expr {$tile_height + $channel - $pin_track_pitch}] $row_height]
 set side_x [expr {4 * $pitch_x + $tile}]
 set side_y [expr {4 * $pitch_y + $tile_height}]
 set core_left $pin_margin
@@ -201,6 +212,21 @@ if {[lmap path $group_order {llength [dict get $groups $path]}] ne {6 4 6}} {
 }
 lassign $group_order vertical_stage corner_stage horizontal_stage
 
+# The tile's M4 pins stand on the tile's own M4 tracks, which the top's miss
+# by up to a track unless the tile's origin is chosen for its orientation.
+# Each tile is raised by less than a track pitch so that its pins stand on
+# the top's tracks too; off them the router found no access to 5,894 pins.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin -> track_step
+if {$track_step != round($pin_track_pitch * $units)} {
+    error "floorplan: M4 tracks step [expr {$track_step / double($units)}] um, the settings give $pin_track_pitch"
+}
+proc track_shift {y orient} {
+    global track_origin track_step tile_height units
+    set origin [expr {round($y * $units)}]
+    set target [expr {$orient in {R0 MY} ? 0 : 2 * $track_origin - round($tile_height * $units)}]
+    expr {((($target - $origin) % $track_step + $track_step) % $track_step) / double($units)}
+}
+
 # Slots of each region, nearest the inner corner first
 set region_slots [dict create \
     $vertical_stage {{1 2} {0 2} {1 3} {0 3} {1 4} {0 4}} \
@@ -211,7 +237,9 @@ foreach path $group_order {
         lassign $slot column row
         set x [expr {$core_left + $column * $pitch_x}]
         set y [expr {$core_bottom + $row * $pitch_y}]
-        place_macro -macro_name $name -location [list $x $y] -orientation [slot_orient $column $row] -exact
+        set orient [slot_orient $column $row]
+        set y [expr {$y + [track_shift $y $orient]}]
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
         [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     }
 }
@@ -342,10 +370,10 @@ proc region_extent {name across} {
     expr {$tile_halo + ceil($extent / $row_height) * $row_height}
 }
 
-# Spine
-# The spine is the L between the tiles and the notch. Its rows, and the foot
-# of the channel between the left band and the bottom right where the output
-# stage stands, are the only rows of the top. Every other channel is plain.
+# Spine and channels
+# The spine is the L between the tiles and the notch. The output stage stands
+# in the foot of the channel between the left band and the bottom right. The
+# other channels hold rows for the top's repeaters only.
 set spine_left [expr {$core_left + $pitch_x + $tile}]
 set spine_bottom [expr {$core_bottom + $pitch_y + $tile_height}]
 set output_left $spine_left
@@ -357,9 +385,8 @@ cut_rows -halo_width_x $tile_halo -halo_width_y $tile_halo
 # The row along the notch's horizontal edge is left out: its rail would lie
 # on the die's edge, where the grid cuts it off from the straps.
 set areas [list \
-    [list $spine_left $spine_bottom $notch_x $core_top] \
-    [list $spine_left $spine_bottom $core_right [expr {$notch_y - $row_height}]] \
-    [list $output_left $core_bottom $output_right $output_top]]
+    [list $core_left $core_bottom $notch_x $core_top] \
+    [list $core_left $core_bottom $core_right [expr {$notch_y - $row_height}]]]
 # A row keeps the parts of it that lie in an area, whole sites only.
 proc clip_rows {areas} {
     set block [ord::get_db_block]
@@ -402,16 +429,20 @@ proc clip_rows {areas} {
 clip_rows $areas
 puts "floorplan: [llength [$block getRows]] row pieces"
 
+
 # Stage regions
 # Each register stage is fenced into the part of the spine that the plan
 # gives it: the vertical arm's stages along the tiles' edge, the horizontal
 # arm's along the bottom of that arm, the input stage under the sample pins
-# and the root, centre and adaptation in the middle of the inner corner. The
-# logic between the stages, and all other top cells, stand in the rest.
+# and the root, centre and adaptation in the middle of the inner corner.
+# The fences are inclusive: other cells may stand in them too. Exclusive
+# fences piled the logic between the stages against their edges, and at the
+# corner's right edge that wall of cells held 1,600 of the router's 2,900
+# violations.
 proc stage_region {name box} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType INCLUSIVE
     lassign [lmap value $box grid [list $::site_width $::row_height $::site_width $::row_height] {
         expr {round(round($value / $grid) * $grid * $::units)}
     }] x0 y0 x1 y1
@@ -425,12 +456,50 @@ proc stage_region {name box} {
 }
 
 # The sample pins run along the notch's horizontal edge from the inner
-# corner, four M7 tracks apart.
+# corner, on every fourth M7 track and clear of the M7 straps, which reach
+# that edge. Off the tracks, or on a strap, the router could not enter them.
 set sample_ports [lsort -dictionary [lmap port [get_ports smp_*] {get_full_name $port}]]
-set pin_pitch 0.256
-set sample_start [expr {$notch_x + 2.0}]
-set sample_end [expr {$sample_start + [llength $sample_ports] * $pin_pitch}]
-set input_width [expr {$sample_end + 2.0 - $notch_x}]
+# Strap spans across an edge, in database units, widened by a clearance
+proc strap_spans {offset steps pitch width length} {
+    set clearance 0.3
+    set spans {}
+    for {set base $offset} {$base < $length} {set base [expr {$base + $pitch}]} {
+        foreach step $steps {
+            set centre [expr {$base + $step}]
+            lappend spans [list [expr {round(($centre - $width / 2 - $clearance) * $::units)}] \
+                [expr {round(($centre + $width / 2 + $clearance) * $::units)}]]
+        }
+    }
+    return $spans
+}
+
+# Positions of count pins from start on, on every fourth M7 track and off
+# the M7 straps, in um
+proc strap_free_tracks {count start} {
+    global m7_strap_offset m7_strap_pitch m7_strap_width die_right units
+    lassign [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridPatternX 0] origin -> step
+    set spans [strap_spans $m7_strap_offset [list 0 [expr {$m7_strap_pitch / 2}]] $m7_strap_pitch $m7_strap_width $die_right]
+    set positions {}
+    set track [expr {int(ceil(($start * $units - $origin) / double($step)))}]
+    while {[llength $positions] < $count} {
+        set x [expr {$origin + $track * $step}]
+        set free 1
+        foreach span $spans {
+            if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                set free 0
+            }
+        }
+        if {$free} {
+            lappend positions [expr {$x / double($units)}]
+            incr track 4
+        } else {
+            incr track
+        }
+    }
+    return $positions
+}
+set sample_x [strap_free_tracks [llength $sample_ports] [expr {$notch_x + 2.0}]]
+set input_width [expr {[lindex $sample_x end] + 2.0 - $notch_x}]
 stage_region input [list $notch_x [expr {$notch_y - [region_extent input $input_width]}] [expr {$notch_x + $input_width}] $notch_y]
 
 set arm_width [expr {$notch_x - $spine_left}]
@@ -439,25 +508,64 @@ stage_region vertical_arm [list $spine_left $notch_y \
     [expr {$spine_left + [region_extent vertical_arm [expr {$core_top - $notch_y}]]}] $core_top]
 stage_region horizontal_arm [list $notch_x $spine_bottom $core_right \
     [expr {$spine_bottom + [region_extent horizontal_arm $arm_length]}]]
-set corner_side [expr {sqrt([scan_area [dict get $stage_members corner]] / $region_density)}]
+# The corner takes the collector's and distributor's wires from every tile.
+# At half density the routes across its right edge wanted 36 tracks a gcell
+# where 14 were free, so it is spread to 30%.
+set corner_density 0.3
+set corner_side [expr {sqrt([scan_area [dict get $stage_members corner]] / $corner_density)}]
 set corner_centre_x [expr {($spine_left + $notch_x) / 2}]
 set corner_centre_y [expr {($spine_bottom + $notch_y) / 2}]
 stage_region corner [list [expr {$corner_centre_x - $corner_side / 2}] [expr {$corner_centre_y - $corner_side / 2}] \
     [expr {$corner_centre_x + $corner_side / 2}] [expr {$corner_centre_y + $corner_side / 2}]]
 stage_region output [list $output_left $core_bottom $output_right $output_top]
 
+# Channels
+# One exclusive region covers every channel, the output stage's foot aside.
+# Placement keeps the top's logic out of it, and the repeaters that repair
+# puts between the spine and the tiles join it.
+set channel_boxes {}
+for {set column 0} {$column < 4} {incr column} {
+    set x0 [expr {$core_left + $column * $pitch_x + $tile}]
+    set x1 [expr {$core_left + ($column + 1) * $pitch_x}]
+    set y0 [expr {$column == 1 ? $output_top : $core_bottom}]
+    set y1 [expr {$column == 0 ? $core_top : $spine_bottom}]
+    lappend channel_boxes [list $x0 $y0 $x1 $y1]
+}
+for {set row 0} {$row < 4} {incr row} {
+    set y0 [expr {$core_bottom + $row * $pitch_y + $tile_height}]
+    set y1 [expr {$core_bottom + ($row + 1) * $pitch_y}]
+    set x1 [expr {$row < 1 ? $core_right : $spine_left}]
+    foreach piece [list [list $core_left [expr {$core_left + $pitch_x + $tile}]] [list [expr {$core_left + 2 * $pitch_x}] $x1]] {
+        lassign $piece x0 x_end
+        if {$x_end > $x0} {
+            lappend channel_boxes [list $x0 $y0 $x_end $y1]
+        }
+    }
+}
+set channel_region [odb::dbRegion_create $block channels]
+$channel_region setRegionType EXCLUSIVE
+foreach box $channel_boxes {
+    lassign [lmap value $box grid [list $site_width $row_height $site_width $row_height] {
+        expr {round(round($value / $grid) * $grid * $units)}
+    }] x0 y0 x1 y1
+    odb::dbBox_create $channel_region $x0 $y0 $x1 $y1
+}
+odb::dbGroup_create $channel_region channels
+puts "floorplan: [llength $channel_boxes] channel boxes for repeaters"
+
 # Pins
-set index 0
-foreach name $sample_ports {
-    place_pin -pin_name $name -layer M7 -location [list [expr {$sample_start + $index * $pin_pitch}] [expr {$notch_y - 0.035}]]
-    incr index
+# The router counts the notch as an obstruction, so the sample pins stop
+# short of its edge by M7's end-of-line spacing (0.04 um).
+foreach name $sample_ports x $sample_x {
+    place_pin -pin_name $name -layer M7 -location [list $x [expr {$notch_y - 0.035 - 0.048}]]
 }
 
-set llr_ports [get_ports llr_*]
-set llr_span [expr {[llength $llr_ports] * $pin_pitch}]
+set llr_ports [lsort -dictionary [lmap port [get_ports llr_*] {get_full_name $port}]]
 set llr_centre [expr {($output_left + $output_right) / 2}]
-set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$llr_centre - $llr_span / 2}] [expr {$llr_centre + $llr_span / 2}]] \
-    -pin_names $llr_ports -group -order
+set llr_x [strap_free_tracks [llength $llr_ports] [expr {$llr_centre - 0.6 * 0.256 * [llength $llr_ports]}]]
+foreach name $llr_ports x $llr_x {
+    place_pin -pin_name $name -layer M7 -location [list $x 0.035]
+}
 
 # The clock and the resets enter at the height of the channel between the
 # left band's second and third rows, which leads straight to the inner
@@ -470,7 +578,9 @@ set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$clock_y + 5}] [ex
     -pin_names [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}] -group -order
 set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$clock_y - 25}] [expr {$clock_y - 1}]] \
     -pin_names [get_ports scan_*] -group -order
-place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 2
+set m6_spans [strap_spans $m6_strap_offset [list 0 $m6_pair_step] $m6_strap_pitch $m6_strap_width $die_top]
+place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 2 \
+    -exclude [lmap span $m6_spans {format "left:%.3f-%.3f" [expr {[lindex $span 0] / double($units)}] [expr {[lindex $span 1] / double($units)}]}]
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -1,0 +1,35 @@
+# mlse_top routing on M2 to M7
+
+source [file join [file dirname [info script]] setup.tcl]
+open_top_stage 4_cts 1
+
+# A quarter of each layer is kept for detailed routing, as in the tile, but
+# only 10% of M6 and M7, which cross the tiles with few pins to reach.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+global_route -congestion_report_file $::env(FLOW_OUT)/reports/5_route.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_global_route
+report_tile_pins 5_global_route
+
+# Repair on global routes
+# Only timing is repaired here. A repair_design on the routes' values took
+# 47,000 buffers for 11,000 "long wires" and left no route through the
+# corner.
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6
+join_regions
+detailed_placement
+check_placement
+global_route
+
+# The tiles' M4 pins keep the tile's own track grid, which the top's M4
+# tracks miss once a tile is placed on the row grid or mirrored, and the
+# router found no access to 5,894 of them. Tracks may move to the pins.
+detailed_route -output_drc $::env(FLOW_OUT)/reports/route_drc.rpt -droute_end_iter 64 -spread_off_track
+check_wiring
+
+save_stage 5_route
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 5_route
+report_tile_pins 5_route

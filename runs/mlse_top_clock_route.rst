@@ -1,0 +1,122 @@
+Top: first clock trees and routes
+=================================
+
+These runs continue from the placement of ``mlse_top_placement.rst`` and take
+the top through the tree and routing to a first GDS. Timing is at SS with 5%
+derates, 28 ps setup and 8 ps hold uncertainty, by the placement estimate up
+to the tree, by the global routes' layer values in the routing stage, and by
+extraction after detailed routing. Each routing run took 8 to 15 minutes on
+six threads, most of it in detailed routing.
+
+Clock tree
+----------
+
+The tree of ``clk`` is built against the tiles' insertion delay from their
+Liberty, with a 30 ps skew bound. The builder reports the bound as met, but
+every tree so far has the same fault::
+
+    [INFO CTS-0901]  Latency 256.4 - 605.5 ps, skew 349.1 ps, largest slew at a register 490.4 ps, wire 6453 um
+    [WARNING CTS-0917] 14 clock net(s) may pass the limit on slew
+
+The slow nets run off the spine: the clock of the output stage, 170 um down
+the channel below the corner (558 ps at its flops in one run), and the clock
+pins of the far tiles (418 ps at ``u_tile_9/clk``). The builder put none of
+its buffers into the channels' rows, also with the channels' region opened
+while it ran. An 80 ps slew aim cut the tree's wire from 32,770 um to
+6,536 um but not the worst slew, and ``-distance_between_buffers 50`` raised
+the latency to 858 ps, so that option was dropped again. The LLR output
+registers are not yet on an early branch.
+
+Routing, in order
+-----------------
+
+1. The second global route, after repair on the first one's values, found no
+   way through the inner corner::
+
+       [WARNING GRT-1285] 4710 nets must cross the edge of the area from (188.1, 188.1)
+         to (220.0, 220.0) um, but at these settings the router counts 3626 tracks across it
+
+   The worst gcells lay on the right edge of the corner region (36 tracks
+   wanted where 14 were free). The corner's region was spread from 50% to
+   30% density, and M6 and M7, which cross the tiles with few pins to reach,
+   keep 10% of their tracks for detailed routing instead of 25%.
+
+2. The same step failed again, worse (25,809 gcell edges short). The
+   ``repair_design`` on the global routes' values had added 47,746 buffers
+   for 11,088 "long wires" and left setup at -179 ps. The routing stage now
+   repairs only timing there.
+
+3. Detailed routing stopped at pin access: ``DRT-0073 No access point for
+   u_tile_2/adp_dec[0]``, 5,894 pins without access, all on tiles in R0, R180
+   and MX. The tile's M4 pins stand on the tile's own M4 tracks (0.048 um
+   pitch), and the top's tracks missed them wherever the row grid set a
+   tile's y. Letting the router move tracks (``-spread_off_track``) changed
+   nothing. Each tile is now raised by less than a track pitch for its
+   orientation, and the vertical tile pitch is taken one track pitch short
+   before rounding to rows (channels 9.99 x 9.72 um).
+
+4. Detailed routing ended with 2,943 violations: 1,600 in a wall along the
+   corner region's right edge, where the exclusive fence had piled the logic
+   between the stages, and most of the rest at the sample pins, which stood
+   off the M7 tracks and reached past the notch's edge. The stage fences are
+   now inclusive, and the sample pins stand on every fourth M7 track.
+
+5. 502 violations were left, setup +35.3 ps and hold +7.3 ps after
+   extraction. 338 lay between the sample pins and the notch, which the
+   router counts as an obstruction, and 14 were LLR pins on the bottom edge
+   that the pin placer had put on a VSS strap of M7. The LLR pins now stand
+   on free M7 tracks like the sample pins, the left edge's pins avoid the M6
+   straps, and the sample pins stop 0.048 um short of the notch's edge.
+
+6. The last run reached fill, the GDS and the picture. Of its 525 violations,
+   169 are the sample pins again, now ``Metal Spacing`` on M7: the notch
+   counts as a wide shape, for which M7 wants 0.072 um, not 0.048. The rest
+   are shorts and end-of-line rules on M2 to M6 round the corner (190 in the
+   25 um square at x = 225, y = 200).
+
+========================================  =================  =================
+Figure                                    run 5              run 6
+========================================  =================  =================
+Placed WNS / TNS (ps)                     -277 / -9,352      -599 / -10,893
+Tree WNS / TNS, hold (ps)                 +1.8 / 0, +6.3     -290 / -19,000, -7.2
+Global route WNS, hold, before repair     -52.6, -19.7       -378, -13.0
+Global route edges over the adjusted      2,574              2,685
+capacity (none over the full)
+Routed WNS / TNS, hold (extracted)        +35.3 / 0, +7.3    +23.1 / 0, -7.2
+Router violations                         502                525
+Cells                                     30,119             33,701
+SLVT share of the top's cells             26.0%              17.5%
+Tile input slew, worst (pins over 150)    277 ps (15)        400 ps (91)
+Tile output slew, worst (pins over 150)   306 ps (10)        278 ps (147)
+========================================  =================  =================
+
+The placed and tree figures of the two runs differ far more than their
+changes (pin positions only) explain. Repair strings buffers of under 2 fF
+load along the long wires over the tiles, whose places over a tile are
+illegal and are legalized into the same channel rows, so a small change in
+placement moves timing by hundreds of picoseconds until the routing stage
+repairs it on the global routes.
+
+Static drop
+-----------
+
+``make top-ir`` on the placed database of run 6 reads 7.4% on VDD and 5.8% on
+VSS, against the top's share of 2.0%, with the tiles at 11.6 mW each. The
+tiles' pins lie at 1.2%. The worst cells stand in the vertical arm just above
+the inner corner (x = 228, y = 246 um), where the cells that the inclusive
+fences no longer keep apart are densest; 3,800 cells of that 50 um square
+read more than 2%.
+
+What is open
+------------
+
+* Router violations: 525, so the GDS of run 6 is not clean. The sample pins
+  need 0.072 um from the notch, and the corner's congestion is not solved.
+* Hold misses by 7.2 ps after extraction, which repair on the global routes
+  did not foresee.
+* The clock tree's slew at the output stage and the far tiles, over
+  sign-off's limit, and no early branch for the LLR output registers.
+* The tile pins' slew: up to 400 ps in and 278 ps out, against 150 ps.
+* The static drop, 7.4% against 2.0%. The grid was not changed in these runs.
+* Sign-off was not run on any of these layouts; the picture and the GDS come
+  from run 6.
