@@ -60,20 +60,19 @@ missed by 249 ps on chains of small buffers. ``repair_timing`` now follows
 Results
 -------
 
-====================================  ============  ============  ============
-Figure                                before        scan_en only  all fixes
-====================================  ============  ============  ============
-Placed WNS / TNS                      -354 / -7.5n  -35 / -120    +43 / 0
-Placed hold WNS                       -5.0          -5.1          -1.6
-Trial global route WNS / TNS          -331 / -15n   -160 / -4.7n  +54 / 0
-Displacement, total / mean / max      n/a           522k / 19 / 208  75k / 2.8 / 185
-Cells (with repeaters)                24,627        22,915        26,808
-SLVT share of the top's cells         10.9%         12.0%         53.8%
-Tile input slew, worst                318 ps        318 ps        216 ps (28 pins over 150)
-Tile output slew, worst               n/a           n/a           164 ps (10 pins over 150)
-Global route                          short on 6    short on 25   none over
-                                      edges         edges         capacity
-====================================  ============  ============  ============
+================================  ================  ================  ==========================
+Figure                            before            scan_en only      all fixes
+================================  ================  ================  ==========================
+Placed WNS / TNS                  -354 / -7.5n      -35 / -120        +43 / 0
+Placed hold WNS                   -5.2              -5.1              -1.6
+Trial global route WNS / TNS      -331 / -15n       -160 / -4.7n      +54 / 0
+Displacement, total / mean / max  648k / 23 / 239   522k / 19 / 208   109k / 2.8 / 186
+Cells (with repeaters)            23,834            22,915            26,808
+SLVT share of the top's cells     11.5%             12.0%             53.8%
+Tile input slew, worst            320 ps            318 ps            216 ps (28 pins over 150)
+Tile output slew, worst           n/a               n/a               164 ps (10 pins over 150)
+Global route, edges short         6                 25                none
+================================  ================  ================  ==========================
 
 Times are in ps, TNS in ns where marked n. The "before" column is the last
 run with the real tile views before these changes.
