@@ -14,3 +14,6 @@ PNR_VERSION_COMMAND = $(PNR_TOOL) -version
 
 # $(call equivalence,TOP,FILE_LIST,NETLIST,STAGES,OUT_DIR)
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) $(FLOW_THREADS)
+
+# $(call gate_log,LOG): fails on a constraint of the stage that matched nothing
+gate_log = bash tools/log_gate.sh $(1)
