@@ -64,6 +64,7 @@ $(TILE_OUT)/2_floorplan.odb: $(TILE_OUT)/floorplan.sum
 
 $(TILE_OUT)/3_place.odb: $(TILE_OUT)/place.sum
 	$(TILE_ENV) $(call place_and_route,$(TILE_FLOW)/place.tcl,$(TILE_OUT)/logs/3_place.log)
+	$(call gate_log,$(TILE_OUT)/logs/3_place.log) || (rm -f $@; exit 1)
 
 $(TILE_OUT)/3_place.v: $(TILE_OUT)/3_place.odb
 

@@ -22,6 +22,18 @@ detailed_placement
 improve_placement
 check_placement
 
+# Landing conditions
+# The stage stops on an unconstrained endpoint, a timing loop or a supply net
+# that is not in one piece, so that no broken input reaches the later stages.
+if {![check_setup -unconstrained_endpoints -loops -generated_clocks]} {
+    error "place: unconstrained endpoints or timing loops"
+}
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "place: supply net $net is not connected"
+    }
+}
+
 estimate_parasitics -placement
 save_stage 3_place
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(FLOW_OUT)/3_place.v
