@@ -51,8 +51,8 @@ signoff_step() {
 
 step lock signoff lock
 step model make --no-print-directory model-test
-signoff_step tile_function signoff/mlse_tile.toml --only lock,design,bench,mutants
-signoff_step top_function signoff/mlse_top.toml --only lock,design,bench,mutants
+signoff_step tile_function signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants
+signoff_step top_function signoff/mlse_top.toml --only lock,design,bench,coverage,mutants
 step latency make --no-print-directory bench-latency
 step tile_place make --no-print-directory tile-place
 step tile_equivalence make --no-print-directory tile-eqcheck
