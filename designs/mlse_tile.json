@@ -46,6 +46,7 @@
       "+test=workload",
       "+test=gap_busy",
       "+test=spacing",
+      "+test=ties",
       "+test=reset_mid_block"
     ]
   },

@@ -32,6 +32,13 @@ RANGE_KERNEL = (-64, 2047, -215, 260, 0, 11, 1)
 RANGE_TRANSITION = 3
 RANGE_SIGMA = 2.5
 
+# tile_ties: all-zero and all-one paths free, every other transition on the top rail
+TIE_LEVELS = (0,) + (127,) * 6 + (0,)
+LEAN_LEVELS = (0,) + (127,) * 6 + (8,)
+NOISE_LEVEL_SPAN = 6
+TIE_BLOCKS = 12
+NOISE_SAMPLE_SPAN = 3
+
 
 def block_len_from_package(path):
     """BLOCK_LEN as set in the RTL package, or None while the package is absent."""
@@ -224,6 +231,21 @@ def short(params):
     return case
 
 
+def with_block_starts(lines, starts):
+    """Raise smp_first at each line of starts, which maps a line to (lane, levels, position, tag).
+
+    The level bus holds the last block start's values.
+    """
+    bus = ((0,) * 8, 0, 0)
+    for n, line in enumerate(lines):
+        if n in starts:
+            line.first = 1
+            line.lane, *values = starts[n]
+            bus = tuple(values)
+        line.levels, line.position, line.tag = bus
+    return lines
+
+
 def tile_min_spacing(params):
     case = Case("tile_min_spacing", 1008,
                 "tile only, blocks at the shortest spacing, level set and p new every block")
@@ -249,15 +271,39 @@ def tile_min_spacing(params):
             levels = level_set(kernel)
         starts[lead + spacing * k] = (lanes[k], levels, positions[k], rng.randrange(32))
 
-    # the level bus holds the last block start's values
-    bus = ((0,) * 8, 0, 0)
-    for n, line in enumerate(lines):
-        if n in starts:
-            line.first = 1
-            line.lane, *values = starts[n]
-            bus = tuple(values)
-        line.levels, line.position, line.tag = bus
-    case.tile_lines = lines
+    case.tile_lines = with_block_starts(lines, starts)
+    return case
+
+
+def tile_ties(params):
+    case = Case("tile_ties", 1009,
+                "tile only, a block of two tying paths after one that leans to a path, then near-tie noise")
+    lead = 3
+    spacing = TILES * params.block_len // LANES
+    total = lead + spacing * (TIE_BLOCKS - 1) + params.block_samples // LANES + 4
+    rng = random.Random(case.seed)
+
+    # zero samples for the first two blocks, small noise after them
+    lines = []
+    for n in range(total):
+        if n < lead + 2 * spacing:
+            samples = (0,) * LANES
+        else:
+            samples = tuple(rng.randint(-NOISE_SAMPLE_SPAN, NOISE_SAMPLE_SPAN) for _ in range(LANES))
+        lines.append(TileLine(valid=1, samples=samples))
+
+    starts = {}
+    for k in range(TIE_BLOCKS):
+        if k == 0:
+            levels, lane = LEAN_LEVELS, 0
+        elif k == 1:
+            levels, lane = TIE_LEVELS, 0
+        else:
+            levels = tuple(rng.randint(-NOISE_LEVEL_SPAN, NOISE_LEVEL_SPAN) for _ in range(8))
+            lane = rng.choice((0, 8, 16))
+        starts[lead + spacing * k] = (lane, levels, rng.randint(2, params.block_len - 1), rng.randrange(32))
+
+    case.tile_lines = with_block_starts(lines, starts)
     return case
 
 
@@ -271,6 +317,7 @@ def build_cases(params):
         range_ends(params),
         short(params),
         tile_min_spacing(params),
+        tile_ties(params),
     ]
 
 
@@ -323,6 +370,16 @@ def check_tile(case, params):
     assert spacings == {TILES * params.block_len // LANES}, spacings
 
 
+def check_tile_ties(case, params):
+    blocks = case.tile_blocks
+    assert all(b.complete for b in blocks)
+    lean, tie = blocks[0].result, blocks[1].result
+    assert max(lean.llrs) < 0, "the leaning block has an LLR of zero or above"
+    assert set(tie.llrs) == {0}, "the tying block has an LLR other than zero"
+    near = sum(1 for b in blocks[2:] for llr in b.result.llrs if abs(llr) <= 2)
+    assert near >= len(blocks[2:]) * params.block_len // 2, f"only {near} LLRs within 2 of zero"
+
+
 CHECKS = {
     "workload": check_workload,
     "adapt_p2": check_adapt,
@@ -331,6 +388,7 @@ CHECKS = {
     "gap_busy": check_gap_busy,
     "range_ends": check_range_ends,
     "tile_min_spacing": check_tile,
+    "tile_ties": check_tile_ties,
 }
 
 TILE_VIEWS = ("workload", "gap_busy")

@@ -16,7 +16,7 @@ def file_list(name):
 
 TOP_RUNS = ["workload", "adapt_p2", "adapt_pmax", "pos_change", "gap_busy", "range_ends",
             "core_reset", "apb_reset", "both_resets", "crossing_resets", "apb_collisions"]
-TILE_RUNS = ["workload", "gap_busy", "spacing", "reset_mid_block"]
+TILE_RUNS = ["workload", "gap_busy", "spacing", "ties", "reset_mid_block"]
 
 
 def plusargs(runs):
