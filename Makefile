@@ -7,6 +7,7 @@ include model/model.mk
 include tb/bench.mk
 include tools/tools.mk
 include tools/sim.mk
+include tools/checks.mk
 include flow/flow.mk
 include flow/top.mk
 
