@@ -68,29 +68,52 @@ Routing, in order
    on free M7 tracks like the sample pins, the left edge's pins avoid the M6
    straps, and the sample pins stop 0.048 um short of the notch's edge.
 
-6. The last run reached fill, the GDS and the picture. Of its 525 violations,
+6. Run 6 reached fill, the GDS and the picture. Of its 525 violations,
    169 are the sample pins again, now ``Metal Spacing`` on M7: the notch
    counts as a wide shape, for which M7 wants 0.072 um, not 0.048. The rest
    are shorts and end-of-line rules on M2 to M6 round the corner (190 in the
    25 um square at x = 225, y = 200).
 
-========================================  =================  =================
-Figure                                    run 5              run 6
-========================================  =================  =================
-Placed WNS / TNS (ps)                     -277 / -9,352      -599 / -10,893
-Tree WNS / TNS, hold (ps)                 +1.8 / 0, +6.3     -290 / -19,000, -7.2
-Global route WNS, hold, before repair     -52.6, -19.7       -378, -13.0
-Global route edges over the adjusted      2,574              2,685
-capacity (none over the full)
-Routed WNS / TNS, hold (extracted)        +35.3 / 0, +7.3    +23.1 / 0, -7.2
-Router violations                         502                525
-Cells                                     30,119             33,701
-SLVT share of the top's cells             26.0%              17.5%
-Tile input slew, worst (pins over 150)    277 ps (15)        400 ps (91)
-Tile output slew, worst (pins over 150)   306 ps (10)        278 ps (147)
-========================================  =================  =================
+7. A buffer at every signal pin of every tile (7,104, placed 1 um outside
+   the pin and kept from repair), in place of the 150 ps limit on every net,
+   brought the tiles' pins to 87 ps in and 125 ps out on the trial route,
+   and the tree met setup with +60.4 ps and hold with +5.8 ps. Detailed
+   routing round the tile edges, where the buffers stood in dense columns
+   against the pins, ended with 6,714 violations, and the repair on
+   extracted wires then rerouted 8,194 nets and stood at 10,322 when the run
+   was stopped. The buffers were taken out again.
 
-The placed and tree figures of the two runs differ far more than their
+8. The last run is run 6 with the sample pins 0.08 um back from the notch's
+   edge and ``repair_routed_timing`` for hold after detailed routing. No
+   violation is left at the sample pins, and the repair on extracted wires
+   met hold, but detailed routing stopped at 1,330 violations, 1,204 of them
+   in the 25 x 75 um strip right of the corner region (x = 225 to 250 um,
+   y = 175 to 250 um): end-of-line and shorts on M2 and M4 among the cells
+   that crowd between the corner region and the notch. Its GDS and picture
+   are the current ones.
+
+========================================  =================  ======================  ==================
+Figure                                    run 5              run 6                   run 8
+========================================  =================  ======================  ==================
+Placed WNS / TNS (ps)                     -277 / -9,352      -599 / -10,893          -468 / -7,668
+Tree WNS / TNS, hold (ps)                 +1.8 / 0, +6.3     -290 / -19,000, -7.2    -4.6 / -25, +6.7
+Tree latency, worst slew at a register    287-601, 497       256-606, 490            313-639, 533
+Global route edges over the adjusted      2,574              2,685                   2,423
+capacity (none over the full)
+Routed WNS / TNS, hold (extracted)        +35.3 / 0, +7.3    +22.8 / 0, -7.2         +68.8 / 0, +5.4
+Router violations                         502                525                     1,330
+Cells at placement                        n/a                27,665                  27,183
+Cells routed                              30,119             33,701                  29,984
+SLVT share of the top's cells, routed     26.0%              17.5%                   12.1%
+Tile input slew, worst (pins over 150)    277 ps (15)        400 ps (91)             337 ps (23)
+Tile output slew, worst (pins over 150)   306 ps (10)        278 ps (147)            301 ps (33)
+Static drop, VDD / VSS                    n/a                7.4% / 5.8%             7.5% / 5.5%
+========================================  =================  ======================  ==================
+
+Times are in ps, the tree's latency and slew at SS by the builder's own
+report.
+
+The placed and tree figures of runs 5, 6 and 8 differ far more than their
 changes (pin positions only) explain. Repair strings buffers of under 2 fF
 load along the long wires over the tiles, whose places over a tile are
 illegal and are legalized into the same channel rows, so a small change in
@@ -100,23 +123,25 @@ repairs it on the global routes.
 Static drop
 -----------
 
-``make top-ir`` on the placed database of run 6 reads 7.4% on VDD and 5.8% on
-VSS, against the top's share of 2.0%, with the tiles at 11.6 mW each. The
-tiles' pins lie at 1.2%. The worst cells stand in the vertical arm just above
-the inner corner (x = 228, y = 246 um), where the cells that the inclusive
-fences no longer keep apart are densest; 3,800 cells of that 50 um square
-read more than 2%.
+``make top-ir`` on the placed databases of runs 6 and 8 reads 7.4% and 7.5%
+on VDD, 5.8% and 5.5% on VSS, against the top's share of 2.0%, with the
+tiles at 11.6 mW each. The tiles' pins lie at 1.2%. The worst cells stand
+in the vertical arm just above the inner corner (x = 228, y = 246 um in run
+6), where the cells that the inclusive fences no longer keep apart are
+densest; 3,800 cells of that 50 um square read more than 2%. The grid was
+not changed in these runs.
 
 What is open
 ------------
 
-* Router violations: 525, so the GDS of run 6 is not clean. The sample pins
-  need 0.072 um from the notch, and the corner's congestion is not solved.
-* Hold misses by 7.2 ps after extraction, which repair on the global routes
-  did not foresee.
-* The clock tree's slew at the output stage and the far tiles, over
-  sign-off's limit, and no early branch for the LLR output registers.
-* The tile pins' slew: up to 400 ps in and 278 ps out, against 150 ps.
-* The static drop, 7.4% against 2.0%. The grid was not changed in these runs.
-* Sign-off was not run on any of these layouts; the picture and the GDS come
-  from run 6.
+* Router violations: 1,330 in run 8, nearly all at the inner corner, so its
+  GDS is not clean. The corner's congestion is not solved.
+* The clock tree's slew at the output stage and the far tiles (533 ps at a
+  register), over sign-off's limit, and no early branch for the LLR output
+  registers. The tree's buffers need places in the channels.
+* The tile pins' slew: up to 337 ps in and 301 ps out, against 150 ps. The
+  per-pin buffers of run 7 met it but blocked routing at the tile edges.
+* The static drop, 7.5% against 2.0%.
+* Placement timing moves by hundreds of picoseconds between runs that
+  differ only in pin positions, through the strings of small repair buffers.
+* Sign-off was not run on any of these layouts.

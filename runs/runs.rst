@@ -21,6 +21,7 @@ top first views      placed     -354      -7.5 ns  -5.0     6 short   n/a    n/a
 top scan budgets     placed     +43.4     0        -1.6     0         n/a    n/a
 top routed, run 5    routed     +35.3     0        +7.3     2,574     502    n/a
 top routed, run 6    routed     +22.8     0        -7.2     2,685     525    8.9% of 44,662 um2 rows
+top routed, run 8    routed     +68.8     0        +5.4     2,423     1,330  8.8% of 44,662 um2 rows
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),

@@ -554,10 +554,10 @@ odb::dbGroup_create $channel_region channels
 puts "floorplan: [llength $channel_boxes] channel boxes for repeaters"
 
 # Pins
-# The router counts the notch as an obstruction, so the sample pins stop
-# short of its edge by M7's end-of-line spacing (0.04 um).
+# The router counts the notch as a wide obstruction, so the sample pins stop
+# short of its edge by M7's spacing to wide metal (0.072 um).
 foreach name $sample_ports x $sample_x {
-    place_pin -pin_name $name -layer M7 -location [list $x [expr {$notch_y - 0.035 - 0.048}]]
+    place_pin -pin_name $name -layer M7 -location [list $x [expr {$notch_y - 0.035 - 0.08}]]
 }
 
 set llr_ports [lsort -dictionary [lmap port [get_ports llr_*] {get_full_name $port}]]

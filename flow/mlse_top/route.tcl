@@ -29,6 +29,12 @@ global_route
 detailed_route -output_drc $::env(FLOW_OUT)/reports/route_drc.rpt -droute_end_iter 64 -spread_off_track
 check_wiring
 
+# Repair on extracted wires
+# Hold missed by 7 ps after extraction where the global routes' values had
+# met it with 6 ps in hand.
+repair_routed_timing -skip_design -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args {-droute_end_iter 64}
+
 save_stage 5_route
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 5_route
