@@ -21,6 +21,26 @@ sdc = ["constraints/mlse_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/mlse_top_shift.sdc"]
 
+# Drivers and loads of the constraints, at every data port
+[[timing.port]]
+name = ["rst_n", "apb_presetn", "smp_valid", "smp_data", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["llr_valid", "llr_data", "apb_prdata", "apb_pready", "apb_pslverr"]
+load_ff = 4
+
+# In shift mode the functional ports are held and get the scan ports' 40% budgets.
+[[timing.port]]
+name = ["smp_valid", "smp_data", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["llr_valid", "llr_data", "apb_prdata", "apb_pready", "apb_pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
 # Scan ports are static in function and shifted at 10 ns, so they take the
 # shift mode's 40% budgets in both modes.
 [[timing.port]]
