@@ -144,4 +144,9 @@ What is open
 * The static drop, 7.5% against 2.0%.
 * Placement timing moves by hundreds of picoseconds between runs that
   differ only in pin positions, through the strings of small repair buffers.
-* Sign-off was not run on any of these layouts.
+* Only sign-off's early run was made, on the placed DEF of run 8: lock,
+  placement (taps), exceptions, constrained and sdc passed, which early runs
+  give as SIGNOFF PARTIAL at best. On the synthesized netlist, where the RTL
+  still ties ``scan_out`` low, its exceptions check fails, because
+  ``set_max_delay -to scan_out*`` matches no path before the chains are
+  stitched. No full sign-off was run.
