@@ -1,4 +1,5 @@
-include = "signoff/mlse_top.limits.toml"
+include = ["signoff/mlse_top.limits.toml", "signoff/mlse_top_power.toml"]
+patience = 3
 design = "design.json"
 
 [files]
