@@ -59,7 +59,7 @@ step tile_equivalence make --no-print-directory tile-eqcheck
 step tile_floorplan make --no-print-directory tile-check
 signoff_step tile_early signoff/mlse_tile.toml --early build/mlse_tile/3_place.def
 step top_synth make --no-print-directory top-synth
-signoff_step top_early signoff/mlse_top.toml --early build/mlse_top/1_synth.v
+signoff_step top_early signoff/mlse_top.toml --early build/mlse_top/synth.v
 
 echo
 if [ $failed -gt 0 ]; then

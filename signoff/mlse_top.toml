@@ -3,7 +3,7 @@ patience = 3
 design = "design.json"
 
 [files]
-synth = "build/mlse_top/1_synth.v"
+synth = "build/mlse_top/synth.v"
 def = "build/mlse_top/6_final.def"
 gds = "build/mlse_top/6_final.gds"
 
