@@ -430,3 +430,12 @@ SLVT                at most 25% of cells at each level
 routing             tile M1 to M5, top M1 to M7, supply to M9
 static IR drop      1.0% inside the tile, 2.0% from bumps to tile pins
 =================== ====================================================
+
+RTL freeze
+----------
+
+The RTL was frozen at commit db245f7, once both benches passed bit-exactly,
+coverage reached 100% of lines and 98.9% of branches in the tile and passed
+its bar at the top, and the tile had signed off. From then on, an RTL change
+needs a reason from a report, a review or a failing test, named in its commit
+message.
