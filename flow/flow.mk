@@ -21,7 +21,7 @@ tile-floorplan: $(TILE_OUT)/2_floorplan.odb
 tile-place: $(TILE_OUT)/3_place.odb
 tile-cts: $(TILE_OUT)/4_cts.odb
 tile-route: $(TILE_OUT)/5_route.odb
-tile-final: $(TILE_OUT)/6_final.gds $(TILE_OUT)/mlse_tile_SS.lib $(TILE_OUT)/mlse_tile_TT.lib $(TILE_OUT)/mlse_tile_FF.lib
+tile-final: $(TILE_OUT)/6_final.gds $(TILE_OUT)/6_final.spef $(TILE_OUT)/mlse_tile_SS.lib $(TILE_OUT)/mlse_tile_TT.lib $(TILE_OUT)/mlse_tile_FF.lib
 tile-eco: $(TILE_OUT)/7_eco.gds
 
 flow-force:
@@ -80,6 +80,11 @@ $(TILE_OUT)/6_final.odb: $(TILE_OUT)/final.sum
 $(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb
 	$(call stream_tile,6_final)
 
+# Parasitics for the hand-off, extracted from the routed DEF with the kit's rules
+$(TILE_OUT)/6_final.spef: $(TILE_OUT)/6_final.odb
+	CHECK_THREADS=$(FLOW_THREADS) CHECK_DEF=$(TILE_OUT)/6_final.def CHECK_BLOCK_LEFS= CHECK_SPEF=$@ \
+	    $(call place_and_route,scripts/flat_timing_extract.tcl,$(TILE_OUT)/logs/6_final_spef.log)
+
 # ECO round on the final database, with sign-off's SPEF where TILE_ECO_SPEF
 # names its folder (build/signoff/mlse_tile/parasitics after a sign-off run
 # of the same layout)
@@ -125,7 +130,7 @@ tile-eqcheck: $(TILE_OUT)/3_place.v
 # Picture of the final tile, kept in the documents
 tile-picture: $(TILE_OUT)/mlse_tile.png
 	mkdir -p doc/images
-	cp $< doc/images/mlse_tile.png
+	convert $< -resize 400x400 -colors 64 doc/images/mlse_tile.png
 
 $(TILE_OUT)/mlse_tile.png: $(TILE_OUT)/6_final.odb $(TILE_FLOW)/picture.tcl
 	PICTURE_DEF=$(TILE_OUT)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
