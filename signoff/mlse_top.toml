@@ -65,10 +65,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and are chained by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field lies above bit 16 (CTRL.PRELOAD), so the register map ignores these write data bits"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 reason = "asynchronous reset pins, each with a synchronizer of asynchronous assertion and synchronous release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_ack", "u_cfg_cdc.cfg_req", "u_cfg_cdc.status_ack", "u_cfg_cdc.status_req"]
+reason = "levels of the two four-phase handshakes, each through a two-flop mlse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.bundle"]
+to = ["u_adapt.adapt_en", "u_adapt.held", "u_adapt.kernel", "u_adapt.mu", "u_adapt.position"]
+reason = "the configuration bundle is held while its request is up, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.status_hold"]
+to = ["u_cfg_cdc.status"]
+reason = "the status snapshot is held while its request is up, and the APB side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+reason = "scan data reaches a flop only while scan_en shifts, and scan_en is 0 in the functional mode"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*"]
+to = ["scan_out"]
+reason = "an APB flop that ends a scan chain drives that chain's scan output, which carries data only while shifting"
 
 [power]
 workload = "test=workload"
