@@ -15,3 +15,4 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(FLOW_OUT)/6_final.spef
 report_stage 6_final
 report_tile_pins 6_final
+report_clock_pins 6_final

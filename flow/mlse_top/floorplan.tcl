@@ -355,13 +355,18 @@ proc with_chains {insts} {
     lsort -unique $result
 }
 
-set region_density 0.5
+# Stage strips are sized for 30% of their rows. At 50% the input strip under
+# the sample pins held 534 cells in 5 um and joined the corner's jam.
+set region_density 0.3
 set stage_members [dict create \
     input [with_chains [concat [members [list $input_path]] [port_buffers smp_*]]] \
     output [with_chains [concat [members [list $output_path]] [port_buffers llr_*]]] \
     vertical_arm [with_chains [members [list $vertical_stage [dict get $return_paths $vertical_stage]]]] \
     horizontal_arm [with_chains [members [list $horizontal_stage [dict get $return_paths $horizontal_stage]]]] \
-    corner [with_chains [members [list $root_path $centre_path $adapt_path $corner_stage [dict get $return_paths $corner_stage]]]]]
+    root [with_chains [members [list $root_path]]] \
+    corner [with_chains [members [list $centre_path $corner_stage [dict get $return_paths $corner_stage]]]] \
+    adaptation [with_chains [members [list $adapt_path]]] \
+    apb [with_chains [members [list u_apb]]]]
 # A strip along a tile edge also takes the halo, and is never narrower than
 # 16 rows, which leaves room for the buffers between its flops.
 proc region_extent {name across} {
@@ -439,20 +444,22 @@ puts "floorplan: [llength [$block getRows]] row pieces"
 # fences piled the logic between the stages against their edges, and at the
 # corner's right edge that wall of cells held 1,600 of the router's 2,900
 # violations.
-proc stage_region {name box} {
+proc stage_region {name args} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    lassign [lmap value $box grid [list $::site_width $::row_height $::site_width $::row_height] {
-        expr {round(round($value / $grid) * $grid * $::units)}
-    }] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    foreach box $args {
+        lassign [lmap value $box grid [list $::site_width $::row_height $::site_width $::row_height] {
+            expr {round(round($value / $grid) * $grid * $::units)}
+        }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        puts [format "floorplan: region %s {%.2f %.2f %.2f %.2f}" $name {*}$box]
+    }
     set group [odb::dbGroup_create $region $name]
     foreach inst [dict get $::stage_members $name] {
         $group addInst $inst
     }
-    puts [format "floorplan: region %s {%.2f %.2f %.2f %.2f}, %d cells" $name {*}$box \
-        [llength [dict get $::stage_members $name]]]
+    puts "floorplan: region $name, [llength [dict get $::stage_members $name]] cells"
 }
 
 # The sample pins run along the notch's horizontal edge from the inner
@@ -509,14 +516,32 @@ stage_region vertical_arm [list $spine_left $notch_y \
 stage_region horizontal_arm [list $notch_x $spine_bottom $core_right \
     [expr {$spine_bottom + [region_extent horizontal_arm $arm_length]}]]
 # The corner takes the collector's and distributor's wires from every tile.
-# At half density the routes across its right edge wanted 36 tracks a gcell
-# where 14 were free, so it is spread to 30%.
-set corner_density 0.3
-set corner_side [expr {sqrt([scan_area [dict get $stage_members corner]] / $corner_density)}]
-set corner_centre_x [expr {($spine_left + $notch_x) / 2}]
-set corner_centre_y [expr {($spine_bottom + $notch_y) / 2}]
-stage_region corner [list [expr {$corner_centre_x - $corner_side / 2}] [expr {$corner_centre_y - $corner_side / 2}] \
-    [expr {$corner_centre_x + $corner_side / 2}] [expr {$corner_centre_y + $corner_side / 2}]]
+# The samples enter at its upper right, under their pins, and leave through
+# the arms' strips along its left and lower edges, where the LLRs also come
+# back and go down the channel to the output stage. So the root stands in
+# the upper right, and the centre stage with the corner's own regional
+# stages in the lower left, where the strips meet. As one fence over the
+# whole square, the logic between them piled up at the right edge.
+set root_side [expr {sqrt([scan_area [dict get $stage_members root]] / $region_density)}]
+stage_region root [list [expr {$notch_x - $root_side}] [expr {$notch_y - $root_side}] $notch_x $notch_y]
+set corner_side [expr {sqrt([scan_area [dict get $stage_members corner]] / $region_density)}]
+set corner_left [expr {$spine_left + $tile_halo}]
+set corner_bottom [expr {$spine_bottom + $tile_halo}]
+stage_region corner [list $corner_left $corner_bottom [expr {$corner_left + $corner_side}] [expr {$corner_bottom + $corner_side}]]
+
+# The adaptation moves into the vertical arm just above the corner, beside
+# the arm's strip. Over 60 um of the arm its queues asked for six times the
+# tracks there, so it gets 120 um. Split between both arms, it drew the
+# logic of both into the corner's mouth, with 6,800 tracks of overflow on
+# the trial route against 1,400.
+# The register file stays below it, at the height of its pins: pushed up
+# the arm, its read path from the address pins to the data pins missed by
+# 155 ps.
+set adapt_left [expr {$spine_left + [region_extent vertical_arm [expr {$core_top - $notch_y}]] + 2.0}]
+set adapt_width [expr {$notch_x - $adapt_left}]
+set apb_top [expr {$notch_y + max(10.0, [region_extent apb $adapt_width])}]
+stage_region apb [list $adapt_left $notch_y $notch_x $apb_top]
+stage_region adaptation [list $adapt_left $apb_top $notch_x [expr {$apb_top + 120.0}]]
 stage_region output [list $output_left $core_bottom $output_right $output_top]
 
 # Channels

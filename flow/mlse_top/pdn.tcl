@@ -10,17 +10,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name top -voltage_domains CORE
-# The spine's M5 straps stand at half the tile's pitch: at 5.4 um the rails
-# of the dense inner corner dropped 6% in a first estimate, 4% at 2.7 um.
+# Most of the spine's drop lies between the rails and M7, under the densest
+# logic. On one placement, M5 straps of 0.216 um in place of 0.12 um and M7
+# straps every 5.4 um in place of 10.8 um took the worst drop from 3.8% to
+# 2.8%. M5 straps every 1.35 um gave 2.1%, but took a third of M5 in the
+# spine, where the router then ran out of tracks. M8 carries no signal, so
+# its straps are as wide and dense as its rules allow: 2 um, and 1 um apart
+# since they run the die's whole width. M6 keeps its pitch, because the long
+# runs over the tiles need its tracks.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing [expr {$m6_pair_step - $m6_strap_width}] \
     -pitch $m6_strap_pitch -offset $m6_strap_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] \
     -pitch $m7_strap_pitch -offset $m7_strap_offset -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 24.2 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

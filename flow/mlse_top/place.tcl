@@ -2,7 +2,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 open_top_stage 2_floorplan
-set placement_density 0.55
+# The spine is nine tenths empty, yet at 0.55 the corner's logic packed
+# into a few bins at half density. At 0.2 the wires grew so long that repair
+# took 7,000 more cells and 40% SLVT, and setup missed by 700 ps.
+set placement_density 0.35
+
+# The routing stage's reserves, so that the placer's routability pass sees
+# the capacity that the router will have
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -93,7 +101,7 @@ close $chain_file
 puts "place: top flops per chain [lmap index [lsort -integer [dict keys $chains]] {llength [dict get $chains $index]}]"
 
 # Timing-driven placement from there
-global_placement -timing_driven -incremental -density $placement_density
+global_placement -timing_driven -routability_driven -incremental -density $placement_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10

@@ -11,11 +11,13 @@ global_route -congestion_report_file $::env(FLOW_OUT)/reports/5_route.congestion
 estimate_parasitics -global_routing
 report_stage 5_global_route
 report_tile_pins 5_global_route
+report_clock_pins 5_global_route
 
 # Repair on global routes
 # Only timing is repaired here. A repair_design on the routes' values took
 # 47,000 buffers for 11,000 "long wires" and left no route through the
-# corner.
+# corner, and with -max_wire_length 1000 it still took 49,751, after which
+# setup missed by 291 ps.
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6
 join_regions
@@ -39,3 +41,4 @@ save_stage 5_route
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_stage 5_route
 report_tile_pins 5_route
+report_clock_pins 5_route

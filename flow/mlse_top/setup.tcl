@@ -23,8 +23,12 @@ set m6_strap_pitch 5.4
 set m6_strap_offset 1.0
 set m6_pair_step 0.64
 set m7_strap_width 0.544
-set m7_strap_pitch 10.8
+set m7_strap_pitch 5.4
 set m7_strap_offset 2.0
+
+# Clock
+# A tile's own tree, from its clk pin to its registers, in its Liberty at SS
+set tile_clock_insertion 205.0
 
 # Routing
 set signal_layers M2-M7
@@ -179,4 +183,32 @@ proc report_tile_pins {stage} {
         puts [format "figure %s tile_%s_slew_ps %.1f %s, %d over %d" $stage $direction $worst $worst_pin $over $::top_slew_limit]
     }
     close $report
+}
+
+# Worst clock slew at the registers and at the tiles' clock pins, and the
+# spread of arrival at each
+proc report_clock_pins {stage} {
+    set register_pins {}
+    foreach pin [get_pins -of_objects [all_registers -cells]] {
+        if {[get_property $pin is_clock] && ![string match u_tile_* [get_full_name $pin]]} {
+            lappend register_pins $pin
+        }
+    }
+    foreach {what pins} [list registers $register_pins tiles [get_pins u_tile_*/clk]] {
+        set worst 0.0
+        set worst_pin none
+        set early 1e9
+        set late -1e9
+        foreach pin $pins {
+            set slew [get_property $pin slew_max]
+            set arrival [get_property $pin arrival_max_rise]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+            set early [expr {min($early, $arrival)}]
+            set late [expr {max($late, $arrival)}]
+        }
+        puts [format "figure %s clock_%s_slew_ps %.1f %s, arrival %.1f to %.1f ps" $stage $what $worst $worst_pin $early $late]
+    }
 }
