@@ -98,11 +98,5 @@ from = ["scan_in"]
 to = ["u_tile_*.scan_in"]
 reason = "scan data reaches a flop only while scan_en shifts, and scan_en is 0 in the functional mode"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb.*"]
-to = ["scan_out"]
-reason = "an APB flop that ends a scan chain drives that chain's scan output, which carries data only while shifting"
-
 [power]
 workload = "test=workload"
