@@ -15,7 +15,7 @@ TOP_TILE_FF ?= $(TILE_OUT)/mlse_tile_FF.lib
 TOP_ENV = FLOW_OUT=$(TOP_OUT) FLOW_NETLIST=$(TOP_OUT)/synth.v FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(FLOW_THREADS) \
     TILE_LEF=$(TOP_TILE_LEF) TILE_LIBS="ss $(TOP_TILE_SS) ff $(TOP_TILE_FF)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-picture top-check top-early top-ir
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-picture top-check top-early top-ir
 
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
@@ -23,6 +23,7 @@ top-place: $(TOP_OUT)/3_place.odb
 top-cts: $(TOP_OUT)/4_cts.odb
 top-route: $(TOP_OUT)/5_route.odb
 top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.v
+top-eco: $(TOP_OUT)/7_eco.gds $(TOP_OUT)/7_eco.v
 top-picture: $(TOP_OUT)/mlse_top.png
 
 # Input sets
@@ -33,6 +34,7 @@ top_place_inputs = $(TOP_OUT)/2_floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/place.tc
 top_cts_inputs = $(TOP_OUT)/3_place.odb $(TOP_COMMON) $(TOP_FLOW)/clock.tcl
 top_route_inputs = $(TOP_OUT)/4_cts.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl
 top_final_inputs = $(TOP_OUT)/5_route.odb $(TOP_COMMON) $(TOP_FLOW)/finish.tcl
+top_eco_inputs = $(TOP_OUT)/6_final.odb $(TOP_COMMON) $(TOP_FLOW)/eco.tcl
 
 $(TOP_OUT)/%.sum: flow-force
 	@mkdir -p $(@D)/logs
@@ -46,6 +48,7 @@ $(TOP_OUT)/place.sum: $(TOP_OUT)/2_floorplan.odb
 $(TOP_OUT)/cts.sum: $(TOP_OUT)/3_place.odb
 $(TOP_OUT)/route.sum: $(TOP_OUT)/4_cts.odb
 $(TOP_OUT)/final.sum: $(TOP_OUT)/5_route.odb
+$(TOP_OUT)/eco.sum: $(TOP_OUT)/6_final.odb
 
 # The tiles stay black boxes in synthesis. 1_synth.v is the netlist under the
 # name that the early sign-off check reads.
@@ -76,6 +79,18 @@ $(TOP_OUT)/6_final.v: $(TOP_OUT)/6_final.odb
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/stream_gds.py
 	$(PYTHON_EXE) $(TOP_FLOW)/stream_gds.py $(TOP_OUT)/6_final.def $(TILE_OUT)/6_final.gds $@ \
 	    > $(TOP_OUT)/logs/6_gds.log 2>&1
+
+# ECO round on the final database: timing repair, pins off the edge's straps
+# and the nets that the router's check names routed again.
+$(TOP_OUT)/7_eco.odb: $(TOP_OUT)/eco.sum
+	$(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/eco.tcl,$(TOP_OUT)/logs/7_eco.log); \
+	    status=$$?; grep '^eco:' $(TOP_OUT)/logs/7_eco.log; exit $$status
+
+$(TOP_OUT)/7_eco.v: $(TOP_OUT)/7_eco.odb
+
+$(TOP_OUT)/7_eco.gds: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/stream_gds.py
+	$(PYTHON_EXE) $(TOP_FLOW)/stream_gds.py $(TOP_OUT)/7_eco.def $(TILE_OUT)/6_final.gds $@ \
+	    > $(TOP_OUT)/logs/7_gds.log 2>&1
 
 $(TOP_OUT)/mlse_top.png: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_OUT)/6_final.def PICTURE=$@ TILE_LEF=$(TOP_TILE_LEF) \

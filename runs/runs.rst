@@ -24,14 +24,16 @@ top routed, run 6    routed     +22.8     0        -7.2     2,685     525    8.9
 top routed, run 8    routed     +68.8     0        +5.4     2,423     1,330  8.8% of 44,662 um2 rows
 top routed, run 9    routed     -22.7     -116 ps  +5.3     1,239     36     11.8% of 44,662 um2 rows
 top routed, run 10   routed     -20.2     -49 ps   +7.5     1,023     48     13.3% of 44,662 um2 rows
+top ECO on run 9     ECO        +4.7      0        +6.2     n/a       0      run 9's and 78 cells
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
 ``mlse_tile_first_layout.rst`` (first tile layouts), ``mlse_tile_signoff_1.rst``
 (first full sign-off of the tile, the clock's driver and the hold margin),
 ``mlse_top_placement.rst`` (scan budgets, regions and repeater rows of the
-top), ``mlse_top_clock_route.rst`` (the top's first trees and routes) and
-``mlse_top_round3.rst`` (the top's grid, clock trunk and corner).
+top), ``mlse_top_clock_route.rst`` (the top's first trees and routes),
+``mlse_top_round3.rst`` (the top's grid, clock trunk and corner) and
+``mlse_top_eco_1.rst`` (the ECO stage on run 9's final database).
 
 The top's placed rows give the trial global route without adjustment, where
 "short" counts gcell edges over the full capacity. Its area is the cell area
