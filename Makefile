@@ -27,7 +27,7 @@ check:
 signoff-tile: tile-final
 	signoff run signoff/mlse_tile.toml
 
-signoff-top: top-final signoff-tile
+signoff-top: top-eco signoff-tile
 	signoff run signoff/mlse_top.toml
 
 signoff: signoff-tile signoff-top own-checks

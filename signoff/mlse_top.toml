@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/mlse_top/synth.v"
-def = "build/mlse_top/6_final.def"
-gds = "build/mlse_top/6_final.gds"
+def = "build/mlse_top/7_eco.def"
+gds = "build/mlse_top/7_eco.gds"
 
 [[macro]]
 name = "mlse_tile"
