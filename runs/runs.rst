@@ -25,6 +25,9 @@ top routed, run 8    routed     +68.8     0        +5.4     2,423     1,330  8.8
 top routed, run 9    routed     -22.7     -116 ps  +5.3     1,239     36     11.8% of 44,662 um2 rows
 top routed, run 10   routed     -20.2     -49 ps   +7.5     1,023     48     13.3% of 44,662 um2 rows
 top ECO on run 9     ECO        +4.7      0        +6.2     n/a       0      run 9's and 78 cells
+tile sign-off        final      +59.2     0        +10.3    n/a       0      66.3% of 84.5 um core
+top sign-off run 8   final      +76.9     0        +5.2     n/a       233    see record
+top run 9 + ECO      final      +13.7     0        +5.4     n/a       0      see record
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -33,7 +36,10 @@ Records: ``synth_block_len.rst`` (cell counts by block length),
 ``mlse_top_placement.rst`` (scan budgets, regions and repeater rows of the
 top), ``mlse_top_clock_route.rst`` (the top's first trees and routes),
 ``mlse_top_round3.rst`` (the top's grid, clock trunk and corner) and
-``mlse_top_eco_1.rst`` (the ECO stage on run 9's final database).
+``mlse_top_eco_1.rst`` (the ECO stage on run 9's final database), with the
+whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
+and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
+Sign-off rows give the command's own figures.
 
 The top's placed rows give the trial global route without adjustment, where
 "short" counts gcell edges over the full capacity. Its area is the cell area
