@@ -1,4 +1,4 @@
-"""Fixed-point helpers shared by the tile and the adaptation unit."""
+"""Fixed-point functions of the tile and the adaptation unit."""
 
 
 def rnd_shift(value, shift):
