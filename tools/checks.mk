@@ -21,7 +21,7 @@ CHECKS_SIM_RUN = $(CHECKS_SIM) sim --threads $(CHECKS_THREADS) --build-threads $
 CHECKS_CELLS = $(CHECKS_DIR)/cells/asap7_L.v $(CHECKS_DIR)/cells/asap7_SL.v
 CHECKS_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-# Shell helpers of every recipe below: need FILES fails on a missing input,
+# Shell functions of every recipe below: need FILES fails on a missing input,
 # check LOG COMMAND runs a command under the time-out and prints the last
 # CHECK line of its log, models writes the kit's cell models for the L and SL
 # flavours, and extract LEVEL DEF LEFS brings that level's SPEF up to date.
