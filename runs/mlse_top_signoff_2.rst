@@ -58,6 +58,40 @@ slew at data pins, SS       0.62 ns      0.3228 ns    0.32 ns
 power at TT (workload)      249 mW       250.5 mW
 ==========================  ===========  ===========  ==========
 
+With those rows removed, a second whole run with ``--record`` on the same
+layout gave the verdict below and wrote the top's row of ``runs/signoff.csv``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  design       14 of 14 items passed, 57 s
+    PASS  crossings    7 of 7 items passed, 67 s
+    PASS  equiv        6 of 6 items passed, 87 s
+    OPEN  electrical   11 of 13 items passed, 137 s
+    PASS  parasitics   3 of 3 items passed, 140 s
+    PASS  slack        42 of 42 items passed, 142 s
+    PASS  corners      11 of 11 items passed, 142 s
+    PASS  grid         7 of 7 items passed, 174 s
+    PASS  macros       7 of 7 items passed, 274 s
+    OPEN  clocks       13 of 16 items passed, 325 s
+    PASS  constrained  19 of 19 items passed, 325 s
+    PASS  exceptions   3 of 3 items passed, 325 s
+    PASS  sdc          21 of 21 items passed, 326 s
+    PASS  bench        15 of 15 items passed, 328 s
+    PASS  rtl          6 of 6 items passed, 329 s
+    PASS  power        4 of 4 items passed, 370 s
+    PASS  gatesim      22 of 22 items passed, 373 s
+    PASS  coverage     3 of 3 items passed, 397 s
+    PASS  lvs          7 of 7 items passed, 440 s
+    PASS  routing      6 of 6 items passed, 560 s
+    PASS  ir           2 of 2 items passed, 601 s
+    PASS  mutants      2 of 2 items passed, 918 s
+    PASS  drc          3 of 3 items passed, 1580 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF OPEN mlse_top (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 What is left
 ------------
 
