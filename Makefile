@@ -15,9 +15,9 @@ include flow/top.mk
 
 all: views
 
-# Hand-off views: both levels' GDS, netlists and parasitics, the tile's LEF and
+# Hand-off views: the tile's final and the top's ECO GDS, netlists and parasitics, the tile's LEF and
 # Liberty at SS, TT and FF; the constraints by mode stand in constraints/
-views: tile-final top-final
+views: tile-final top-eco
 
 # Landing checks (the README's test command)
 check:
