@@ -31,10 +31,10 @@ tile_synth_inputs = rtl/mlse_tile.f $(shell cat rtl/mlse_tile.f 2>/dev/null) too
 tile_floorplan_inputs = $(TILE_OUT)/synth.v $(TILE_COMMON) $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/pdn.tcl
 tile_place_inputs = $(TILE_OUT)/2_floorplan.odb $(TILE_COMMON) $(TILE_FLOW)/place.tcl
 tile_cts_inputs = $(TILE_OUT)/3_place.odb $(TILE_COMMON) $(TILE_FLOW)/clock.tcl
-tile_route_inputs = $(TILE_OUT)/4_cts.odb $(TILE_COMMON) $(TILE_FLOW)/route.tcl
+tile_route_inputs = $(TILE_OUT)/4_cts.odb $(TILE_COMMON) $(TILE_FLOW)/route.tcl tools/layout_hooks.tcl
 tile_final_inputs = $(TILE_OUT)/5_route.odb $(TILE_COMMON) $(TILE_FLOW)/finish.tcl flow/lib/stream_gds.py
 tile_views_inputs = $(TILE_OUT)/6_final.odb $(TILE_COMMON) $(TILE_FLOW)/views.tcl
-tile_eco_inputs = $(TILE_OUT)/6_final.odb $(TILE_COMMON) $(TILE_FLOW)/eco.tcl $(wildcard $(TILE_ECO_SPEF)/*.spef)
+tile_eco_inputs = $(TILE_OUT)/6_final.odb $(TILE_COMMON) $(TILE_FLOW)/eco.tcl tools/layout_hooks.tcl $(wildcard $(TILE_ECO_SPEF)/*.spef)
 
 # $(call stream_tile,STAGE): STAGE.def to STAGE.gds with the kit's cell layouts
 stream_tile = $(STREAM) -rd def_file=$(TILE_OUT)/$(1).def -rd gds=$(TILE_OUT)/$(1).gds -rd lyt=$(ASAP7)/KLayout/asap7.lyt \

@@ -1,6 +1,7 @@
 # mlse_tile ECO: incremental repair of the routed tile
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir .. tools layout_hooks.tcl]
 open_stage 6_final 1
 
 # Parasitics
@@ -99,7 +100,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
 
     global_route -end_incremental
     detailed_route -output_drc $::env(FLOW_OUT)/reports/eco_drc.rpt -droute_end_iter 64
-    check_wiring
+    wiring_faults
 
     filler_placement $fill_cells
     global_connect

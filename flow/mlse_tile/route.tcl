@@ -1,6 +1,7 @@
 # mlse_tile routing on M2 to M5
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir .. tools layout_hooks.tcl]
 open_stage 4_cts 1
 
 set_global_routing_layer_adjustment M2-M5 0.25
@@ -13,7 +14,7 @@ detailed_placement
 global_route
 
 detailed_route -output_drc $::env(FLOW_OUT)/reports/route_drc.rpt -droute_end_iter 64
-check_wiring
+wiring_faults
 
 save_stage 5_route
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
