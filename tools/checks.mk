@@ -6,6 +6,7 @@ CHECKS_THREADS ?= 3
 CHECKS_TIMEOUT ?= 3600
 CHECKS_SIM ?= poppy
 CHECKS_PNR ?= laypnr
+CHECKS_EXTRACT ?= openroad
 CHECKS_TILE_OUT ?= build/mlse_tile
 CHECKS_TOP_OUT ?= build/mlse_top
 CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_OUT)/6_final.v
@@ -47,7 +48,7 @@ CHECKS_SHELL = \
         spef=$(CHECKS_DIR)/spef/$$1.spef; mkdir -p $(CHECKS_DIR)/spef; \
         [ -s $$spef ] && [ $$spef -nt $$2 ] && return 0; \
         CHECK_THREADS=$(CHECKS_THREADS) CHECK_DEF=$$2 CHECK_BLOCK_LEFS="$$3" CHECK_SPEF=$$spef.new \
-            timeout $(CHECKS_TIMEOUT) $(CHECKS_PNR) -exit scripts/flat_timing_extract.tcl > $(CHECKS_DIR)/spef/$$1.log 2>&1 \
+            timeout $(CHECKS_TIMEOUT) $(CHECKS_EXTRACT) -exit scripts/flat_timing_extract.tcl > $(CHECKS_DIR)/spef/$$1.log 2>&1 \
             && [ -s $$spef.new ] && mv $$spef.new $$spef \
             || { echo "$$name: FAIL no parasitics of $$1 ($(CHECKS_DIR)/spef/$$1.log)"; exit 1; }; \
     }
@@ -98,6 +99,10 @@ slvt-share:
 	exit $$failed
 
 # Flat timing and boundary skew, both levels' netlists with their own extraction
+# Both levels are extracted by OpenROAD's extractor, which sign-off also
+# uses, so that flat and hierarchical timing read the same wires. laypnr's
+# extractor read up to 10% more capacitance on the top's long wires, which
+# took 57 ps from one path's setup slack.
 CHECKS_FLAT_ENV = CHECK_THREADS=$(CHECKS_THREADS) CHECK_TILE_NETLIST=$(CHECKS_TILE_NETLIST) \
     CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TILE_SPEF=$(CHECKS_DIR)/spef/mlse_tile.spef \
     CHECK_TOP_SPEF=$(CHECKS_DIR)/spef/mlse_top.spef
