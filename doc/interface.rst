@@ -75,6 +75,13 @@ cycles 128 to 135. A ``smp_valid`` low before the block's last sample has
 arrived drops the block: no LLR word and no tuple follow. While ``rst`` is
 high the tile drives all outputs low and ignores its inputs.
 
+The ``smp_first`` pulses of one tile come at least 16 L / 24 = 128 cycles
+apart, rounded down at other block lengths (specification, sections Windows
+and the schedule, and Stop and restart). A dropped block does not count: after
+a drop the next ``smp_first`` may come sooner, and it must then be 128 cycles
+or more after the start before the dropped one. The tile asserts this spacing
+(``start_spacing`` in ``tile_capture``).
+
 Register map
 ------------
 

@@ -201,6 +201,30 @@ module tile_capture
 
   store_overwrite: assert property (@(posedge clk) disable iff (!checks_armed) !protected_write);
   capture_overlap: assert property (@(posedge clk) disable iff (!checks_armed) !(block_start && capturing));
+
+  // block start spacing
+  // A dropped block gives its start back, as it gives back its ring windows,
+  // because a restart may send the same block to this tile a few cycles later.
+  localparam int START_SPACING = 16 * BLOCK_LEN / LANES;
+
+  longint unsigned cycle = 0;
+  longint unsigned earliest_start;
+  longint unsigned earliest_before_start;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst) begin
+      earliest_start <= 0;
+      earliest_before_start <= 0;
+    end else if (block_start) begin
+      earliest_before_start <= earliest_start;
+      earliest_start <= cycle + START_SPACING;
+    end else if (block_drop) begin
+      earliest_start <= earliest_before_start;
+    end
+  end
+
+  start_spacing: assert property (@(posedge clk) disable iff (!checks_armed) block_start |-> cycle >= earliest_start);
 `endif
 
 endmodule

@@ -95,7 +95,9 @@ at the drop, and a block resent after it loads its own set before its first
 read. In the top the distributor keeps that spacing for every tile under any
 input. In the tile bench no specified input is closer. The check's mutated
 tile netlist with mutant 113 also passed a scratch case with new level sets
-every block at 113 cycles, the closest that the tile's own assertions accept.
+every block at 113 cycles, the closest that the tile's own assertions accepted
+at the time. The tile now asserts the spacing of 128 cycles (section Block
+start spacing below), so such a case stops on the assertion.
 
 **106, the tag register.** ``back_tag`` then follows ``pending_tag``, and the
 tuple register takes it one cycle before the tuple leaves, at age 127. The
@@ -105,7 +107,10 @@ carries the same number and therefore the same tag. The margin is two cycles.
 A tile-only case with blocks 113 to 127 cycles apart would show this mutant
 (a hand copy failed at 113, 114 and 116 and passed at 128), but the
 specification gives no tile spacing below 16 L / 24, so such a case would test
-behaviour that it does not promise.
+behaviour that it does not promise. The tile's assertion ``start_spacing`` now
+stops every run that brings two block starts closer than 128 cycles, so the
+two cycles of margin are held by the assertion. The mutant itself still
+survives, because no specified input shows it.
 
 **92 and 108, the base of a resent block.** ``current_base`` is read only at a
 drop, where it gives ``next_base`` back so that the resent block reuses the
@@ -125,6 +130,42 @@ a cycle with ``rst`` high, so ``word_valid`` is 0 and ``block_start`` is 0 in
 both designs. This is an induction of one step. The check's own proof did not
 run at the top ("survivors were not tried for differences that no output uses:
 the design is too large").
+
+Block start spacing
+-------------------
+
+The specification gives 16 L / 24 = 128 cycles between two blocks of one
+tile, but the tile's assertions let two block starts come as close as 113
+cycles, the end of the forward work. ``tile_capture`` now asserts the
+specified spacing (``start_spacing``), computed from ``BLOCK_LEN``. A dropped
+block gives its start back, as it gives back its ring windows, so a block that
+a restart sends again is measured from the start before the dropped one.
+
+To see the assertion fail we copied the case ``tile_min_spacing`` into a
+scratch folder and took out line 100 of its tile stimulus and expectation, a
+word between the last sample of block 0 and the start of block 1, with the
+tile line count in ``case.hex`` lowered by one. Block 1 then starts 127 cycles
+after block 0. The tile bench stops at that start::
+
+    Vmlse_tile_tb +test=spacing +cases=SCRATCH +case=tile_spacing_127 +period_ns=0.931
+    [135000] %Error: tile_capture.sv:227: Assertion failed in mlse_tile_tb.dut.u_capture.start_spacing: 'assert' failed.
+
+=============================================== ============================ ========================
+run                                             RTL before                   RTL with ``start_spacing``
+=============================================== ============================ ========================
+``tile_min_spacing`` copy, blocks 127 apart     BENCH PASS (147 LLR words,   stops on ``start_spacing``
+                                                17 tuples)
+tile bench, five runs                           not run again                pass
+top bench, eleven runs                          not run again                pass
+=============================================== ============================ ========================
+
+The give-back matters in ``gap_busy``, where tile 0 gets a new ``smp_first``
+three cycles after a start whose block it dropped. A scratch copy of the
+assertion without the give-back stopped that run of the tile bench on
+``start_spacing``. The assertion sits in the code that synthesis leaves out,
+and a synthesis of the tile with it wrote the same netlist as the flow's
+(same SHA-256).
+The tile's sign-off checks of design, bench and coverage passed with it.
 
 Figures
 -------
@@ -153,5 +194,7 @@ Open
 
 The survivors above that no input shows stay survivors in the check's count,
 which replaces a mutant only when its own proof settles it. At the top that
-proof does not run. The two-cycle margin of the tag register (106) and the
-tile's spacings between 113 and 127 cycles are not covered by any run.
+proof does not run. Spacings below 128 cycles, and with them the two-cycle
+margin of the tag register (106), are now stopped by the tile's own assertion
+in every run of both benches. The mutant check was not run again after the
+assertion was added, so the figures above are those of the runs named there.
