@@ -14,7 +14,7 @@ TILE_COMMON := $(TILE_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl $(
 TILE_ENV = FLOW_OUT=$(TILE_OUT) FLOW_NETLIST=$(TILE_OUT)/synth.v FLOW_SDC=$(TILE_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
 .PHONY: tile-synth-trial top-synth-trial tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-early \
-    tile-eco tile-eqcheck tile-picture flow-force
+    tile-eco tile-equivalence tile-picture flow-force
 
 tile-synth: $(TILE_OUT)/synth.v
 tile-floorplan: $(TILE_OUT)/2_floorplan.odb
@@ -124,7 +124,7 @@ tile-early: $(TILE_OUT)/3_place.odb
 
 # Equivalence of the placed netlist, scan stitched, with the RTL
 TILE_EQ_NETLIST ?= $(TILE_OUT)/3_place.v
-tile-eqcheck: $(TILE_OUT)/3_place.v
+tile-equivalence: $(TILE_OUT)/3_place.v
 	$(call equivalence,mlse_tile,rtl/mlse_tile.f,$(TILE_EQ_NETLIST),$(TILE_OUT)/stages,build/tile_eq)
 
 # Picture of the final tile, kept in the documents

@@ -55,7 +55,7 @@ signoff_step tile_function signoff/mlse_tile.toml --only lock,design,bench,cover
 signoff_step top_function signoff/mlse_top.toml --only lock,design,bench,coverage,mutants
 step latency make --no-print-directory bench-latency
 step tile_place make --no-print-directory tile-place
-step tile_equivalence make --no-print-directory tile-eqcheck
+step tile_equivalence make --no-print-directory tile-equivalence
 step tile_floorplan make --no-print-directory tile-check
 signoff_step tile_early signoff/mlse_tile.toml --early build/mlse_tile/3_place.def
 step top_synth make --no-print-directory top-synth
