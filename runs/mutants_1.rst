@@ -196,5 +196,10 @@ The survivors above that no input shows stay survivors in the check's count,
 which replaces a mutant only when its own proof settles it. At the top that
 proof does not run. Spacings below 128 cycles, and with them the two-cycle
 margin of the tag register (106), are now stopped by the tile's own assertion
-in every run of both benches. The mutant check was not run again after the
-assertion was added, so the figures above are those of the runs named there.
+in every run of both benches.
+
+The tile's mutant check ran again on 7abd440, just before the assertion, and
+on the landing checks of a clean clone after it. Both drew the same mutants
+with the same verdicts: 29 of 30 and 19 of 20 in control, with 113 drawn
+again and surviving, where the row for ``ties`` above has 20 of 20. The top's
+check after the assertion gave 30 of 30 and 15 of 20, as in the table.
