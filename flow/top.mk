@@ -6,7 +6,7 @@ TOP_OUT := build/mlse_top
 TOP_FLOW := flow/mlse_top
 TOP_SDC := constraints/mlse_top_func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/mlse_top.sdc constraints/ocv.sdc
-TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl $(TOP_SDC_FILES)
+TOP_COMMON := $(TOP_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl tools/layout_hooks.tcl $(TOP_SDC_FILES)
 
 # The tile's abstract and timing views, slow and fast
 TOP_TILE_LEF ?= $(TILE_OUT)/mlse_tile.lef

@@ -84,7 +84,7 @@ Routing, in order
    was stopped. The buffers were taken out again.
 
 8. The last run is run 6 with the sample pins 0.08 um back from the notch's
-   edge and ``repair_routed_timing`` for hold after detailed routing. No
+   edge and a repair on extracted routes for hold after detailed routing. No
    violation is left at the sample pins, and the repair on extracted wires
    met hold, but detailed routing stopped at 1,330 violations, 1,204 of them
    in the 25 x 75 um strip right of the corner region (x = 225 to 250 um,

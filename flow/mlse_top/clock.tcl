@@ -13,19 +13,6 @@ estimate_parasitics -placement
 # repeaters to each tile's clock pin through the spine and the channels. The
 # builder then makes only the trees below the spine's and the output stage's
 # taps.
-proc clock_buffer {name master x y input} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {round(round($x / $::site_width) * $::site_width * $::units)}] \
-        [expr {round(round($y / $::row_height) * $::row_height * $::units)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    return $output
-}
-
 # Point at a distance along a path of corner points
 proc path_point {points distance} {
     foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
@@ -81,6 +68,22 @@ foreach x [list 6.0 50.0 95.0 140.0] {
 }
 set hub [clock_buffer clock_hub BUFx16f_ASAP7_75t_L $hub_x $clock_y $net]
 
+# apb_pclk takes the same way in, beside the clk feed. Driven from its pin
+# alone, the wire over the channel left 0.32 ns of slew at the tree's root.
+set apb_port_net [port_net apb_pclk]
+set apb_loads [lmap iterm [$apb_port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+foreach iterm $apb_loads {
+    $iterm disconnect
+}
+set apb_y [expr {[lindex [[[$block findBTerm apb_pclk] getBBox] yCenter]] / double($units)}]
+set apb_net $apb_port_net
+foreach x [list 6.0 50.0 95.0 140.0] {
+    set apb_net [clock_buffer clock_apb_feed_[incr index] BUFx12f_ASAP7_75t_L $x $apb_y $apb_net]
+}
+foreach iterm $apb_loads {
+    $iterm connect $apb_net
+}
+
 # Tile chains
 # Each chain runs from the hub along the channel row to the channel beside
 # the tile's clock pin, then along that channel to the pin. Every chain has
@@ -118,8 +121,9 @@ foreach entry $chains {
 puts [format "clock: %d tile chains of %d repeaters, longest %.0f um" [llength $chains] $chain_stages $longest]
 
 # Output stage
-# The LLR output registers hang on an early branch down the channel below
-# the hub, so that the 440 ps output budget keeps their clock short.
+# The LLR output registers hang on their own branch down the channel below
+# the hub. It is padded later to the input stage's arrival, because the port
+# budgets count from the mean arrival at both stages.
 set output_box [lindex [[$block findRegion output] getBoundaries] 0]
 set output_y [expr {([$output_box yMin] + [$output_box yMax]) / 2.0 / $units}]
 set net $hub
@@ -131,10 +135,39 @@ foreach iterm $output_pins {
     $iterm connect $output_tap
 }
 
-# Spine tap
-set spine_tap [clock_buffer clock_spine BUFx16f_ASAP7_75t_L [expr {$hub_x + 3.0}] [expr {$clock_y + 3.0}] $hub]
+# Spine taps
+# Each stage group gets a tap of its own at the middle of its registers,
+# fed from the hub by repeaters about 50 um apart, so that each can be
+# padded to the tiles' port registers. As one tree over the whole spine, the
+# arms' registers ended 30 ps apart after routing (run 11).
+set group_pins [dict create]
 foreach iterm $spine_pins {
-    $iterm connect $spine_tap
+    dict lappend group_pins [clock_group [[$iterm getInst] getName]] $iterm
+}
+set taps {}
+dict for {group iterms} $group_pins {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] -> x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($units)}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($units)}]
+    set points [list [list $hub_x $clock_y] [list $x $clock_y] [list $x $y]]
+    set length [path_length $points]
+    set stages [expr {max(1, int(ceil($length / $chain_step)))}]
+    set net $hub
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        lassign [path_point $points [expr {$length * $stage / $stages}]] point_x point_y
+        set net [clock_buffer clock_${group}_$stage BUFx12f_ASAP7_75t_L $point_x $point_y $net]
+    }
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    lappend taps [$net getName]
+    puts [format "clock: group %s, %d registers, tap at (%.1f, %.1f) after %d repeaters" $group [llength $iterms] $x $y $stages]
 }
 join_regions
 detailed_placement
@@ -142,13 +175,13 @@ detailed_placement
 # Trees below the taps
 # The builder balances only the registers below each tap. The skew bound
 # keeps the port registers near the mean arrival, to which the port budgets
-# count.
-set apb_net [[[$block findBTerm apb_pclk] getNet] getName]
+# count, and the registers at the tiles' pins near the tiles' own. Built
+# for timing, it spent 36 ps of skew on purpose within the spine.
 set channel_region [$block findRegion channels]
 $channel_region setRegionType INCLUSIVE
-clock_tree_synthesis -max_skew 30 -max_slew 60 -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -no_timing -max_skew 15 -max_slew 60 -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -clk_nets [list [$spine_tap getName] [$output_tap getName] $apb_net]
+    -clk_nets [concat $taps [list [$output_tap getName] [$apb_net getName]]]
 $channel_region setRegionType EXCLUSIVE
 
 # The builder legalizes its buffers before they can join a region, and the
@@ -164,16 +197,22 @@ proc centre_clock_buffers {} {
             set net [[$inst findITerm Y] getNet]
             set xs {}
             set ys {}
+            set leaf 0
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 lassign [$iterm getAvgXY] -> x y
                 lappend xs $x
                 lappend ys $y
+                if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+                    set leaf 1
+                }
             }
             if {[llength $xs] == 0} continue
-            # A root keeps some pull toward its driver.
+            # A root keeps some pull toward its driver. A leaf does not: one
+            # that drove a single far register ended halfway, with 81 ps of
+            # slew at the register (run 14).
             set driver [[[$inst findITerm A] getNet] getFirstOutput]
-            if {$driver ne "NULL" && [llength $xs] < 4} {
+            if {$driver ne "NULL" && !$leaf && [llength $xs] < 4} {
                 lassign [$driver getAvgXY] -> x y
                 lappend xs $x
                 lappend ys $y
@@ -194,33 +233,12 @@ apply_slew_limit
 estimate_parasitics -placement
 
 # Balance
-# The tiles' registers see their clock about one tile insertion (from the
-# tile's Liberty) after the tile's pin. The spine's registers are brought to
-# the same arrival by repeaters in series ahead of the spine's tree.
-proc mean_latency {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    expr {$total / [llength $pins]}
-}
-set tile_clock_pins [lmap iterm $tile_pins {format %s/clk [[$iterm getInst] getName]}]
-set spine_clock_pins [lmap iterm $spine_pins {format %s/[[$iterm getMTerm] getName] [[$iterm getInst] getName]}]
-set spine_driver [[$spine_tap getFirstOutput] getInst]
-for {set pad 0} {$pad < 24} {incr pad} {
-    set tiles_at [expr {[mean_latency $tile_clock_pins] + $tile_clock_insertion}]
-    set spine_at [mean_latency $spine_clock_pins]
-    puts [format "clock: tile registers at %.1f ps, spine registers at %.1f ps" $tiles_at $spine_at]
-    if {$spine_at > $tiles_at - 10.0} break
-    set input [[$spine_driver findITerm A] getNet]
-    [$spine_driver findITerm A] disconnect
-    lassign [$spine_driver getLocation] x y
-    set padded [clock_buffer clock_pad_$pad BUFx2_ASAP7_75t_L [expr {$x / double($units) - 1.0 - 0.5 * $pad}] \
-        [expr {$y / double($units)}] $input]
-    [$spine_driver findITerm A] connect $padded
-    set spine_driver [$block findInst clock_pad_$pad]
-    estimate_parasitics -placement
-}
+# The tiles' port registers see their clock one tile insertion after the
+# tile's pin. The tile chains are padded to the latest pin, the spine's
+# groups to the tiles' port registers, and the output stage to the input
+# stage.
+balance_tile_chains 4_cts -placement
+balance_groups clock -placement
 join_regions
 detailed_placement
 set_dont_touch [get_cells clock_*]

@@ -1,4 +1,4 @@
-# mlse_top ECO: timing repair and router violations on the routed top
+# mlse_top ECO: clock balance, slew and timing repair and router violations on the routed top
 
 source [file join [file dirname [info script]] setup.tcl]
 open_top_stage 6_final 1
@@ -47,215 +47,252 @@ foreach net [violation_nets $::env(FLOW_OUT)/reports/6_final.drc.rpt] {
 }
 puts "eco: 6_final router check names [dict size $reroute] signal nets"
 
-# Cells and nets as routed
+# Cells and nets as routed, before a round of changes
 proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
 }
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set routed_cells [$inst getName] [[$inst getMaster] getName]
-}
-set routed_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set routed_nets [$net getName] [net_pins $net]
+
+proc start_round {} {
+    set block [ord::get_db_block]
+    set ::routed_cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set ::routed_cells [$inst getName] [[$inst getMaster] getName]
+    }
+    set ::routed_nets [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set ::routed_nets [$net getName] [net_pins $net]
+    }
+    reserve_routing_capacity
+    global_route -start_incremental
 }
 
-# Inner corner
-# The gcells at the notch's inner corner lie half outside the die, and the
-# global routes led more wires through them than their tracks hold. The
-# router left shorts there in every start, also with the cells within 2 um
-# moved out, so the capacity round the corner is halved and every net whose
-# guides cross it is routed again.
-set units [$block getDbUnitsPerMicron]
-set root_box [lindex [[$block findRegion root] getBoundaries] 0]
-set corner_x [expr {[$root_box xMax] / double($units)}]
-set corner_y [expr {[$root_box yMax] / double($units)}]
-set reach 1.5
-set corner_boxes [list \
-    [list [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] $corner_y] \
-    [list [expr {$corner_x - $reach}] $corner_y $corner_x [expr {$corner_y + $reach}]]]
-foreach box $corner_boxes {
-    foreach layer {M2 M3 M4 M5 M6 M7} {
-        set_global_routing_region_adjustment $box -layer $layer -adjustment 0.5
+# New and resized cells move, all others stay. Their nets, the nets whose
+# pins changed and the nets named lose their wires and are routed again,
+# and the result is extracted.
+proc end_round {label named} {
+    set block [ord::get_db_block]
+    join_regions
+    set changed [dict create]
+    set added 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::routed_cells $name]} {
+            incr added
+        } elseif {[dict get $::routed_cells $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        dict set changed $name 1
     }
-}
-set x0 [expr {round(($corner_x - $reach) * $units)}]
-set y0 [expr {round(($corner_y - $reach) * $units)}]
-set x1 [expr {round(($corner_x + $reach) * $units)}]
-set y1 [expr {round(($corner_y + $reach) * $units)}]
-set crossing 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            dict set reroute [$net getName] 1
-            incr crossing
-            break
+    set held [lmap inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
+        set inst
+    }]
+    foreach inst $held {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set touched $named
+    foreach name [dict keys $changed] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
         }
     }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $::routed_nets $name] || [dict get $::routed_nets $name] ne [net_pins $net]} {
+            dict set touched $name 1
+        }
+    }
+    set rerouted 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    puts "eco: $label, $added cells added, [expr {[dict size $changed] - $added}] resized, $rerouted nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(FLOW_OUT)/reports/7_eco_$label.drc.rpt -droute_end_iter 64 -spread_off_track \
+        -droute_time_limit 900
+    puts "eco: $label wiring faults [wiring_faults]"
+    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
 }
-if {$crossing == 0} {
-    error "eco: no guides cross the inner corner, the database holds no guides"
-}
-puts "eco: $crossing nets cross the inner corner"
 
+# Clock balance on extracted wires
+# The tree stage balances the chains on estimated wires, and after routing
+# the tiles' clock pins spread over 83 ps (run 13). Here the chains, the
+# spine's groups and the output stage are padded or unpadded on the
+# extracted wires until each lies from 0.3 of a pad early to 0.7 late (a
+# pad's worth measured on the branch once its count has changed), and
+# its pads and last buffer then take the sizes that bring it nearest. A
+# branch is left late rather than early, since only larger pads make up
+# for it, and pads are BUFx2 already. No pad is taken out of a branch that
+# has had one put in here: a branch whose pad is worth more than that window
+# swung between two counts.
+# Pads come and go at the far end of each chain: the hub's own net, routed
+# again, moved other branches by up to 15 ps. All aim at one arrival at the tiles' pins and
+# that plus a tile's insertion at the top's registers, as early as the pads
+# already in place allow.
 remove_fillers
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
-global_route -start_incremental
+set pad_delay 19.0
+set tile_pad_delay 24.0
+proc clock_branches {} {
+    set branches [dict create]
+    foreach pin [get_pins u_tile_*/clk] {
+        dict set branches [get_full_name $pin] [list [get_full_name $pin]]
+    }
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match u_tile_* $name]} continue
+        set group [expr {[string match u_coll.u_output.* $name] ? "output" : [clock_group $name]}]
+        dict lappend branches $group $name
+    }
+    return $branches
+}
 
-# Pins on the left edge's straps
-# The pin placer put the clock's, resets' and APB groups in one run each and
-# so laid some pins across the M6 pairs, which reach the die's edge. Those
-# pins move to the nearest free slot of the pins' own 0.128 um step, 0.3 um
-# clear of both straps of a pair, as the floorplan meant them to be.
-set m6 [[ord::get_db_tech] findLayer M6]
-set die [$block getDieArea]
-set clearance [expr {round(0.3 * $units)}]
-set spans {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box getTechLayer] eq $m6 && [$box xMin] <= [$die xMin]} {
-                lappend spans [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+proc balance_routed_clock {label action} {
+    set block [ord::get_db_block]
+    set branches [clock_branches]
+    set limit -1e9
+    set plan {}
+    dict for {branch pins} $branches {
+        set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion}]
+        set tail [branch_tail [lindex $pins 0]]
+        set pads [lmap inst [branch_chain $tail] {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]
+        set at [mean_latency $pins]
+        set limit [expr {max($limit, $at - $offset - [llength $pads] * $::pad_delay)}]
+        lappend plan [list $branch $pins $offset $tail $pads $at]
+    }
+    set spread {}
+    set changed 0
+    foreach entry $plan {
+        lassign $entry branch pins offset tail pads at
+        set early [expr {$limit + $offset - $at}]
+        set step [expr {[string match u_tile_* $branch] ? $::tile_pad_delay : $::pad_delay}]
+        if {[dict exists $::last_pads $branch] && [dict get $::last_pads $branch] != [llength $pads]} {
+            set measured [expr {($at - [dict get $::last_at $branch]) / ([llength $pads] - [dict get $::last_pads $branch])}]
+            dict set ::branch_step $branch [expr {min(60.0, max(10.0, $measured))}]
+        }
+        if {[dict exists $::branch_step $branch]} {
+            set step [dict get $::branch_step $branch]
+        }
+        dict set ::last_at $branch $at
+        dict set ::last_pads $branch [llength $pads]
+        lappend spread [expr {$at - $offset}]
+        puts [format "eco: %s %-22s %7.1f ps, %d pads, %+.1f ps to the aim" $label $branch [expr {$at - $offset}] \
+            [llength $pads] $early]
+        if {$action eq "size"} {
+            foreach inst [lreverse [concat $pads [list $tail]]] {
+                if {abs([mean_latency $pins] - $limit - $offset) < 1.5} break
+                size_for_arrival $inst $pins [expr {$limit + $offset}]
+            }
+        } elseif {$action ne "pad"} {
+            continue
+        } elseif {$early > 0.3 * $step} {
+            incr changed
+            for {set pad 0} {$pad < max(1, int(round($early / $step)))} {incr pad} {
+                set tail [insert_pad_after $tail clock_${label}_pad_[incr ::pad_count]]
+            }
+        } elseif {$early < -0.7 * $step && [lsearch -glob [lmap pad $pads {$pad getName}] clock_pads_*] < 0} {
+            incr changed
+            foreach pad [lrange [lreverse $pads] 0 [expr {max(1, int(round(-$early / $step))) - 1}]] {
+                remove_pad $pad
             }
         }
     }
+    puts [format "eco: %s, branches at %.1f to %.1f ps (less the tile insertion at the top's registers), aim %.1f ps" \
+        $label [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $limit]
+    return $changed
 }
 
-proc on_strap {spans y0 y1} {
-    foreach span $spans {
-        if {$y1 > [lindex $span 0] && $y0 < [lindex $span 1]} {
-            return 1
-        }
-    }
-    return 0
+set pad_count 0
+set last_at [dict create]
+set last_pads [dict create]
+set branch_step [dict create]
+set named $reroute
+for {set round 1} {$round <= 8} {incr round} {
+    start_round
+    set changed [balance_routed_clock pads_$round pad]
+    end_round pads_$round $named
+    set named {}
+    if {$changed == 0} break
 }
+for {set round 1} {$round <= 2} {incr round} {
+    start_round
+    balance_routed_clock sizes_$round size
+    end_round sizes_$round {}
+}
+balance_routed_clock balanced report
 
-set edge_pins {}
-set taken [dict create]
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box getTechLayer] eq $m6 && [$box xMin] <= [$die xMin]} {
-                lappend edge_pins [list $bterm [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                dict set taken [expr {([$box yMin] + [$box yMax]) / 2}] 1
-            }
-        }
-    }
-}
-set pin_step [expr {round(0.128 * $units)}]
-set moved_pins 0
-foreach entry $edge_pins {
-    lassign $entry bterm x0 y0 x1 y1
-    if {![on_strap $spans $y0 $y1]} continue
-    set centre [expr {($y0 + $y1) / 2}]
-    set half [expr {($y1 - $y0) / 2}]
-    set width [expr {$x1 - $x0}]
-    for {set step 1} {$step < 200} {incr step} {
-        set slot NULL
-        foreach candidate [list [expr {$centre - $step * $pin_step}] [expr {$centre + $step * $pin_step}]] {
-            if {![dict exists $taken $candidate] && ![on_strap $spans [expr {$candidate - $half}] [expr {$candidate + $half}]]} {
-                set slot $candidate
-                break
-            }
-        }
-        if {$slot ne "NULL"} break
-    }
-    if {$slot eq "NULL"} {
-        error "eco: no free slot near pin [$bterm getName]"
-    }
-    dict unset taken $centre
-    dict set taken $slot 1
-    place_pin -pin_name [$bterm getName] -layer M6 -placed_status \
-        -location [list [expr {($x0 + $width / 2.0) / $units}] [expr {$slot / double($units)}]] \
-        -pin_size [list [expr {$width / double($units)}] [expr {2.0 * $half / $units}]]
-    puts [format "eco: pin %s from %.3f to %.3f um" [$bterm getName] [expr {$centre / double($units)}] [expr {$slot / double($units)}]]
-    dict set reroute [[$bterm getNet] getName] 1
-    incr moved_pins
-}
-puts "eco: $moved_pins pins moved off the left edge's straps"
+# Slew and timing repair
+# Hold is repaired at FF with 12 ps in hand. With 6 ps, flat timing on
+# OpenROAD's extraction kept 1.9 ps on a scan path between two of the
+# spine's groups, whose taps lie 40 ps apart at FF once they are balanced
+# at SS (run 16).
+set eco_hold_margin 12
 
-# Timing repair
-# No threshold swaps, so that the top's SLVT share stays where routing left
-# it. Hold is repaired at FF to the routing stage's margin.
+# On the extracted wires a few long nets still lead an edge slower than
+# eco_slew_limit to one of their loads. Each such load gets a repeater of
+# its own halfway along, which halves the wire on both sides. repair_design
+# here also buffered nets over the tiles against their neighbours' coupling
+# (9,317 buffers), and the global route then overflowed. No threshold swaps,
+# so that the top's SLVT share stays where routing left it.
+proc split_slow_wires {limit} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set slow {}
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        if {[get_property $pin is_clock] || [get_property $pin slew_max] <= $limit} continue
+        lappend slow $pin
+    }
+    foreach pin $slow {
+        set iterm [$block findITerm [get_full_name $pin]]
+        set driver [[$iterm getNet] getFirstOutput]
+        lassign [$iterm getAvgXY] -> x y
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] -> driver_x driver_y
+        } else {
+            set box [[lindex [[$iterm getNet] getBTerms] 0] getBBox]
+            set driver_x [$box xCenter]
+            set driver_y [$box yCenter]
+        }
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
+            -location [list [expr {($x + $driver_x) / 2.0 / $units}] [expr {($y + $driver_y) / 2.0 / $units}]] \
+            -buffer_name slew_repeater -net_name slew_net
+        $load setDoNotTouch $held
+        puts [format "eco: repeater halfway to %s (%.1f ps)" [get_full_name $pin] [get_property $pin slew_max]]
+    }
+}
+start_round
+split_slow_wires $eco_slew_limit
 repair_timing -setup -setup_margin 10 -skip_vt_swap
-repair_timing -hold -hold_margin 6
-join_regions
-
-# New and resized cells
-set changed [dict create]
-set added 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $routed_cells $name]} {
-        incr added
-    } elseif {[dict get $routed_cells $name] eq [[$inst getMaster] getName]} {
-        continue
-    }
-    dict set changed $name 1
-}
-
-# Only these move.
-set held [lmap inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
-    set inst
-}]
-foreach inst $held {
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Their nets, nets whose pins changed and those named above lose their wires.
-set touched $reroute
-foreach name [dict keys $changed] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
-        dict set touched $name 1
-    }
-}
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "eco: $added cells added, [expr {[dict size $changed] - $added}] resized, $rerouted nets routed again"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_OUT)/reports/7_eco_route.drc.rpt -droute_end_iter 64 -spread_off_track \
-    -droute_time_limit 900
-puts "eco: check_wiring faults [check_wiring]"
+repair_timing -hold -hold_margin $eco_hold_margin
+end_round repair {}
 
 # Repair on extracted wires
 # After the first repair kernel[8] still missed by 11 ps on a carry chain of
 # nine full adders whose last gate drives a long wire. That repair had
 # estimated the wire at -2 ps and stopped there.
-repair_routed_timing -skip_design -setup_margin 5 -hold_margin 6 -repair_args {-skip_vt_swap} \
+repair_extracted_timing -skip_design -setup_margin 5 -hold_margin $eco_hold_margin -repair_args {-skip_vt_swap} \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-droute_end_iter 64 -droute_time_limit 600}
-puts "eco: check_wiring faults after the repair [check_wiring]"
+puts "eco: wiring faults after the repair [wiring_faults]"
 
 # Fill
 filler_placement {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}

@@ -355,6 +355,59 @@ proc with_chains {insts} {
     lsort -unique $result
 }
 
+# Logic whose every load lies in a stage, traced back from the stage's
+# registers. Synthesis names only the registers after their module, and the
+# adaptation's adders, left outside its fence, piled up along its upper edge
+# (1,093 cells in a 10 um band, and 1,251 of the 1,507 tracks of overflow of
+# run 9's global route).
+proc with_logic {insts} {
+    set inside [dict create]
+    foreach inst $insts {
+        dict set inside [$inst getName] 1
+    }
+    set candidates [dict create]
+    set queue [lmap inst $insts {expr {[sequential $inst] ? $inst : [continue]}}]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue inst]
+        foreach input [$inst getITerms] {
+            if {![$input isInputSignal]} continue
+            set net [$input getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set source [$driver getInst]
+            set name [$source getName]
+            if {[dict exists $inside $name] || [dict exists $candidates $name]} continue
+            if {[sequential $source] || [[$source getMaster] isBlock]} continue
+            dict set candidates $name $source
+            lappend queue $source
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach name [dict keys $candidates] {
+            set net [output_net [dict get $candidates $name]]
+            set keep [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0}]
+            if {$keep} {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set load [[$iterm getInst] getName]
+                    if {![dict exists $inside $load] && ![dict exists $candidates $load]} {
+                        set keep 0
+                        break
+                    }
+                }
+            }
+            if {!$keep} {
+                dict unset candidates $name
+                set changed 1
+            }
+        }
+    }
+    concat $insts [dict values $candidates]
+}
+
 # Stage strips are sized for 30% of their rows. At 50% the input strip under
 # the sample pins held 534 cells in 5 um and joined the corner's jam.
 set region_density 0.3
@@ -365,7 +418,7 @@ set stage_members [dict create \
     horizontal_arm [with_chains [members [list $horizontal_stage [dict get $return_paths $horizontal_stage]]]] \
     root [with_chains [members [list $root_path]]] \
     corner [with_chains [members [list $centre_path $corner_stage [dict get $return_paths $corner_stage]]]] \
-    adaptation [with_chains [members [list $adapt_path]]] \
+    adaptation [with_logic [with_chains [members [list $adapt_path]]]] \
     apb [with_chains [members [list u_apb]]]]
 # A strip along a tile edge also takes the halo, and is never narrower than
 # 16 rows, which leaves room for the buffers between its flops.
@@ -541,7 +594,8 @@ set adapt_left [expr {$spine_left + [region_extent vertical_arm [expr {$core_top
 set adapt_width [expr {$notch_x - $adapt_left}]
 set apb_top [expr {$notch_y + max(10.0, [region_extent apb $adapt_width])}]
 stage_region apb [list $adapt_left $notch_y $notch_x $apb_top]
-stage_region adaptation [list $adapt_left $apb_top $notch_x [expr {$apb_top + 120.0}]]
+set adapt_height [expr {max(120.0, [scan_area [dict get $stage_members adaptation]] / $region_density / $adapt_width)}]
+stage_region adaptation [list $adapt_left $apb_top $notch_x [expr {$apb_top + $adapt_height}]]
 stage_region output [list $output_left $core_bottom $output_right $output_top]
 
 # Channels
@@ -595,17 +649,57 @@ foreach name $llr_ports x $llr_x {
 # The clock and the resets enter at the height of the channel between the
 # left band's second and third rows, which leads straight to the inner
 # corner where the clock tree's root stands. APB lies above, scan below.
-set clock_y [expr {$spine_bottom + 0.5 * ($pitch_y - $tile_height)}]
-place_pin -pin_name clk -layer M6 -location [list 0 $clock_y] -force_to_die_boundary
-set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$clock_y + 1}] [expr {$clock_y + 4}]] \
-    -pin_names [get_ports {rst_n apb_pclk apb_presetn}] -group -order
-set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$clock_y + 5}] [expr {$clock_y + 45}]] \
-    -pin_names [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}] -group -order
-set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$clock_y - 25}] [expr {$clock_y - 1}]] \
-    -pin_names [get_ports scan_*] -group -order
+# The M6 supply pairs reach the left edge, and the pin placer laid whole
+# groups across them, so every left-edge pin gets its own slot here: every
+# other M6 track, 0.3 um clear of both straps of a pair.
 set m6_spans [strap_spans $m6_strap_offset [list 0 $m6_pair_step] $m6_strap_pitch $m6_strap_width $die_top]
-place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 2 \
-    -exclude [lmap span $m6_spans {format "left:%.3f-%.3f" [expr {[lindex $span 0] / double($units)}] [expr {[lindex $span 1] / double($units)}]}]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridPatternY 0] m6_origin -> m6_step
+
+proc left_edge_slots {count start} {
+    global m6_spans m6_origin m6_step units
+    set slots {}
+    set track [expr {int(ceil(($start * $units - $m6_origin) / double($m6_step)))}]
+    set track [expr {$track + $track % 2}]
+    while {[llength $slots] < $count} {
+        set y [expr {$m6_origin + $track * $m6_step}]
+        set free 1
+        foreach span $m6_spans {
+            if {$y + 16 > [lindex $span 0] && $y - 16 < [lindex $span 1]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend slots [expr {$y / double($units)}]
+        }
+        incr track 2
+    }
+    return $slots
+}
+
+proc place_left_pins {names start} {
+    set slots [left_edge_slots [llength $names] $start]
+    foreach name $names y $slots {
+        place_pin -pin_name $name -layer M6 -location [list 0 $y] -force_to_die_boundary
+    }
+    return [lindex $slots end]
+}
+
+set clock_y [lindex [left_edge_slots 1 [expr {$spine_bottom + 0.5 * ($pitch_y - $tile_height)}]] 0]
+place_pin -pin_name clk -layer M6 -location [list 0 $clock_y] -force_to_die_boundary
+proc port_names {patterns} {
+    lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]
+}
+place_left_pins {rst_n apb_pclk apb_presetn} [expr {$clock_y + 1}]
+place_left_pins [concat {apb_psel apb_penable apb_pwrite} [port_names {apb_paddr* apb_pwdata* apb_prdata*}] \
+    {apb_pready apb_pslverr}] [expr {$clock_y + 5}]
+place_left_pins [port_names scan_*] [expr {$clock_y - 25}]
+set unplaced [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE" ? [continue] : [$bterm getName]}
+}]
+if {[llength $unplaced] > 0} {
+    error "floorplan: pins without a place: $unplaced"
+}
 
 # Taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -9,8 +9,7 @@ set placement_density 0.35
 
 # The routing stage's reserves, so that the placer's routability pass sees
 # the capacity that the router will have
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+reserve_routing_capacity
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -102,12 +101,81 @@ puts "place: top flops per chain [lmap index [lsort -integer [dict keys $chains]
 
 # Timing-driven placement from there
 global_placement -timing_driven -routability_driven -incremental -density $placement_density
+
+# Tile pin repeaters
+# Every tile input, and every tile output whose net reaches its next cell
+# only after a long wire, gets a repeater beside it in the channel, so that
+# the tiles' pins keep the 150 ps of slew that their port budgets assume
+# while the rest of the top may take more. Repair had put the first repeater
+# of some LLR outputs 125 um away, and after routing 20 tile outputs and 3
+# inputs had over 150 ps. Repair moved or removed such repeaters and
+# buffered the short nets again, so both stay as placed here. Outputs are
+# taken at three fifths of the reach, which leaves room for legalizing in
+# the crowded channels (up to 34 um at four fifths of 30 um), and
+# again after repair and after legalizing, which move the loads of some.
+proc repeat_far_tile_pins {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {round(0.6 * $::tile_pin_reach * $units)}]
+    set repeaters {}
+    set pin_nets {}
+    foreach tile_inst [$block getInsts] {
+        if {![[$tile_inst getMaster] isBlock]} continue
+        set box [$tile_inst getBBox]
+        foreach iterm [$tile_inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+            if {[$net isDoNotTouch]} continue
+            lassign [$iterm getAvgXY] -> x y
+            set nearest 1e12
+            set others [expr {[$iterm isOutputSignal] ? [$net getITerms] : [list [$net getFirstOutput]]}]
+            foreach other $others {
+                if {$other eq $iterm || $other eq "NULL"} continue
+                lassign [$other getAvgXY] -> other_x other_y
+                set nearest [expr {min($nearest, abs($other_x - $x) + abs($other_y - $y))}]
+            }
+            foreach bterm [$net getBTerms] {
+                set nearest [expr {min($nearest, abs([[$bterm getBBox] xCenter] - $x) + abs([[$bterm getBBox] yCenter] - $y))}]
+            }
+            if {$nearest >= 1e12} continue
+            if {[$iterm isOutputSignal] && $nearest <= $reach} continue
+            set driver [$net getFirstOutput]
+            if {[$iterm isInputSignal] && $driver ne "NULL" && [string match tile_pin_repeater* [[$driver getInst] getName]]} continue
+            set side [expr {abs($x - [$box xMax]) < abs($x - [$box xMin]) ? 1.5 : -1.5}]
+            set location [list [expr {$x / double($units) + $side}] [expr {$y / double($units)}]]
+            set pin [format %s/%s [$tile_inst getName] [[$iterm getMTerm] getName]]
+            if {[$iterm isOutputSignal]} {
+                lappend repeaters [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [$net getName] -location $location \
+                    -buffer_name tile_pin_repeater -net_name tile_pin_net]
+            } else {
+                lappend repeaters [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin] \
+                    -location $location -buffer_name tile_pin_repeater -net_name tile_pin_net]
+            }
+            lappend pin_nets [get_nets -of_objects [get_pins $pin]]
+        }
+    }
+    if {[llength $repeaters] > 0} {
+        set_dont_touch $repeaters
+        set_dont_touch $pin_nets
+    }
+    puts "place: [llength $repeaters] tile pin repeaters"
+}
+repeat_far_tile_pins
+join_regions
+
+# Slew is repaired with a fifth of the limit in hand: on run 13's routed
+# wires, three pins of long nets into the output stage read up to 360 ps
+# where the placement's estimate had kept them under 250.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 10
+repeat_far_tile_pins
 join_regions
 detailed_placement
 improve_placement
+repeat_far_tile_pins
+join_regions
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

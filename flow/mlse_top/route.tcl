@@ -3,10 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 open_top_stage 4_cts 1
 
-# A quarter of each layer is kept for detailed routing, as in the tile, but
-# only 10% of M6 and M7, which cross the tiles with few pins to reach.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+reserve_routing_capacity
 global_route -congestion_report_file $::env(FLOW_OUT)/reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_global_route
@@ -29,12 +26,12 @@ global_route
 # tracks miss once a tile is placed on the row grid or mirrored, and the
 # router found no access to 5,894 of them. Tracks may move to the pins.
 detailed_route -output_drc $::env(FLOW_OUT)/reports/route_drc.rpt -droute_end_iter 64 -spread_off_track
-check_wiring
+wiring_faults
 
 # Repair on extracted wires
 # Hold missed by 7 ps after extraction where the global routes' values had
 # met it with 6 ps in hand.
-repair_routed_timing -skip_design -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+repair_extracted_timing -skip_design -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-droute_end_iter 64}
 
 save_stage 5_route

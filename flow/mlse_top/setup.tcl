@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/platform.tcl
 source $flow_dir/lib/scan.tcl
+source [file join $flow_dir .. tools layout_hooks.tcl]
 set_thread_count $::env(FLOW_THREADS)
 
 # Floorplan
@@ -27,18 +28,48 @@ set m7_strap_pitch 5.4
 set m7_strap_offset 2.0
 
 # Clock
-# A tile's own tree, from its clk pin to its registers, in its Liberty at SS
-set tile_clock_insertion 205.0
+# A tile's port registers see their clock this long after its clk pin, late
+# at SS (flat timing of the routed tile inside the top: 206 to 214 ps, mean
+# 210). The tile's Liberty gives 202 to 234 ps over all its registers.
+set tile_clock_insertion 210.0
+
+# Stage groups of the spine that meet the tiles' pins, each on a clock tap
+# of its own; the other registers of clk form the group spine, the output
+# stage aside.
+set clock_groups {
+    vertical {u_dist.u_vertical.* u_coll.u_vertical.*}
+    corner {u_dist.u_corner.* u_coll.u_corner.* u_coll.u_centre.* u_dist.u_root.*}
+    horizontal {u_dist.u_horizontal.* u_coll.u_horizontal.*}
+    adaptation {u_adapt.*}
+}
+
+proc clock_group {name} {
+    dict for {group patterns} $::clock_groups {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $group
+            }
+        }
+    }
+    return spine
+}
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Repair
-# Every net of the top is held to the slew that the tile's inputs were
-# characterized for. Liberty allows twice that, and the long spine-to-tile
-# wires would take it.
-set top_slew_limit 150
+# The tiles' pins are held to the 150 ps that their port budgets assume by a
+# repeater beside each (placement stage). The other nets of the top may take
+# 250 ps, which keeps 70 ps from the Liberty limit: at 150 ps everywhere,
+# slew repair put 11,597 buffers into run 9, a third of the top's cells.
+set tile_pin_slew_limit 150
+set top_slew_limit 250
+set eco_slew_limit 290
+
+# Longest wire from a tile pin to the next cell on its net, in um. A
+# BUFx4f over 40 um of channel wire keeps the pin well under 150 ps.
+set tile_pin_reach 40.0
 
 # Scan
 set scan_chains 16
@@ -171,7 +202,7 @@ proc report_tile_pins {stage} {
         foreach pin [get_pins -of_objects [get_cells u_tile_*] -filter "direction == $direction"] {
             if {[get_property $pin is_clock]} continue
             set slew [get_property $pin slew_max]
-            if {$slew > $::top_slew_limit} {
+            if {$slew > $::tile_pin_slew_limit} {
                 incr over
                 puts $report [format "%-32s %6.1f" [get_full_name $pin] $slew]
             }
@@ -180,7 +211,7 @@ proc report_tile_pins {stage} {
                 set worst_pin [get_full_name $pin]
             }
         }
-        puts [format "figure %s tile_%s_slew_ps %.1f %s, %d over %d" $stage $direction $worst $worst_pin $over $::top_slew_limit]
+        puts [format "figure %s tile_%s_slew_ps %.1f %s, %d over %d" $stage $direction $worst $worst_pin $over $::tile_pin_slew_limit]
     }
     close $report
 }
@@ -211,4 +242,293 @@ proc report_clock_pins {stage} {
         }
         puts [format "figure %s clock_%s_slew_ps %.1f %s, arrival %.1f to %.1f ps" $stage $what $worst $worst_pin $early $late]
     }
+}
+
+# Global routing capacity
+# A quarter of each layer is kept for detailed routing, as in the tile, but
+# only 10% of M6 and M7, which cross the tiles with few pins to reach. The
+# gcells at the notch's inner corner lie half outside the die, and the
+# global routes led more wires through them than their tracks hold. The
+# router then left shorts there in every start, so they get half the
+# capacity within 1.5 um of the corner.
+proc reserve_routing_capacity {} {
+    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M6-M7 0.10
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set root_box [lindex [[$block findRegion root] getBoundaries] 0]
+    set x [expr {[$root_box xMax] / double($units)}]
+    set y [expr {[$root_box yMax] / double($units)}]
+    set reach 1.5
+    foreach box [list [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] $y] \
+            [list [expr {$x - $reach}] $y $x [expr {$y + $reach}]]] {
+        foreach layer {M2 M3 M4 M5 M6 M7} {
+            set_global_routing_region_adjustment $box -layer $layer -adjustment 0.5
+        }
+    }
+}
+
+# Clock balance
+# Pads are BUFx2 cells (about 20 ps at SS) in series ahead of a branch's
+# first buffer.
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round(round($x / $::site_width) * $::site_width * $units)}] \
+        [expr {round(round($y / $::row_height) * $::row_height * $units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# The tree's cells are dont_touch once the tree stands, which also bars
+# their pins from being connected anew, so a pad lifts it while it connects.
+proc insert_pad {inst name} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set input [[$inst findITerm A] getNet]
+    [$inst findITerm A] disconnect
+    lassign [$inst getLocation] x y
+    set net [clock_buffer $name BUFx2_ASAP7_75t_L [expr {$x / double($units) - 1.0}] [expr {$y / double($units)}] $input]
+    [$inst findITerm A] connect $net
+    $inst setDoNotTouch $held
+    set pad [[ord::get_db_block] findInst $name]
+    $pad setDoNotTouch $held
+    return $pad
+}
+
+proc remove_pad {pad} {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    $pad setDoNotTouch 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $input
+        $inst setDoNotTouch $held
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+}
+
+# A pad after tail, beside the loads that tail drove. It is a BUFx3, so
+# that sizing can later make it faster or slower.
+proc insert_pad_after {tail name} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set net [[$tail findITerm Y] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] -> x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($units)}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($units)}]
+    set output [clock_buffer $name BUFx3_ASAP7_75t_L $x $y $net]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $output
+        $inst setDoNotTouch $held
+    }
+    set pad [$block findInst $name]
+    $pad setDoNotTouch 1
+    return $pad
+}
+
+# Last cell of the hand-placed trunk ahead of a clock pin, and the trunk
+# from the hub to it
+proc branch_tail {pin} {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set block [ord::get_db_block]
+    set driver [[[$block findNet [get_full_name $net]] getFirstOutput] getInst]
+    while {![string match clock_* [$driver getName]]} {
+        set driver [[[$driver findITerm A] getNet] getFirstOutput]
+        set driver [$driver getInst]
+    }
+    return $driver
+}
+
+proc branch_chain {tail} {
+    set chain {}
+    set inst $tail
+    while {[$inst getName] ne "clock_hub"} {
+        set chain [linsert $chain 0 $inst]
+        set inst [[[$inst findITerm A] getNet] getFirstOutput]
+        set inst [$inst getInst]
+    }
+    return $chain
+}
+
+# The size of inst that brings the mean arrival at pins nearest target
+proc size_for_arrival {inst pins target} {
+    if {[string match *_pad_* [$inst getName]]} {
+        set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+    } else {
+        set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set best [[$inst getMaster] getName]
+    set best_error [expr {abs([mean_latency $pins] - $target)}]
+    foreach master $sizes {
+        replace_cell $inst $master
+        set error [expr {abs([mean_latency $pins] - $target)}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    replace_cell $inst $best
+    $inst setDoNotTouch $held
+}
+
+proc mean_latency {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+# Pads ahead of head until the mean arrival at pins comes within half a pad
+# of target
+proc pad_branch {head pins target prefix estimate} {
+    for {set pad 0} {$pad < 40} {incr pad} {
+        set at [mean_latency $pins]
+        puts [format "clock: %s registers at %.1f ps, target %.1f ps" $prefix $at $target]
+        if {$at > $target - 10.0} break
+        set head [insert_pad $head ${prefix}_pad_$pad]
+        estimate_parasitics $estimate
+    }
+}
+
+# A tile's chain from the buffer after the hub to the one at its clock pin
+proc tile_chain {tile} {
+    set block [ord::get_db_block]
+    set chain {}
+    set net [[[$block findInst $tile] findITerm clk] getNet]
+    while {1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {[$driver getName] eq "clock_hub"} break
+        set chain [linsert $chain 0 $driver]
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# Each chain is padded to the latest unpadded one, with the pad's delay
+# measured after the first round. The buffer at each tile pin then takes the
+# size that brings its pin nearest, for the last few ps.
+proc balance_tile_chains {stage estimate} {
+    set block [ord::get_db_block]
+    set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+    set pad_delay 20.0
+    set reference ""
+    for {set round 0} {$round < 6} {incr round} {
+        set arrivals [dict create]
+        foreach tile $tiles {
+            dict set arrivals $tile [get_property [get_pins $tile/clk] arrival_max_rise]
+        }
+        if {$reference eq ""} {
+            set reference [lindex [lsort -real -stride 2 -index 1 -decreasing $arrivals] 0]
+        } else {
+            set moved {}
+            foreach tile $tiles {
+                if {[dict get $added $tile] > 0} {
+                    lappend moved [expr {([dict get $arrivals $tile] - [dict get $before $tile]) / [dict get $added $tile]}]
+                }
+            }
+            if {[llength $moved] > 0} {
+                set pad_delay [expr {[tcl::mathop::+ {*}$moved] / [llength $moved]}]
+            }
+        }
+        set target [dict get $arrivals $reference]
+        puts [format "clock: %s round %d, tile pins at %.1f to %.1f ps, target %.1f ps, pad %.1f ps" $stage $round \
+            [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target $pad_delay]
+        set before $arrivals
+        set added [dict create]
+        set changed 0
+        foreach tile $tiles {
+            dict set added $tile 0
+            set head [lindex [tile_chain $tile] 0]
+            set early [expr {$target - [dict get $arrivals $tile]}]
+            if {$early > $pad_delay / 2} {
+                set count [expr {max(1, int(round($early / $pad_delay)))}]
+                for {set pad 0} {$pad < $count} {incr pad} {
+                    set head [insert_pad $head clock_${tile}_pad_${stage}_${round}_$pad]
+                }
+                dict set added $tile $count
+                incr changed
+            } elseif {$early < -$pad_delay / 2 && [string match *_pad_* [$head getName]]} {
+                remove_pad $head
+                incr changed
+            }
+        }
+        if {$changed == 0} break
+        estimate_parasitics $estimate
+    }
+    set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set pads 0
+    foreach tile $tiles {
+        set chain [tile_chain $tile]
+        incr pads [llength [lmap inst $chain {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]]
+        set last [lindex $chain end]
+        set best [[$last getMaster] getName]
+        set best_error [expr {abs([get_property [get_pins $tile/clk] arrival_max_rise] - $target)}]
+        set held [$last isDoNotTouch]
+        $last setDoNotTouch 0
+        foreach master $sizes {
+            replace_cell $last $master
+            set error [expr {abs([get_property [get_pins $tile/clk] arrival_max_rise] - $target)}]
+            if {$error < $best_error} {
+                set best $master
+                set best_error $error
+            }
+        }
+        replace_cell $last $best
+        $last setDoNotTouch $held
+    }
+    set arrivals [lmap tile $tiles {get_property [get_pins $tile/clk] arrival_max_rise}]
+    puts [format "clock: %s tile pins at %.1f to %.1f ps after sizing, %d pads in the chains" $stage \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $pads]
+}
+
+# The spine's groups padded to the tiles' port registers, and the output
+# stage to the input stage. Pads of a group stand ahead of its first
+# repeater.
+proc balance_groups {prefix estimate} {
+    set block [ord::get_db_block]
+    set register_pins [lmap pin [all_registers -clock clk -clock_pins] {
+        expr {[string match u_tile_* [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
+    }]
+    set tile_pins [lmap pin [get_pins u_tile_*/clk] {get_full_name $pin}]
+    set target [expr {[mean_latency $tile_pins] + $::tile_clock_insertion}]
+    set pins [dict create]
+    foreach pin $register_pins {
+        if {[string match u_coll.u_output.* $pin]} continue
+        dict lappend pins [clock_group $pin] $pin
+    }
+    dict for {group group_pins} $pins {
+        pad_branch [$block findInst clock_${group}_1] $group_pins $target ${prefix}_$group $estimate
+    }
+    set output_head [lindex [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[regexp {^clock_output_[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}
+    }]] 0]
+    set output_pins [lmap pin $register_pins {expr {[string match u_coll.u_output.* $pin] ? $pin : [continue]}}]
+    set input_pins [lmap pin $register_pins {expr {[string match u_dist.u_input.* $pin] ? $pin : [continue]}}]
+    pad_branch [$block findInst $output_head] $output_pins [mean_latency $input_pins] ${prefix}_output $estimate
 }
