@@ -244,6 +244,75 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_sides [expr {[llength $misplaced] == 0}] "pins by side {$sides}, [llength $misplaced] misplaced [lrange $misplaced 0 3]"
 
+# Pins off the left edge's straps
+# A pin within 0.3 um of an M6 strap that reaches the left edge shorts to it
+# or blocks its access.
+set spans {}
+foreach net {VDD VSS} {
+    set db_net [$block findNet $net]
+    if {$db_net eq "NULL"} continue
+    foreach swire [$db_net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6" && [microns [$box xMin]] <= $left + 0.1} {
+                lappend spans [list [expr {[microns [$box yMin]] - 0.3}] [expr {[microns [$box yMax]] + 0.3}]]
+            }
+        }
+    }
+}
+set on_straps {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[microns [$box xMin]] > $left + 0.1} continue
+            foreach span $spans {
+                if {[microns [$box yMax]] > [lindex $span 0] && [microns [$box yMin]] < [lindex $span 1]} {
+                    lappend on_straps [$bterm getName]
+                    break
+                }
+            }
+        }
+    }
+}
+verdict pins_off_straps [expr {[llength $spans] > 0 && [llength $on_straps] == 0}] \
+    "[llength $spans] M6 straps at the left edge, [llength $on_straps] pins within 0.3 um of one [lrange $on_straps 0 3]"
+
+# Tile pin reach
+# Every tile output but the clock's reaches a cell on its net within
+# tile_pin_reach, and every tile input its driver, so that no tile pin drives
+# or is driven through a long wire.
+if {![regexp "\nset tile_pin_reach (\\S+)" $text -> reach]} {
+    verdict tile_pin_reach 0 "tile_pin_reach not found in $settings"
+} else {
+    set far {}
+    set pins 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+            lassign [$iterm getAvgXY] -> x y
+            set nearest 1e12
+            set others [expr {[$iterm isOutputSignal] ? [$net getITerms] : [list [$net getFirstOutput]]}]
+            foreach other $others {
+                if {$other eq $iterm || $other eq "NULL"} continue
+                lassign [$other getAvgXY] -> other_x other_y
+                set nearest [expr {min($nearest, abs($other_x - $x) + abs($other_y - $y))}]
+            }
+            foreach bterm [$net getBTerms] {
+                set nearest [expr {min($nearest, abs([[$bterm getBBox] xCenter] - $x) + abs([[$bterm getBBox] yCenter] - $y))}]
+            }
+            if {$nearest >= 1e12} continue
+            incr pins
+            if {[microns $nearest] > $reach} {
+                lappend far [format "%s/%s %.1f um" [$inst getName] [[$iterm getMTerm] getName] [microns $nearest]]
+            }
+        }
+    }
+    verdict tile_pin_reach [expr {$pins > 0 && [llength $far] == 0}] \
+        "$pins connected tile pins, [llength $far] with no cell within $reach um [lrange $far 0 2]"
+}
+
 # Routing and supply layers
 set max_layer [$block getMaxRoutingLayer]
 set max_name [expr {$max_layer > 0 ? [[[ord::get_db_tech] findRoutingLayer $max_layer] getName] : "unset"}]
