@@ -72,13 +72,16 @@ set classes {
     remap           "setup repair remap*"
     load_slew       "slew repair load_slew*"
     max_length      "wire repair max_length*"
+    tile_pin        "tile pin repeaters tile_pin_repeater*"
+    slew_split      "slew repeaters slew_repeater*"
     taps            "taps TAP_TAPCELL_ROW_*"
     endcaps         "endcaps PHY_EDGE_ROW_*"
     fill            "fill FILLER_* (FILLER*)"
     decap           "decap FILLER_* (DECAP*)"
 }
-set top_classes {registers logic input output tie trunk clkbuf clock_other hold rebuffer remap load_slew max_length}
-set repair_classes {hold rebuffer remap load_slew max_length}
+set top_classes {registers logic input output tie trunk clkbuf clock_other hold rebuffer remap load_slew max_length tile_pin
+    slew_split}
+set repair_classes {hold rebuffer remap load_slew max_length tile_pin slew_split}
 set groups {
     smp             "to tile inputs smp_*"
     lvl             "to tile inputs lvl_*"
@@ -159,6 +162,12 @@ proc classify {inst} {
         if {[regexp "^${prefix}\\d+\$" $name]} {
             return $prefix
         }
+    }
+    if {[regexp {^tile_pin_repeater\d+$} $name]} {
+        return tile_pin
+    }
+    if {[regexp {^slew_repeater\d+$} $name]} {
+        return slew_split
     }
 
     # The tie cells split off a register's constant input carry the
