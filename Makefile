@@ -23,14 +23,17 @@ views: tile-final top-eco
 check:
 	bash scripts/check.sh
 
-# Full sign-off of both levels, tile first
+# Full sign-off of both levels, tile first, then the project's own checks
+# on the same layouts (SIGNOFF_FLAGS=--record writes signoff.csv)
+SIGNOFF_FLAGS ?=
+
 signoff-tile: tile-final
-	signoff run signoff/mlse_tile.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/mlse_tile.toml
 
 signoff-top: top-eco signoff-tile
-	signoff run signoff/mlse_top.toml
+	signoff run $(SIGNOFF_FLAGS) signoff/mlse_top.toml
 
-signoff: signoff-tile signoff-top own-checks
+signoff: signoff-tile signoff-top own-checks tile-check top-check bench-latency
 
 # Bump feed points for the top's sign-off, written by its floorplan
 top-power-sources: top-floorplan
