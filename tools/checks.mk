@@ -6,7 +6,6 @@ CHECKS_THREADS ?= 3
 CHECKS_TIMEOUT ?= 3600
 CHECKS_SIM ?= poppy
 CHECKS_PNR ?= laypnr
-CHECKS_EXTRACT ?= openroad
 CHECKS_TILE_OUT ?= build/mlse_tile
 CHECKS_TOP_OUT ?= build/mlse_top
 CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_OUT)/6_final.v
@@ -24,8 +23,8 @@ CHECKS_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 # Shell functions of every recipe below: need FILES fails on a missing input,
 # check LOG COMMAND runs a command under the time-out and prints the last
-# CHECK line of its log, models writes the kit's cell models for the L and SL
-# flavours, and extract LEVEL DEF LEFS brings that level's SPEF up to date.
+# CHECK line of its log, and models writes the kit's cell models for the L and
+# SL flavours.
 CHECKS_SHELL = \
     need() { for file in "$$@"; do [ -e "$$file" ] || { echo "$$name: FAIL missing $$file"; exit 1; }; done; }; \
     check() { \
@@ -43,14 +42,6 @@ CHECKS_SHELL = \
         sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CHECKS_DIR)/cells/kit_R.v > $(CHECKS_DIR)/cells/asap7_L.v; \
         sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' \
             $(CHECKS_DIR)/cells/kit_R.v > $(CHECKS_DIR)/cells/asap7_SL.v; \
-    }; \
-    extract() { \
-        spef=$(CHECKS_DIR)/spef/$$1.spef; mkdir -p $(CHECKS_DIR)/spef; \
-        [ -s $$spef ] && [ $$spef -nt $$2 ] && return 0; \
-        CHECK_THREADS=$(CHECKS_THREADS) CHECK_DEF=$$2 CHECK_BLOCK_LEFS="$$3" CHECK_SPEF=$$spef.new \
-            timeout $(CHECKS_TIMEOUT) $(CHECKS_EXTRACT) -exit scripts/flat_timing_extract.tcl > $(CHECKS_DIR)/spef/$$1.log 2>&1 \
-            && [ -s $$spef.new ] && mv $$spef.new $$spef \
-            || { echo "$$name: FAIL no parasitics of $$1 ($(CHECKS_DIR)/spef/$$1.log)"; exit 1; }; \
     }
 
 .PHONY: own-checks scan-flush-tile scan-flush-top xreset-netlist-tile xreset-netlist-top flat-timing slvt-share \
@@ -98,21 +89,25 @@ slvt-share:
 	check $(CHECKS_DIR)/slvt/top.log tclsh scripts/slvt_share.tcl mlse_top $(CHECKS_TOP_DEF) || failed=1; \
 	exit $$failed
 
-# Flat timing and boundary skew, both levels' netlists with their own extraction
-# Both levels are extracted by OpenROAD's extractor, which sign-off also
-# uses, so that flat and hierarchical timing read the same wires. laypnr's
-# extractor read up to 10% more capacitance on the top's long wires, which
-# took 57 ps from one path's setup slack.
+# Flat timing and boundary skew, both levels' netlists with sign-off's own
+# parasitics of each (its folders parasitics/CORNER.spef), so that flat and
+# hierarchical timing read the same wires. With OpenROAD's extraction run
+# here the flat setup slack read 10 ps better than sign-off's on the same
+# top-level path, and with laypnr's 57 ps worse. A SPEF older than its
+# layout's DEF fails the check: sign-off of that layout comes first.
+CHECKS_TILE_PARASITICS ?= build/signoff/mlse_tile/parasitics
+CHECKS_TOP_PARASITICS ?= build/signoff/mlse_top/parasitics
 CHECKS_FLAT_ENV = CHECK_THREADS=$(CHECKS_THREADS) CHECK_TILE_NETLIST=$(CHECKS_TILE_NETLIST) \
-    CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TILE_SPEF=$(CHECKS_DIR)/spef/mlse_tile.spef \
-    CHECK_TOP_SPEF=$(CHECKS_DIR)/spef/mlse_top.spef
+    CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TILE_SPEF=$(CHECKS_TILE_PARASITICS)/$$corner.spef \
+    CHECK_TOP_SPEF=$(CHECKS_TOP_PARASITICS)/$$corner.spef
 
-# A missing top layout leaves no top SPEF, and the runs then fail with the
-# figures that they have.
-CHECKS_FLAT_PREPARE = need $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_DEF) $(CHECKS_TILE_LEF); \
-    extract mlse_tile $(CHECKS_TILE_DEF) ""; \
-    if [ -e $(CHECKS_TOP_DEF) ]; then extract mlse_top $(CHECKS_TOP_DEF) "$(CHECKS_TILE_LEF)"; \
-    else rm -f $(CHECKS_DIR)/spef/mlse_top.spef; fi
+CHECKS_FLAT_PREPARE = need $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_DEF) $(CHECKS_TOP_DEF); \
+    for corner in SS FF; do \
+        for pair in $(CHECKS_TILE_PARASITICS):$(CHECKS_TILE_DEF) $(CHECKS_TOP_PARASITICS):$(CHECKS_TOP_DEF); do \
+            spef=$${pair%%:*}/$$corner.spef; def=$${pair\#*:}; \
+            [ $$spef -nt $$def ] || { echo "$$name: FAIL no sign-off parasitics $$spef newer than $$def"; exit 1; }; \
+        done; \
+    done
 
 flat-timing:
 	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
@@ -134,7 +129,7 @@ boundary-skew:
 
 # Each check on a bad input of its own, made from the current layouts. The
 # target passes when every check fails, for the reason that the input
-# carries. The flat cases take the SPEF files of a flat-timing run.
+# carries. The flat cases take sign-off's SPEF files at SS.
 CHECKS_BAD = $(CHECKS_DIR)/bad
 
 .PHONY: own-checks-bad
@@ -163,13 +158,13 @@ own-checks-bad:
 	sed -E 's/ ((SDFH|INV)x[0-9]+)_ASAP7_75t_L / \1_ASAP7_75t_SL /' $(CHECKS_TILE_DEF) > $(CHECKS_BAD)/slvt.def; \
 	slvt_share() { name=slvt-share check $(CHECKS_BAD)/slvt/tile.log tclsh scripts/slvt_share.tcl mlse_tile $$1; }; \
 	expect "every scan flop and inverter swapped to SLVT" "FAIL mlse_tile SLVT" slvt_share $(CHECKS_BAD)/slvt.def; \
-	need $(CHECKS_TOP_NETLIST) $(CHECKS_DIR)/spef/mlse_tile.spef $(CHECKS_DIR)/spef/mlse_top.spef; \
+	need $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_PARASITICS)/SS.spef $(CHECKS_TOP_PARASITICS)/SS.spef; corner=SS; \
 	flat() { \
 	    name=$$1 $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=SS CHECK_OUT=$(CHECKS_BAD)/$$1 CHECK_TILE_NETLIST=$$2 \
 	        CHECK_TILE_SPEF=$$3 check $(CHECKS_BAD)/$$1/run.log $(CHECKS_PNR) -exit scripts/$${1//-/_}.tcl; \
 	}; \
 	awk '/^\*D_NET/ { count++; drop = count % 2 == 0 } !drop { print } /^\*END/ { drop = 0 }' \
-	    $(CHECKS_DIR)/spef/mlse_tile.spef > $(CHECKS_BAD)/half.spef; \
+	    $(CHECKS_TILE_PARASITICS)/SS.spef > $(CHECKS_BAD)/half.spef; \
 	expect "every second net left out of the tile's SPEF" "[1-9][0-9]* of them in tiles" \
 	    flat flat-timing $(CHECKS_TILE_NETLIST) $(CHECKS_BAD)/half.spef; \
 	sed 's/BUFx12f_ASAP7_75t_L clkbuf_0_clk /HB4xp67_ASAP7_75t_L clkbuf_0_clk /' $(CHECKS_TILE_NETLIST) \
@@ -177,5 +172,5 @@ own-checks-bad:
 	grep -q "HB4xp67_ASAP7_75t_L clkbuf_0_clk " $(CHECKS_BAD)/slow_clock.v \
 	    || { echo "$$name: FAIL no clock root buffer to slow down"; exit 1; }; \
 	expect "a hold buffer as the root of each tile's clock tree" "FAIL func SS worst skew" \
-	    flat boundary-skew $(CHECKS_BAD)/slow_clock.v $(CHECKS_DIR)/spef/mlse_tile.spef; \
+	    flat boundary-skew $(CHECKS_BAD)/slow_clock.v $(CHECKS_TILE_PARASITICS)/SS.spef; \
 	exit $$failed
