@@ -28,6 +28,11 @@ top ECO on run 9     ECO        +4.7      0        +6.2     n/a       0      run
 tile sign-off        final      +59.2     0        +10.3    n/a       0      66.3% of 84.5 um core
 top sign-off run 8   final      +76.9     0        +5.2     n/a       233    see record
 top run 9 + ECO      final      +13.7     0        +5.4     n/a       0      see record
+top routed, run 11   routed     +19.3     0        +6.8     27        0      12.4% of 44,662 um2 rows
+top routed, run 13   routed     +42.8     0        +8.3     15        0      10.8% of 44,662 um2 rows
+top run 14 + ECO     ECO        +15.1     0        +7.7     26        0      12.3% of 44,662 um2 rows
+top run 15 + ECO     ECO        +38.8     0        +7.2     34        0      12.4% of 44,662 um2 rows
+top run 16 + ECO     ECO        +8.2      0        +12.1    30        0      12.5% of 44,662 um2 rows
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -35,8 +40,10 @@ Records: ``synth_block_len.rst`` (cell counts by block length),
 (first full sign-off of the tile, the clock's driver and the hold margin),
 ``mlse_top_placement.rst`` (scan budgets, regions and repeater rows of the
 top), ``mlse_top_clock_route.rst`` (the top's first trees and routes),
-``mlse_top_round3.rst`` (the top's grid, clock trunk and corner) and
-``mlse_top_eco_1.rst`` (the ECO stage on run 9's final database), with the
+``mlse_top_round3.rst`` (the top's grid, clock trunk and corner),
+``mlse_top_eco_1.rst`` (the ECO stage on run 9's final database),
+``mlse_top_cells.rst`` (where the top's cells come from) and
+``mlse_top_closure_1.rst`` (the clock at the tile boundary, runs 11 to 16), with the
 whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
 and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
 Sign-off rows give the command's own figures.
