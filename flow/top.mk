@@ -80,8 +80,9 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/stream_gds.py
 	$(PYTHON_EXE) $(TOP_FLOW)/stream_gds.py $(TOP_OUT)/6_final.def $(TILE_OUT)/6_final.gds $@ \
 	    > $(TOP_OUT)/logs/6_gds.log 2>&1
 
-# ECO round on the final database: timing repair, pins off the edge's straps
-# and the nets that the router's check names routed again.
+# ECO rounds on the final database: clock balance on extracted wires, slow
+# wires split, timing repair, and the nets that the router's check names
+# routed again.
 $(TOP_OUT)/7_eco.odb: $(TOP_OUT)/eco.sum
 	$(TOP_ENV) $(call place_and_route,$(TOP_FLOW)/eco.tcl,$(TOP_OUT)/logs/7_eco.log); \
 	    status=$$?; grep '^eco:' $(TOP_OUT)/logs/7_eco.log; exit $$status
@@ -92,8 +93,8 @@ $(TOP_OUT)/7_eco.gds: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/stream_gds.py
 	$(PYTHON_EXE) $(TOP_FLOW)/stream_gds.py $(TOP_OUT)/7_eco.def $(TILE_OUT)/6_final.gds $@ \
 	    > $(TOP_OUT)/logs/7_gds.log 2>&1
 
-$(TOP_OUT)/mlse_top.png: $(TOP_OUT)/6_final.odb $(TOP_FLOW)/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_OUT)/6_final.def PICTURE=$@ TILE_LEF=$(TOP_TILE_LEF) \
+$(TOP_OUT)/mlse_top.png: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_OUT)/7_eco.def PICTURE=$@ TILE_LEF=$(TOP_TILE_LEF) \
 	    openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_OUT)/logs/picture.log 2>&1
 
 # Floorplan targets of the placed top
