@@ -69,7 +69,9 @@ APB                4.5 ns in    BUFx4_ASAP7_75t_R, 4 fF
 
 Budgets count from the mean clock arrival at the block's port registers. The
 LLR output registers stand beside the ``llr_*`` pins on the bottom edge and
-are fed from an early branch of the clock tree.
+are clocked at the same arrival as the sample input registers, about 590 ps
+after the ``clk`` pin at SS. On run 16 the LLR outputs had 205 ps to spare
+at SS and 18.5 ps of hold at FF against these budgets.
 
 Latency
 -------
