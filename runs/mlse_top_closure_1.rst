@@ -160,8 +160,26 @@ Top's placed cells                      34,049           37,433
 The 440 ps output budget holds with 205 ps to spare at SS and the output
 hold with 18.5 ps at FF, both timed flat on sign-off's SPEF files. The
 figures of run 16 are from its stage logs, the project's checks and the
-partial sign-off runs named above; the whole sign-off of the same flow is
-recorded in ``runs/signoff.csv`` and in the run table.
+partial sign-off runs named above. The whole sign-off follows.
+
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of fc46148
+rebuilt both levels from RTL (the top at six threads, where runs 11 to 16
+used eight) and gave the same top as run 16: its ECO stage logged the same
+balance (421.2 to 431.6 ps) and slacks. It ended::
+
+    SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's DRC took 1,509 s of the run. The own checks that followed all
+passed (flat timing at +20.2 ps setup and +10.8 ps hold on OpenROAD's
+extraction, boundary skew 22.7 and 14.9 ps, scan flush, four-state reset,
+SLVT share 9.95%, both floorplan checks, latency 3 and 3 cycles). Run again
+with sign-off's own SPEF files (commit 8d9e36a), flat timing reads +9.6 ps
+setup at SS and +10.3 ps hold at FF, and boundary skew 18.3 ps at SS and
+16.5 ps at FF. The recorded figures are in ``runs/signoff.csv``.
 
 Open
 ----
@@ -174,6 +192,6 @@ Open
 * The tile pin repeaters add 6,596 cells, which the slew repair saved back
   in part (4,957 against 11,597). No repeater was tried without dont_touch
   once the reason was known.
-* The ECO's slew splitting and the stage's clock balance were run on run
-  14's to 16's databases; their effect on DRC was checked only by the whole
-  sign-off runs.
+* The ECO's slew splitting and clock balance were judged by the stage's
+  own router check and by the one whole sign-off run; runs 14 to 16 had
+  partial sign-off runs only.
