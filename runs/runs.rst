@@ -33,8 +33,8 @@ top routed, run 13   routed     +42.8     0        +8.3     15        0      10.
 top run 14 + ECO     ECO        +15.1     0        +7.7     26        0      12.3% of 44,662 um2 rows
 top run 15 + ECO     ECO        +38.8     0        +7.2     34        0      12.4% of 44,662 um2 rows
 top run 16 + ECO     ECO        +8.2      0        +12.1    30        0      12.5% of 44,662 um2 rows
-tile sign-off, clean final      +59.2     0        +10.3    n/a       0      66.3% of 84.5 um core
-top sign-off, clean  final      +9.6      0        +11.0    n/a       0      see record
+tile clean sign-off  final      +59.2     0        +10.3    n/a       0      66.3% of 84.5 um core
+top clean sign-off   final      +9.6      0        +11.0    n/a       0      see record
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
