@@ -138,3 +138,32 @@ the ``scan_out`` ports and the collector's path into the output stage.
 Clock nets are the nets that the DEF marks as clock nets, a repeater in the
 spine is not a channel repeater, and the clock tree stage has no DEF, so
 its cells first appear at ``5_route``.
+
+The signed-off layout
+---------------------
+
+The same count on the layout of the recorded sign-off run (clean checkout
+of fc46148, ``3_place``, ``5_route`` and ``7_eco``) ended with PASS and gave
+37,433 cells of the top's own. The output stage's clock now sits at the
+input stage's arrival and the ports' hold no longer takes a dozen buffers
+each, while slew repair elsewhere aims at 250 ps and each tile pin has a
+repeater of its own.
+
+====================================  ==============  ===========
+Class                                 run 9 + ECO     signed off
+====================================  ==============  ===========
+synthesized registers and logic       10,255          9,707
+hold repair                           3,182           4,142
+setup repair (rebuffer, remap)        8,309           10,793
+slew repair (load_slew)               11,597          4,957
+wire repair (max_length)              144             507
+tile pin repeaters                    0               6,596
+slew repeaters of the ECO             0               4
+clock trunk and tree                  232             394
+port buffers and ties                 330             333
+top's cells                           34,049          37,433
+====================================  ==============  ===========
+
+The tile pin repeaters took 6,596 cells and the slew target of the other
+nets gave 6,640 back. Hold repair now runs with 12 ps in hand at the ECO
+stage, for flat timing (``runs/mlse_top_closure_1.rst``).
