@@ -146,15 +146,7 @@ foreach iterm $spine_pins {
 }
 set taps {}
 dict for {group iterms} $group_pins {
-    set xs {}
-    set ys {}
-    foreach iterm $iterms {
-        lassign [$iterm getAvgXY] -> x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($units)}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($units)}]
+    lassign [pins_centre $iterms] x y
     set points [list [list $hub_x $clock_y] [list $x $clock_y] [list $x $y]]
     set length [path_length $points]
     set stages [expr {max(1, int(ceil($length / $chain_step)))}]

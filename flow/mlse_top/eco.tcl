@@ -134,18 +134,16 @@ proc end_round {label named} {
 # Clock balance on extracted wires
 # The tree stage balances the chains on estimated wires, and after routing
 # the tiles' clock pins spread over 83 ps (run 13). Here the chains, the
-# spine's groups and the output stage are padded or unpadded on the
-# extracted wires until each lies from 0.3 of a pad early to 0.7 late (a
-# pad's worth measured on the branch once its count has changed), and
-# its pads and last buffer then take the sizes that bring it nearest. A
-# branch is left late rather than early, since only larger pads make up
-# for it, and pads are BUFx2 already. No pad is taken out of a branch that
-# has had one put in here: a branch whose pad is worth more than that window
-# swung between two counts.
-# Pads come and go at the far end of each chain: the hub's own net, routed
-# again, moved other branches by up to 15 ps. All aim at one arrival at the tiles' pins and
-# that plus a tile's insertion at the top's registers, as early as the pads
-# already in place allow.
+# spine's groups and the output stage all aim at one arrival at the tiles'
+# pins, and that plus a tile's insertion at the top's registers, as early
+# as the pads already in place allow. Each branch is padded or unpadded
+# until it lies from 0.3 of a pad early to 0.7 late (a pad's worth measured
+# on the branch once its count has changed), and its pads and last buffer
+# then take the sizes that bring it nearest. Pads come and go at the far
+# end of each branch: pads taken out at the hub's end moved other branches
+# by up to 15 ps, as the hub's net was routed again. No pad is taken out of
+# a branch that has had one put in here, since a branch whose pad is worth
+# more than the window swung between two counts.
 remove_fillers
 set pad_delay 19.0
 set tile_pad_delay 24.0
@@ -164,7 +162,6 @@ proc clock_branches {} {
 }
 
 proc balance_routed_clock {label action} {
-    set block [ord::get_db_block]
     set branches [clock_branches]
     set limit -1e9
     set plan {}
@@ -248,8 +245,9 @@ set eco_hold_margin 12
 # eco_slew_limit to one of their loads. Each such load gets a repeater of
 # its own halfway along, which halves the wire on both sides. repair_design
 # here also buffered nets over the tiles against their neighbours' coupling
-# (9,317 buffers), and the global route then overflowed. No threshold swaps,
-# so that the top's SLVT share stays where routing left it.
+# (9,317 buffers), and the global route then overflowed. Timing is then
+# repaired without threshold swaps, so that the top's SLVT share stays where
+# routing left it.
 proc split_slow_wires {limit} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]

@@ -269,8 +269,8 @@ proc reserve_routing_capacity {} {
 }
 
 # Clock balance
-# Pads are BUFx2 cells (about 20 ps at SS) in series ahead of a branch's
-# first buffer.
+# The tree stage puts BUFx2 pads (about 20 ps at SS) in series ahead of a
+# branch's first buffer, and the ECO stage puts BUFx3 pads after its last.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -283,6 +283,20 @@ proc clock_buffer {name master x y input} {
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output
+}
+
+# Mean position of pins, in um
+proc pins_centre {iterms} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] -> x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($units)}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($units)}]
 }
 
 # The tree's cells are dont_touch once the tree stands, which also bars
@@ -323,18 +337,9 @@ proc remove_pad {pad} {
 # that sizing can later make it faster or slower.
 proc insert_pad_after {tail name} {
     set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
     set net [[$tail findITerm Y] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] -> x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($units)}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($units)}]
+    lassign [pins_centre $loads] x y
     set output [clock_buffer $name BUFx3_ASAP7_75t_L $x $y $net]
     foreach iterm $loads {
         set inst [$iterm getInst]
@@ -404,8 +409,8 @@ proc mean_latency {pins} {
     expr {$total / [llength $pins]}
 }
 
-# Pads ahead of head until the mean arrival at pins comes within half a pad
-# of target
+# Pads ahead of head until the mean arrival at pins comes within 10 ps (half
+# a pad) of target
 proc pad_branch {head pins target prefix estimate} {
     for {set pad 0} {$pad < 40} {incr pad} {
         set at [mean_latency $pins]
@@ -414,20 +419,6 @@ proc pad_branch {head pins target prefix estimate} {
         set head [insert_pad $head ${prefix}_pad_$pad]
         estimate_parasitics $estimate
     }
-}
-
-# A tile's chain from the buffer after the hub to the one at its clock pin
-proc tile_chain {tile} {
-    set block [ord::get_db_block]
-    set chain {}
-    set net [[[$block findInst $tile] findITerm clk] getNet]
-    while {1} {
-        set driver [[$net getFirstOutput] getInst]
-        if {[$driver getName] eq "clock_hub"} break
-        set chain [linsert $chain 0 $driver]
-        set net [[$driver findITerm A] getNet]
-    }
-    return $chain
 }
 
 # Each chain is padded to the latest unpadded one, with the pad's delay
@@ -464,7 +455,7 @@ proc balance_tile_chains {stage estimate} {
         set changed 0
         foreach tile $tiles {
             dict set added $tile 0
-            set head [lindex [tile_chain $tile] 0]
+            set head [lindex [branch_chain [branch_tail $tile/clk]] 0]
             set early [expr {$target - [dict get $arrivals $tile]}]
             if {$early > $pad_delay / 2} {
                 set count [expr {max(1, int(round($early / $pad_delay)))}]
@@ -481,26 +472,11 @@ proc balance_tile_chains {stage estimate} {
         if {$changed == 0} break
         estimate_parasitics $estimate
     }
-    set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
     set pads 0
     foreach tile $tiles {
-        set chain [tile_chain $tile]
+        set chain [branch_chain [branch_tail $tile/clk]]
         incr pads [llength [lmap inst $chain {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]]
-        set last [lindex $chain end]
-        set best [[$last getMaster] getName]
-        set best_error [expr {abs([get_property [get_pins $tile/clk] arrival_max_rise] - $target)}]
-        set held [$last isDoNotTouch]
-        $last setDoNotTouch 0
-        foreach master $sizes {
-            replace_cell $last $master
-            set error [expr {abs([get_property [get_pins $tile/clk] arrival_max_rise] - $target)}]
-            if {$error < $best_error} {
-                set best $master
-                set best_error $error
-            }
-        }
-        replace_cell $last $best
-        $last setDoNotTouch $held
+        size_for_arrival [lindex $chain end] [list $tile/clk] $target
     }
     set arrivals [lmap tile $tiles {get_property [get_pins $tile/clk] arrival_max_rise}]
     puts [format "clock: %s tile pins at %.1f to %.1f ps after sizing, %d pads in the chains" $stage \
