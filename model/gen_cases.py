@@ -32,6 +32,11 @@ RANGE_KERNEL = (-64, 2047, -215, 260, 0, 11, 1)
 RANGE_TRANSITION = 3
 RANGE_SIGMA = 2.5
 
+# resend_stop: gap with a commit, the last stream, and the kernel of the running preload
+STOPPED_GAP = 650
+RESEND_LAST_WORDS = 900
+RESEND_KERNEL = tuple(round(0.9 * h) for h in CHANNEL)
+
 # tile_ties: all-zero and all-one paths free, every other transition on the top rail
 TIE_LEVELS = (0,) + (127,) * 6 + (0,)
 LEAN_LEVELS = (0,) + (127,) * 6 + (8,)
@@ -207,6 +212,51 @@ def gap_busy(params):
     return case
 
 
+def stream_words(params, complete, dropped):
+    """Shortest stream whose first complete blocks decide and whose next dropped blocks start."""
+    words = 1
+    while True:
+        done = sum(1 for i in range(complete + dropped + 1) if params.end_word(i) < words)
+        started = sum(1 for i in range(complete + dropped + 1) if params.start_word(i) < words)
+        if done == complete and started - done == dropped:
+            return words
+        assert done <= complete, f"no stream completes {complete} blocks and drops {dropped}"
+        words += 1
+
+
+def resend_stop(params):
+    case = Case("resend_stop", 1010, "stops while cached level sets are resent, commits in a gap and at a boundary")
+    channel = Channel(CHANNEL, SIGMA, case.seed)
+    complete = 100
+    streams = [
+        (stream_words(params, complete, 2), 1),
+        (stream_words(params, 0, 1), 1),
+        (stream_words(params, 0, 2), 1),
+        (stream_words(params, 1, 1), STOPPED_GAP),
+        (RESEND_LAST_WORDS, 0),
+    ]
+    valids = []
+    for words, gap in streams:
+        valids += [1] * words + [0] * gap
+    case.stimulus = lines_from_channel(channel, valids)
+
+    # The first stream's commit is still held at the gap, where the next commit drops it.
+    gap_line = sum(w + g for w, g in streams[:3]) + streams[3][0]
+    last_start = gap_line + STOPPED_GAP
+    last_first_number = complete + 1
+    line = last_start + 100
+    number_at_line = last_first_number + next(i for i in range(10 ** 6) if params.start_word(i) >= line - last_start)
+    case.commits = [
+        preload(OFF_KERNEL, 1, 5, params.block_len // 2),
+        Commit(1, 100, Bundle(adapt_en=1, mu=4, position=3, preload=1, boundary=last_first_number + 5,
+                              kernel=RANGE_KERNEL)),
+        Commit(2, gap_line + 2, Bundle(adapt_en=1, mu=3, position=7, preload=1, kernel=TRUE_KERNEL)),
+        Commit(1, line, Bundle(adapt_en=1, mu=6, position=params.block_len - 1, preload=1,
+                               boundary=number_at_line + 82, kernel=RESEND_KERNEL)),
+    ]
+    return case
+
+
 def range_ends(params):
     case = Case("range_ends", 1006, "levels at +63.75 and -64.25, h1 at +2047 with a positive update")
     position = params.block_len // 2
@@ -228,6 +278,13 @@ def short(params):
     channel = Channel(CHANNEL, SIGMA, case.seed)
     case.stimulus = lines_from_channel(channel, [1] * 320)
     case.commits = [preload(TRUE_KERNEL, 1, 6, 40)]
+    return case
+
+
+def reset_first(params):
+    case = Case("reset_first", 1011, "short stream in the reset configuration, for the first cycle after a core reset")
+    channel = Channel(CHANNEL, SIGMA, case.seed)
+    case.stimulus = lines_from_channel(channel, [1] * 40)
     return case
 
 
@@ -316,6 +373,8 @@ def build_cases(params):
         gap_busy(params),
         range_ends(params),
         short(params),
+        resend_stop(params),
+        reset_first(params),
         tile_min_spacing(params),
         tile_ties(params),
     ]
@@ -350,6 +409,50 @@ def check_gap_busy(case, params):
     assert min(b - a for a, b in zip(starts, starts[1:])) == 2
     firsts = [b.line for b in tile_zero]
     assert min(b - a for a, b in zip(firsts, firsts[1:])) == 3
+
+
+def check_resend_stop(case, params):
+    blocks = case.top.blocks
+    by_stream = [[b for b in blocks if b.stream == s] for s in range(len(case.top.streams))]
+    assert len(by_stream) == 5
+    assert [b.complete for b in by_stream[0]][-3:] == [True, False, False]
+    oldest = by_stream[0][-2].number
+    for stream, complete in ((1, [False]), (2, [False, False]), (3, [True, False])):
+        assert [b.complete for b in by_stream[stream]] == complete, stream
+        assert [b.number for b in by_stream[stream]] == list(range(oldest, oldest + len(complete)))
+        assert not any(b.first_send for b in by_stream[stream])
+        for block in by_stream[stream]:
+            first = next(b for b in by_stream[0] if b.number == block.number)
+            assert block.levels == first.levels and block.position == first.position
+
+    # the commit in the gap replaces the cached set of the first resend and drops the held bundle
+    resent = by_stream[4][0]
+    dropped_bundle = case.commits[1].bundle
+    between = case.commits[2].bundle
+    assert all(bundle != dropped_bundle for _, bundle in case.top.applied)
+    assert by_stream[4][-1].number > dropped_bundle.boundary
+    assert resent.number == oldest + 1 and not resent.first_send
+    assert resent.levels == level_set(between.kernel) and resent.position == between.position
+    cached = next(b for b in by_stream[0] if b.number == resent.number)
+    assert cached.levels != resent.levels
+
+    # the running preload meets the update released at its boundary's start
+    running = case.commits[3].bundle
+    applied_at, bundle = case.top.applied[-1]
+    assert bundle == running and applied_at == running.boundary - 1
+    start_line = next(b.line for b in blocks if b.number == applied_at)
+    met = [u for u in case.top.updates if u.line == start_line]
+    assert len(met) == 1, "no update released where the preload is applied"
+    stepped = tuple(max(-2048, min(2047, h + d)) for h, d in zip(running.kernel, met[0].step))
+    assert level_set(stepped) != level_set(running.kernel), "the update would not show after the preload"
+    after = next(b for b in blocks if b.number == running.boundary)
+    assert after.levels == level_set(running.kernel) and after.position == running.position
+    assert not case.top.late
+
+
+def check_reset_first(case, params):
+    assert not case.commits
+    assert sum(1 for b in case.top.blocks if b.complete) >= 2
 
 
 def check_range_ends(case, params):
@@ -387,6 +490,8 @@ CHECKS = {
     "pos_change": check_pos_change,
     "gap_busy": check_gap_busy,
     "range_ends": check_range_ends,
+    "resend_stop": check_resend_stop,
+    "reset_first": check_reset_first,
     "tile_min_spacing": check_tile,
     "tile_ties": check_tile_ties,
 }

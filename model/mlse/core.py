@@ -13,6 +13,9 @@ NUMBER_MODULUS = 1 << BLOCK_NUMBER_BITS
 # A running-stream commit names a boundary at least this many blocks ahead,
 # so that the APB writes and the crossing are done long before it.
 COMMIT_LEAD_BLOCKS = 80
+# A commit between streams starts its APB writes this many lines or more
+# before the next stream, which leaves the handshake time to end in the gap.
+STOPPED_COMMIT_LINES = 600
 # Tuple j reaches the queue about TILE_LAT + 6 cycles after block j starts.
 TUPLE_TRAVEL_EXTRA = 6
 
@@ -48,7 +51,7 @@ class Bundle:
 
 @dataclass(frozen=True)
 class Commit:
-    """when 0: before the stimulus, while stopped; when 1: APB writes start at line."""
+    """when 0: before the stimulus; when 1: in traffic from line; when 2: in a gap from line."""
 
     when: int
     line: int
@@ -140,6 +143,7 @@ class Core:
     def commit_stopped(self, bundle):
         self.apply(bundle, "stopped")
         self.cache = None
+        self.held = None
 
     def hold(self, bundle):
         self.held = bundle
@@ -275,11 +279,18 @@ def run_top(params, stimulus, commits):
     running = sorted((c for c in commits if c.when == 1), key=lambda c: c.line)
     for commit in running:
         assert commit.line < len(stimulus) and valids[commit.line], "a running commit needs a running stream"
+    between = sorted((c for c in commits if c.when == 2), key=lambda c: c.line)
+    for commit in between:
+        following = [s.start for s in streams if s.start > commit.line]
+        assert following and not any(valids[commit.line:following[0]]), "a commit between streams needs a gap"
+        assert following[0] - commit.line >= STOPPED_COMMIT_LINES, "the gap ends before the commit can"
 
     # block starts in order
     blocks = []
     level_sets = []
     for number_stream, stream in enumerate(streams):
+        while between and between[0].line < stream.start:
+            core.commit_stopped(between.pop(0).bundle)
         stream.first_number = core.next_number
         samples = [y for n in range(stream.start, stream.start + stream.words) for y in stimulus[n][1]]
         index = 0

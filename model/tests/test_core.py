@@ -167,6 +167,34 @@ def test_bundle_while_stopped_drops_cached_sets():
     assert levels == level_set(TRUE_KERNEL) and position == 33
 
 
+def test_bundle_while_stopped_drops_a_held_bundle():
+    core = started_core(OFF_KERNEL, 20, adapt_en=0)
+    core.hold(Bundle(adapt_en=0, position=50, preload=1, boundary=25, kernel=TRUE_KERNEL))
+    core.commit_stopped(Bundle(adapt_en=0, position=33))
+    for number in range(19, 30):
+        levels, position, _ = core.block_start(number, 10 * number)
+        assert levels == level_set(OFF_KERNEL) and position == 33
+    assert [when for when, _ in core.applied][-1] == "stopped"
+
+
+def test_commit_between_streams_reaches_the_resent_block():
+    lines = stimulus([1] * 101 + [0] * 700 + [1] * 60)
+    between = Commit(2, 110, Bundle(adapt_en=0, position=9, preload=1, kernel=OFF_KERNEL))
+    result = run_top(PARAMS, lines, [preload(), between])
+    restart = [b for b in result.blocks if b.stream == 1]
+    assert not restart[0].first_send
+    assert all(b.levels == level_set(OFF_KERNEL) and b.position == 9 for b in restart)
+    assert result.applied[-1] == ("stopped", between.bundle)
+
+
+@pytest.mark.parametrize("line", [100, 250])
+def test_commit_between_streams_needs_its_gap(line):
+    lines = stimulus([1] * 101 + [0] * 700 + [1] * 60)
+    between = Commit(2, line, Bundle(position=9))
+    with pytest.raises(AssertionError):
+        run_top(PARAMS, lines, [between])
+
+
 def test_resend_outside_the_cache_fails():
     core = started_core(OFF_KERNEL, 20, adapt_en=0)
     core.block_start(18, 300)

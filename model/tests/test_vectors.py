@@ -110,7 +110,7 @@ def test_committed_cases_are_current(tmp_path):
 def test_case_checks_fire_on_the_wrong_case():
     params = gen_cases.Params(128)
     short = gen_cases.generate("short", 128)
-    for name in ("workload", "range_ends", "pos_change", "gap_busy"):
+    for name in ("workload", "range_ends", "pos_change", "gap_busy", "resend_stop"):
         with pytest.raises(AssertionError):
             gen_cases.CHECKS[name](short, params)
     short.top.kernel = gen_cases.OFF_KERNEL
