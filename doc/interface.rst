@@ -39,6 +39,40 @@ with the same number (specification, section Output). Port budgets are
 330 ps before the clock on ``smp_*``, 440 ps on ``llr_*`` and 4.5 ns on APB
 ports, each driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
 
+The table gives what the ports do in each state. Clock edges are counted from
+the first edge after the reset pin changes, so edge 1 is the first ``clk`` (or
+``apb_pclk``) edge after ``rst_n`` falls or rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ports
+     - core reset (``rst_n`` low)
+     - no stream
+     - stream, stop and restart
+   * - ``smp_valid``, ``smp_data``
+     - ignored until the fourth ``clk`` edge after ``rst_n`` rises; a stream
+       that is high at the third edge is ignored until ``smp_valid`` falls
+     - ``smp_data`` is ignored
+     - one word a cycle while ``smp_valid`` is high; a low cycle ends the
+       stream and the next high cycle starts a new one
+   * - ``llr_valid``, ``llr_data``
+     - zero from edge 5 after ``rst_n`` falls until D cycles after the first
+       word of the next stream
+     - zero once the last words of the stream are out
+     - word n leaves D cycles after sample word n; lanes of dropped blocks
+       are zero
+   * - ``apb_*``
+     - APB-side registers answer; core-side accesses end with
+       ``apb_pslverr`` (section Where requests meet)
+     - every register answers
+     - every register answers
+
+During the APB reset ``apb_pready`` is low and ``apb_pslverr`` is low, so no
+transfer completes. ``apb_prdata`` is defined only in the access phase of a
+read, and a read that ends with ``apb_pslverr`` returns 0.
+
 Tile ports
 ----------
 
@@ -171,69 +205,163 @@ and ignore writes.
      - core
      - h0 to h6 of the live kernel, sign-extended
 
-``CTRL``, ``BOUNDARY`` and ``KERNEL0`` to ``KERNEL6`` form the staging set. A
-write of ``CTRL`` with ``POS`` outside 2 to ``BLOCK_LEN``-1 ends with
-``apb_pslverr`` and changes nothing. ``BLOCK`` and ``KLIVE*`` are core-side
-registers: they show the most recent status snapshot, which the core sends
-about every 20 ``apb_pclk`` periods. ``LATE`` is set by the core when a bundle
-was applied after its boundary block and is cleared by a core reset. An
-unmapped or unaligned address ends with ``apb_pslverr``, reads 0 and has no
-effect.
+``CTRL``, ``BOUNDARY`` and ``KERNEL0`` to ``KERNEL6`` form the staging set.
+A staging write takes effect at its completing ``apb_pclk`` edge, so the next
+transfer reads the new value and a ``COMMIT`` right after it sends it. The
+staging set never touches the core directly: the live kernel changes only by
+an LMS update or by a bundle with ``PRELOAD`` set. A write of ``CTRL`` with
+``POS`` outside 2 to ``BLOCK_LEN``-1 ends with ``apb_pslverr`` and changes
+nothing. A write to ``ID``, ``BLOCK`` or ``KLIVE*``, or a write of ``COMMIT``
+with bit 0 clear, ends OKAY and changes nothing. An unmapped or unaligned
+address ends with ``apb_pslverr``, reads 0 and has no effect.
+
+``BLOCK`` and ``KLIVE*`` are core-side registers. They show the most recent
+status snapshot, which the core captures 128 ``clk`` cycles after the previous
+snapshot's handshake has closed. Each way of the handshake takes up to three
+``apb_pclk`` edges and three ``clk`` edges, so a snapshot follows the previous
+one within 185 ns (about 19 ``apb_pclk`` periods) and a value read is at most
+220 ns old. Each read returns one field of one snapshot, so the seven
+``KLIVE*`` reads can span two snapshots. Software that needs one consistent
+kernel reads them until two passes agree. A core reset clears the snapshot,
+so from the end of the reset ``BLOCK`` and ``KLIVE*`` read 0, the values that
+the reset leaves, until the first new snapshot. ``LATE`` is set by the core
+when a bundle was applied after its boundary block and is cleared only by a
+core reset.
 
 A commit
 ~~~~~~~~
 
 Writing 1 to ``COMMIT`` copies the staging set into the bundle register, sets
-``BUSY`` and raises the request. ``BUSY`` clears when the acknowledge has
-gone round (specification, section Configuration). Software polls ``BUSY``
-before it starts traffic or commits again.
+``BUSY`` and raises the request. ``BUSY`` reads 1 from the next transfer on
+and clears when the acknowledge has gone round (specification, section
+Configuration), within 6 ``apb_pclk`` edges of the commit in the
+``crossing_resets`` bench run. Software polls ``BUSY`` before it starts
+traffic or commits again.
+
+A bundle with ``BOUNDARY`` = X is applied at the start of block X-1, after
+that block's LMS update, so block X is the first to use it. A bundle that is
+held only after block X-1 has started is applied at the next block start, and
+``LATE`` is set if block X was already sent by then. Software that sets
+``BOUNDARY`` to the number that ``BLOCK`` shows during a stream therefore
+always gets ``LATE``, because the snapshot and the crossing take longer than a
+block period. While the stream is stopped ``BOUNDARY`` does not matter.
 
 Where requests meet
 -------------------
 
-================================================ =============================================
-case                                             outcome
-================================================ =============================================
-``COMMIT`` while ``BUSY``                        ``apb_pslverr``, no effect; the open commit
-                                                 goes on
-``COMMIT`` or a ``BLOCK``/``KLIVE*`` read while  ``apb_pslverr``, no effect, read data 0
-``CORE_RST``
-write of a staging register while ``BUSY``       allowed; the bundle already sent is not
-                                                 changed
-APB access in the cycles around ``rst_n``        ends OKAY or with ``apb_pslverr``, never
-falling                                          waits; from the third ``apb_pclk`` edge after
-                                                 the fall, core-side accesses end with
-                                                 ``apb_pslverr``. A commit whose acknowledge had
-                                                 not come back is withdrawn and sets
-                                                 ``DROPPED``
-first APB access after ``apb_presetn`` ends      the synchronizer takes two ``apb_pclk``
-                                                 edges; an access in that time waits with
-                                                 ``apb_pready`` low, then completes
-first APB access after ``rst_n`` ends            core-side accesses end with ``apb_pslverr``
-                                                 until ``CORE_RST`` clears, at most four
-                                                 ``apb_pclk`` edges after the release
-bundle while a stream runs                       applied at its boundary block; ``LATE`` if
-                                                 that block was already sent
-bundle while the stream is stopped               applied at once, cached level sets dropped
-bundle while another is held                     the new one replaces the held one
-preload and a tuple release at one boundary      the update is made, then the preload
-                                                 replaces the kernel
-LMS update and a status snapshot                 the snapshot shows the kernel before or
-                                                 after the update, either is correct
-level change at a block start                    the tile latches the set in the cycle of
-                                                 its ``smp_first``, and keeps its previous
-                                                 block's set until that block's slot 0 work
-                                                 is done
-one-cycle valid gap while tiles are busy         complete blocks are decided and emitted,
-                                                 dropped blocks are silent, the next stream
-                                                 restarts at the oldest dropped number
-core reset alone, mid-traffic                    ``llr_valid`` is low from the fifth cycle
-                                                 after ``rst_n`` falls, tiles drop all work,
-                                                 the kernel returns to zero; the next stream
-                                                 starts at the first rising ``smp_valid``
-                                                 after the reset
-APB reset alone, mid-traffic                     staging registers return to reset values,
-                                                 an open commit ends, traffic continues
-                                                 bit-exactly
-both resets together                             as each alone
-================================================ =============================================
+The bench runs named below are those of the top testbench. A row without a
+run is held by the reference model's cases or by RTL assertions only, as
+noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - case
+     - outcome
+     - bench run
+   * - two transfers to one register in consecutive transfers
+     - each completes in its first access cycle, so a read returns the value
+       of the write before it
+     - ``apb_collisions``
+   * - ``COMMIT`` while ``BUSY``
+     - ``apb_pslverr``, no effect; the open commit goes on
+     - ``apb_collisions``
+   * - staging write (``KERNELn``, ``CTRL``, ``BOUNDARY``) while ``BUSY``
+     - allowed; the bundle already sent keeps the old values
+     - ``apb_collisions``
+   * - staging write while an LMS update lands on the live kernel
+     - no interaction: the write changes the staging register, the update the
+       live kernel
+     - ``pos_change``, ``resend_stop``
+   * - bundle with ``PRELOAD`` and an LMS update at one boundary
+     - the update released at the start of block ``BOUNDARY``-1 is made, then
+       the preload replaces the kernel, so the update leaves no trace
+     - ``resend_stop``
+   * - bundle with ``PRELOAD`` while stopped, an update still in flight
+     - the core takes the bundle only after the update, so the preload wins
+     - none (RTL only: the core takes no bundle while an update is in flight)
+   * - bundle while a stream runs
+     - applied at its boundary as in section A commit; ``LATE`` if block
+       ``BOUNDARY`` was already sent
+     - ``pos_change``, ``apb_collisions``
+   * - ``BOUNDARY`` equal to the block number that ``BLOCK`` shows
+     - applied at the next block start, ``LATE`` set
+     - ``apb_collisions``
+   * - change of ``POS`` between blocks
+     - every block keeps the p it was started with, also when it is resent;
+       the first block at or after the boundary takes the new p
+     - ``pos_change``, ``resend_stop``
+   * - bundle while another is held
+     - the new one replaces the held one
+     - ``apb_collisions``
+   * - bundle while the stream is stopped
+     - applied at once; cached level sets and any held bundle are dropped,
+       so resent blocks take the live kernel and p
+     - ``resend_stop``
+   * - one-cycle valid gap while tiles are busy
+     - complete blocks are decided and emitted, dropped blocks are silent,
+       the next stream restarts at the oldest dropped number
+     - ``gap_busy``
+   * - ``smp_valid`` low while cached level sets are being resent
+     - the resent blocks that are incomplete are dropped again, the next
+       stream restarts at the oldest of them, and every resend of a number
+       carries the level set and p of its first send
+     - ``resend_stop``
+   * - LMS update and a status snapshot
+     - the snapshot shows the kernel before or after the update, either is
+       correct
+     - ``apb_collisions`` (reads until stable)
+   * - level change at a block start
+     - the tile latches the set in the cycle of its ``smp_first``, and keeps
+       its previous block's set until that block's slot 0 work is done
+     - tile bench ``spacing``
+   * - ``STATUS`` read during a core reset
+     - OKAY; ``CORE_RST`` reads 1 from the access that completes at edge 3
+       after ``rst_n`` falls, ``BUSY`` reads 0 from edge 4, ``DROPPED`` as
+       set
+     - ``core_reset``
+   * - ``BLOCK`` or ``KLIVE*`` read, or ``COMMIT``, while ``CORE_RST``
+     - ``apb_pslverr``, no effect, read data 0; accesses completing at edges 1
+       and 2 after the fall may end either way
+     - ``core_reset``
+   * - write to a staging or read-only register while ``CORE_RST``
+     - OKAY; the staging register takes the write, a read-only one ignores it
+     - ``core_reset``
+   * - ``COMMIT`` open when ``rst_n`` falls
+     - withdrawn, and ``DROPPED`` is set, at edge 3 after the fall, unless
+       the acknowledge came back first
+     - ``core_reset``, ``crossing_resets``
+   * - write of 1 to ``DROPPED`` in the edge that sets it
+     - the set wins and ``DROPPED`` stays 1; a write one edge later clears it
+     - ``core_reset``
+   * - first APB access after ``apb_presetn`` rises
+     - the synchronizer takes two ``apb_pclk`` edges; an access in that time
+       waits with ``apb_pready`` low, then completes
+     - ``apb_reset``
+   * - first core-side access after ``rst_n`` rises
+     - ``apb_pslverr`` until ``CORE_RST`` clears; every access that completes
+       at edge 5 after the rise or later sees it clear
+     - ``core_reset``
+   * - both resets rising in one cycle
+     - the first access waits one edge and reads ``CORE_RST`` = 1; core-side
+       accesses follow the row above
+     - ``both_resets``
+   * - first stream after a core reset
+     - the first word taken is the one sampled at the fourth ``clk`` edge
+       after ``rst_n`` rises, if ``smp_valid`` was low at the third;
+       otherwise the stream is ignored until ``smp_valid`` falls
+     - ``core_reset``
+   * - core reset alone, mid-traffic
+     - ``llr_valid`` is low from edge 5 after ``rst_n`` falls, tiles drop all
+       work, the kernel returns to zero and no bundle is held
+     - ``core_reset``
+   * - APB reset alone, mid-traffic
+     - staging registers and ``DROPPED`` return to reset values, an open
+       commit ends without setting ``DROPPED`` (the core has taken its bundle
+       or not, depending on whether the request had crossed), and traffic
+       continues bit-exactly
+     - ``apb_reset``, ``crossing_resets``
+   * - both resets together
+     - as each alone
+     - ``both_resets``

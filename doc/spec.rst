@@ -313,8 +313,9 @@ before traffic reaches block 0. A bundle that arrives while a stream runs is
 held and applied at step 3 above for its boundary block. If that block was
 already sent when the bundle is applied, the sticky ``LATE`` status bit is
 set. Block numbers sent again after a bundle was applied while stopped take
-the live kernel and position, and release no tuple. A second bundle that arrives while one is held
-replaces it.
+the live kernel and position, and release no tuple. A second bundle that
+arrives while one is held replaces it, and a bundle applied while the stream
+is stopped drops a held one.
 
 Applying a bundle sets ``ADAPT_EN``, ``MU`` and the position, and with
 ``PRELOAD`` set it also replaces the kernel with ``KERNEL0`` to ``KERNEL6``.
