@@ -1,5 +1,7 @@
 # mlse_top flat, every tile by its routed netlist and parasitics, read by the
-# flat timing and boundary skew checks
+# flat timing, boundary skew and tile views checks. Where CHECK_TILE_LIB names
+# a Liberty view of the tile, the tiles are timed by that view instead, as
+# sign-off times the top.
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner $::env(CHECK_CORNER)
@@ -24,13 +26,23 @@ foreach flavour {LVT SLVT RVT} {
     }
 }
 
-# Netlists, tile first
-foreach name {CHECK_TILE_NETLIST CHECK_TOP_NETLIST CHECK_TILE_SPEF} {
+# Netlists, tile first, or the tile's view
+set by_view [expr {[info exists ::env(CHECK_TILE_LIB)] && $::env(CHECK_TILE_LIB) ne ""}]
+if {$by_view} {
+    set inputs {CHECK_TILE_LIB CHECK_TOP_NETLIST}
+} else {
+    set inputs {CHECK_TILE_NETLIST CHECK_TOP_NETLIST CHECK_TILE_SPEF}
+}
+foreach name $inputs {
     if {![file exists $::env($name)]} {
         verdict FAIL "missing $::env($name)"
     }
 }
-read_verilog $::env(CHECK_TILE_NETLIST)
+if {$by_view} {
+    read_liberty $::env(CHECK_TILE_LIB)
+} else {
+    read_verilog $::env(CHECK_TILE_NETLIST)
+}
 read_verilog $::env(CHECK_TOP_NETLIST)
 link_design mlse_top
 
@@ -39,8 +51,10 @@ set tiles [get_cells -filter "ref_name == mlse_tile" *]
 if {[llength $tiles] != 16} {
     verdict FAIL "[llength $tiles] instances of mlse_tile, not 16"
 }
-foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
+if {!$by_view} {
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
+    }
 }
 
 # Without the top's own parasitics the run still gives its figures, but
