@@ -127,6 +127,26 @@ boundary-skew:
 	done; \
 	exit $$failed
 
+# Tile views against flat timing, in the functional mode: the worst path
+# through each tile pin with the tiles by their Liberty view, as sign-off
+# times the top, and flat, setup at SS and hold at FF.
+CHECKS_TILE_VIEWS ?= $(CHECKS_TILE_OUT)
+CHECKS_VIEWS_RUN = CHECK_OUT=$$views/view CHECK_TILE_LIB=$$lib $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
+    && CHECK_OUT=$$views/flat $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
+    && tclsh scripts/tile_views_compare.tcl $$corner $$views/view/pins.tsv $$views/flat/pins.tsv $$views/pins.rpt
+
+.PHONY: tile-views-check
+
+tile-views-check:
+	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
+	failed=0; \
+	for corner in SS FF; do \
+	    views=$(CHECKS_DIR)/views/$$corner; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_$$corner.lib; need $$lib; \
+	    $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner \
+	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)" || failed=1; \
+	done; \
+	exit $$failed
+
 # Each check on a bad input of its own, made from the current layouts. The
 # target passes when every check fails, for the reason that the input
 # carries. The flat cases take sign-off's SPEF files at SS.
@@ -173,4 +193,10 @@ own-checks-bad:
 	    || { echo "$$name: FAIL no clock root buffer to slow down"; exit 1; }; \
 	expect "a hold buffer as the root of each tile's clock tree" "FAIL func SS worst skew" \
 	    flat boundary-skew $(CHECKS_BAD)/slow_clock.v $(CHECKS_TILE_PARASITICS)/SS.spef; \
+	need $(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; views=$(CHECKS_BAD)/views; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; \
+	views_check() { \
+	    name=tile-views-check $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=SS \
+	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)"; \
+	}; \
+	expect "the tile's FF view read at SS" "FAIL SS setup [0-9]* pins over" views_check; \
 	exit $$failed
