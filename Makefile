@@ -11,13 +11,71 @@ include tools/checks.mk
 include flow/flow.mk
 include flow/top.mk
 
-.PHONY: all check signoff signoff-tile signoff-top views top-power-sources readme-picture
+.PHONY: all check signoff signoff-tile signoff-top views views-collect top-power-sources readme-picture
 
 all: views
 
-# Hand-off views: the tile's final and the top's ECO GDS, netlists and parasitics, the tile's LEF and
-# Liberty at SS, TT and FF; the constraints by mode stand in constraints/
+# Hand-off views
+# views builds both levels, then collects their views into one folder with a
+# manifest. views-collect collects what the flow has already built and starts
+# no flow stage.
+VIEWS_DIR ?= build/views
+VIEWS_CHECKS ?= $(VIEWS_DIR)-checks
+VIEWS_TILE ?= $(TILE_OUT)
+VIEWS_TOP ?= $(TOP_OUT)
+VIEWS_STA ?= sta
+
 views: tile-final top-eco
+	$(MAKE) --no-print-directory views-collect
+
+# Each view as file:stage:writer:source. Both SPEF files are extractions of
+# the routed DEF with the kit's rules, the tile's by
+# scripts/flat_timing_extract.tcl and the top's by its ECO stage after the
+# last repair. ASAP7 has one set of extraction rules, so one file serves SS,
+# TT and FF. Sign-off extracts its own parasitics.
+VIEWS_FILES = \
+    mlse_tile.lef:tile-final:flow/mlse_tile/finish.tcl:$(VIEWS_TILE)/mlse_tile.lef \
+    mlse_tile_SS.lib:tile-final:flow/mlse_tile/views.tcl:$(VIEWS_TILE)/mlse_tile_SS.lib \
+    mlse_tile_TT.lib:tile-final:flow/mlse_tile/views.tcl:$(VIEWS_TILE)/mlse_tile_TT.lib \
+    mlse_tile_FF.lib:tile-final:flow/mlse_tile/views.tcl:$(VIEWS_TILE)/mlse_tile_FF.lib \
+    mlse_tile.gds:tile-final:flow/lib/stream_gds.py:$(VIEWS_TILE)/6_final.gds \
+    mlse_tile.v:tile-final:flow/mlse_tile/finish.tcl:$(VIEWS_TILE)/6_final.v \
+    mlse_tile.spef:tile-final:scripts/flat_timing_extract.tcl:$(VIEWS_TILE)/6_final.spef \
+    mlse_top.gds:top-eco:flow/mlse_top/stream_gds.py:$(VIEWS_TOP)/7_eco.gds \
+    mlse_top.v:top-eco:flow/mlse_top/eco.tcl:$(VIEWS_TOP)/7_eco.v \
+    mlse_top.spef:top-eco:flow/mlse_top/eco.tcl:$(VIEWS_TOP)/7_eco.spef \
+    mlse_top_with_tiles.v:views-collect:cat \
+    mlse_top_func.sdc:views-collect:scripts/inline_sdc.py \
+    mlse_top_shift.sdc:views-collect:scripts/inline_sdc.py
+
+# Copies, then checks that the top's GDS holds the tile's layout, that the
+# netlist with both module sets links, and that OpenSTA reads each SDC against
+# the top's netlist with no warning. The manifest is written last.
+views-collect:
+	rm -rf $(VIEWS_DIR) $(VIEWS_CHECKS)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_CHECKS)
+	cp $(VIEWS_TILE)/mlse_tile.lef $(VIEWS_TILE)/mlse_tile_SS.lib $(VIEWS_TILE)/mlse_tile_TT.lib \
+	    $(VIEWS_TILE)/mlse_tile_FF.lib $(VIEWS_DIR)/
+	cp $(VIEWS_TILE)/6_final.gds $(VIEWS_DIR)/mlse_tile.gds
+	cp $(VIEWS_TILE)/6_final.v $(VIEWS_DIR)/mlse_tile.v
+	cp $(VIEWS_TILE)/6_final.spef $(VIEWS_DIR)/mlse_tile.spef
+	cp $(VIEWS_TOP)/7_eco.gds $(VIEWS_DIR)/mlse_top.gds
+	cp $(VIEWS_TOP)/7_eco.v $(VIEWS_DIR)/mlse_top.v
+	cp $(VIEWS_TOP)/7_eco.spef $(VIEWS_DIR)/mlse_top.spef
+	cat $(VIEWS_DIR)/mlse_tile.v $(VIEWS_DIR)/mlse_top.v > $(VIEWS_DIR)/mlse_top_with_tiles.v
+	python3 scripts/inline_sdc.py constraints/mlse_top_func.sdc > $(VIEWS_DIR)/mlse_top_func.sdc
+	python3 scripts/inline_sdc.py constraints/mlse_top_shift.sdc > $(VIEWS_DIR)/mlse_top_shift.sdc
+	$(PYTHON_EXE) scripts/views_gds_check.py $(VIEWS_DIR)/mlse_top.gds $(VIEWS_DIR)/mlse_tile.gds
+	VIEWS_NETLIST=$(VIEWS_DIR)/mlse_top_with_tiles.v $(VIEWS_STA) -no_init -exit scripts/views_read_check.tcl \
+	    > $(VIEWS_CHECKS)/netlist.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/netlist.log; \
+	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/netlist.log
+	for mode in func shift; do \
+	    VIEWS_SDC=$(VIEWS_DIR)/mlse_top_$$mode.sdc VIEWS_NETLIST=$(VIEWS_DIR)/mlse_top.v \
+	        VIEWS_TILE_LIB=$(VIEWS_DIR)/mlse_tile_SS.lib $(VIEWS_STA) -no_init -exit scripts/views_read_check.tcl \
+	        > $(VIEWS_CHECKS)/sdc_$$mode.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/sdc_$$mode.log; \
+	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/sdc_$$mode.log || exit 1; \
+	done
+	python3 scripts/views_manifest.py $(VIEWS_DIR) $(VIEWS_FILES)
 
 # Landing checks (the README's test command)
 check:
@@ -33,7 +91,7 @@ signoff-tile: tile-final
 signoff-top: top-eco signoff-tile
 	signoff run $(SIGNOFF_FLAGS) signoff/mlse_top.toml
 
-signoff: signoff-tile signoff-top own-checks tile-check top-check bench-latency
+signoff: signoff-tile signoff-top own-checks tile-views-check tile-check top-check bench-latency
 
 # Bump feed points for the top's sign-off, written by its floorplan
 top-power-sources: top-floorplan
