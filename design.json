@@ -76,6 +76,7 @@
       "+test=pos_change",
       "+test=gap_busy",
       "+test=range_ends",
+      "+test=resend_stop",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",
