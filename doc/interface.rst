@@ -1,10 +1,10 @@
 Jackfish-MLSE interface
 =======================
 
-This document gives what is seen at the ports and registers of ``mlse_top``
-and ``mlse_tile``, enough to verify the block from the outside. Timing words
-such as "cycle" mean ``clk`` cycles unless ``apb_pclk`` is named. The
-function behind the ports is in the specification.
+From outside, ``mlse_top`` is a sample stream in, an LLR stream out, an APB
+register file and the scan ports, and each ``mlse_tile`` has its own ports,
+which the top drives. A "cycle" is a ``clk`` cycle unless ``apb_pclk`` is
+named. The function behind the ports is in the specification.
 
 Top ports
 ---------
