@@ -1,7 +1,5 @@
-# mlse_top flat, every tile by its routed netlist and parasitics, read by the
-# flat timing, boundary skew and tile views checks. Where CHECK_TILE_LIB names
-# a Liberty view of the tile, the tiles are timed by that view instead, as
-# sign-off times the top.
+# mlse_top flat, every tile by its routed netlist and parasitics, or by the
+# Liberty view that CHECK_TILE_LIB names
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner $::env(CHECK_CORNER)

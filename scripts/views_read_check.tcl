@@ -1,10 +1,10 @@
-# The hand-off netlists and SDC files as OpenSTA reads them. With VIEWS_SDC
-# set, that SDC must read against the top's netlist, the tiles by their view,
-# with no warning. Without it, the netlist that holds both module sets must
-# link, every tile by its own netlist.
+# Hand-off netlists and SDC files, as OpenSTA reads them
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set netlist $::env(VIEWS_NETLIST)
+
+# With an SDC named, the top's netlist and the tile's view are read for it.
+# Without one, the netlist must hold both module sets.
 set sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : ""}]
 set placements 16
 
