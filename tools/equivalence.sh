@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# eqcheck of a netlist against the RTL of its file list, with scan held off.
-# tools/equivalence.sh TOP FILE_LIST NETLIST STAGES OUT_DIR THREADS
+# eqcheck of a netlist against the RTL of its file list, scan held off
 set -euo pipefail
 
 top=$1

@@ -1,6 +1,4 @@
-# Synthesis of one level for the layout flow.
-# gatesyn tools/synth.tcl TOP FILE_LIST SDC OUT_DIR THREADS [BLOCK_LEN]
-# Run from the repository root. Writes OUT_DIR/synth.v and its reports.
+# Synthesis of one level for the layout flow
 
 lassign $argv top file_list sdc out_dir threads block_len
 file mkdir $out_dir
