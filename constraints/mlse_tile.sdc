@@ -30,15 +30,8 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 }
 
 # Drivers and loads
-# In the top every tile pin meets a repeater in the channel beside it, and
-# the top holds every tile pin to 150 ps of slew. The BUFx4 gives at most
-# 19 ps at the pins. With 150 ps at every data input instead, the input paths
-# of the routed tile keep 105 ps of setup at SS (123 ps behind the BUFx4).
-# The 6 fF stand for a repeater's input and about 25 um of M4. The output
-# buffers (BUFx2) reach 150 ps at about 20 fF, so each output needs its
-# repeater within about 100 um of wire.
-# The views of the tile are written with ::tile_views set, because a driving
-# cell in the constraints would be counted into every arc of the timing model.
+# The timing views are written with ::tile_views set, because a driving cell
+# would be counted into every arc of the timing model.
 set data_inputs [all_inputs -no_clocks]
 if {![info exists ::tile_views] || !$::tile_views} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -47,14 +40,9 @@ set_load 6 [all_outputs]
 
 # Port budgets
 # The top drives every tile input from a spine register and captures every
-# tile output in one. Its worst stage is about 380 um of buffered M6/M7, under
-# 270 ps at SS. Input: clock to Q of the spine register (60 ps) + wire (270 ps)
-# + 5% late derate (17 ps) + that register clocked up to 30 ps after the mean
-# = 377 ps, so 380 ps. Output: wire (270 ps) + setup of the spine register
-# (25 ps) + derate (15 ps) + that register clocked up to 30 ps before the mean
-# = 340 ps, so 360 ps. The tile keeps 523 ps and 543 ps of the cycle for the
-# way between its pins and its port registers. No hold credit is taken for the
-# top's wire (minimum 0). In shift mode every port gets 40% of the period.
+# tile output in one, over at most 270 ps of buffered wire at SS. No hold
+# credit is taken for that wire. In shift mode every port gets 40% of the
+# period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 if {$tile_mode eq "shift"} {

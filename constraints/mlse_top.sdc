@@ -21,9 +21,9 @@ source [file join $constraints_dir ocv.sdc]
 
 # Crossings between clk and apb_pclk
 # Configuration and status cross as held bundles behind a four-phase
-# handshake through two-flop synchronizers. The bundle must settle within one
-# core period, so each direction is bounded by that period with the clock
-# trees left out, and hold does not apply between the unrelated clocks.
+# handshake through two-flop synchronizers. Each bundle must settle within
+# one core period, so each direction is bounded by that period without the
+# clock trees, and hold does not apply between the unrelated clocks.
 
 # Configuration bundle and request, APB to core
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
@@ -35,7 +35,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
 # Asynchronous resets
-# rst_n and apb_presetn assert asynchronously at the synchronizers and
+# rst_n and apb_presetn assert asynchronously at their synchronizers and
 # release through them, so they carry no port delay.
 set reset_ports [get_ports {rst_n apb_presetn}]
 # Reset pins to their synchronizers, within one core period
@@ -60,45 +60,56 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port budgets
+# Port delays
+# Every budget counts from the mean clock arrival at the port registers, and
+# every port gets 40% of the period in shift mode.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_pclk]
+
+# Samples and LLRs
 set sample_ports [get_ports {smp_valid smp_data*}]
 set llr_ports [get_ports {llr_valid llr_data*}]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set scan_inputs [get_ports {scan_en scan_in*}]
-set scan_outputs [get_ports scan_out*]
-
 if {$top_mode eq "shift"} {
-    # Every port gets 40% of the shift period.
-    set_input_delay {*}$core_outside -max 4000 [concat $sample_ports $scan_inputs]
-    set_output_delay {*}$core_outside -max 4000 [concat $llr_ports $scan_outputs]
-    set_input_delay {*}$apb_outside -max 4000 $apb_inputs
-    set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+    set_input_delay {*}$core_outside -max 4000 $sample_ports
+    set_output_delay {*}$core_outside -max 4000 $llr_ports
 } else {
     set_input_delay {*}$core_outside -max 330 $sample_ports
     set_output_delay {*}$core_outside -max 440 $llr_ports
+}
+set_input_delay {*}$core_outside -min 0 $sample_ports
+set_output_delay {*}$core_outside -min 0 $llr_ports
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+if {$top_mode eq "shift"} {
+    set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+    set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+} else {
     set_input_delay {*}$apb_outside -max 4500 $apb_inputs
     set_output_delay {*}$apb_outside -max 4500 $apb_outputs
-    # Scan ports carry data only while shifting, from a tester at 100 MHz,
-    # and are held otherwise. They keep the shift mode's budgets, and their
-    # paths are bounded by the shift period instead of the core period.
-    set_input_delay {*}$core_outside -max 4000 [get_ports scan_in*]
-    set_output_delay {*}$core_outside -max 4000 $scan_outputs
-    # Scan data, bounded by the shift period
+}
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan
+# Scan ports carry data only while shifting, from a tester at 100 MHz, and
+# are held otherwise, so they keep the shift budgets in every mode.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_outside -max 4000 $scan_inputs
+set_output_delay {*}$core_outside -max 4000 $scan_outputs
+if {$top_mode ne "shift"} {
+    # Scan data in functional mode, bounded by the shift period
     set_max_delay 10000 -from [get_ports scan_in*]
-    # Scan data, bounded by the shift period
+    # Scan data in functional mode, bounded by the shift period
     set_max_delay 10000 -to $scan_outputs
     # scan_en is held in this mode, where sign-off keeps it at 0. Where the
     # flow leaves it free for hold repair, it is bounded like the scan data.
-    set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
     if {[info exists ::scan_en_free] && $::scan_en_free} {
         set_max_delay 10000 -from [get_ports scan_en]
     }
 }
-set_input_delay {*}$core_outside -min 0 [concat $sample_ports $scan_inputs]
-set_output_delay {*}$core_outside -min 0 [concat $llr_ports $scan_outputs]
-set_input_delay {*}$apb_outside -min 0 $apb_inputs
-set_output_delay {*}$apb_outside -min 0 $apb_outputs
+set_input_delay {*}$core_outside -min 0 $scan_inputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
