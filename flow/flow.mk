@@ -1,6 +1,4 @@
-# Tile flow: synthesis to GDS and views, one database a stage.
-# A stage reruns when the content of its inputs changes: each has a .sum file
-# of input hashes whose date moves only when a hash does.
+# Tile flow, one database a stage
 
 FLOW_THREADS ?= 6
 STREAM = klayout -zz -r flow/lib/stream_gds.py
@@ -42,6 +40,9 @@ stream_tile = $(STREAM) -rd def_file=$(TILE_OUT)/$(1).def -rd gds=$(TILE_OUT)/$(
     -rd cells="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
     > $(TILE_OUT)/logs/$(1)_gds.log 2>&1
 
+# A stage reruns when the content of an input changes. Its .sum file of input
+# hashes is written again only when a hash changes, so touching a file does not
+# start it.
 $(TILE_OUT)/%.sum: flow-force
 	@mkdir -p $(@D)/logs
 	@sha256sum $(tile_$*_inputs) > $@.new

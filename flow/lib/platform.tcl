@@ -1,10 +1,7 @@
-# Kit views and stage files shared by every level
+# Kit views and stage files of every level
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
-
-# Threshold flavours and their Liberty suffixes
-set flavours {L LVT SL SLVT R RVT}
 
 proc liberty_files {corner flavour} {
     global lib_dir
@@ -19,15 +16,14 @@ proc liberty_files {corner flavour} {
     return $files
 }
 
-# Views of hardened blocks that a level places, as pairs: lef FILE, or a
-# corner (ss, ff) and its Liberty FILE. A level sets it before load_platform.
+# Hardened blocks' views, as pairs of kind (lef, ss or ff) and file. A level
+# sets the list before it calls load_platform.
 if {![info exists ::block_views]} {
     set ::block_views {}
 }
 
-# Both corners of the layout, LEF, wire values and cell choice. SS times
-# setup and FF hold. LVT and SLVT are read in full; of RVT only the buffer
-# library, for the port driver of the constraints.
+# SS times setup and FF hold. Of RVT only the buffer library is read, for the
+# port driver that the constraints name.
 proc load_platform {} {
     global platform_dir
     define_corners ss ff
@@ -42,7 +38,6 @@ proc load_platform {} {
         read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
 
-    # Block views
     foreach {kind file} $::block_views {
         if {![file exists $file]} {
             error "block view $file is missing"
@@ -69,7 +64,6 @@ proc wire_values {} {
     set_wire_rc -clock -layer M5
 }
 
-# Stage files: odb for the next stage, DEF for other tools.
 proc save_stage {name} {
     write_db $::env(FLOW_OUT)/$name.odb
     write_def $::env(FLOW_OUT)/$name.def
@@ -83,8 +77,8 @@ proc open_stage {name {tree_built 0}} {
     wire_values
 }
 
-# Behind the clock tree the constraints are read with ::clock_tree_built
-# set, which gives the port delays their reference register.
+# Once the tree stands, ::clock_tree_built gives the port delays their
+# reference register.
 proc read_constraints {{tree_built 0}} {
     set ::scan_en_free 1
     set ::clock_tree_built $tree_built
@@ -94,11 +88,13 @@ proc read_constraints {{tree_built 0}} {
     }
 }
 
-# SLVT share and utilization of standard cells (taps and fill excluded from
-# the count, taps included in the area). Utilization is taken over the rows,
-# because a core that is not a rectangle, or has blocks in it, has rows on
-# only part of its bounding box.
-proc cell_figures {} {
+proc report_stage {name} {
+    set out $::env(FLOW_OUT)/reports
+    file mkdir $out
+
+    # Cell count and SLVT share
+    # Fill is left out, and taps count toward the area only. Utilization is
+    # taken over the rows, because the top's core is an L with tiles in it.
     set block [ord::get_db_block]
     set cells 0
     set slvt 0
@@ -106,12 +102,12 @@ proc cell_figures {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock]} continue
-        set name [$master getName]
-        if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+        set master_name [$master getName]
+        if {[string match FILLER* $master_name] || [string match DECAP* $master_name]} continue
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-        if {[string match TAPCELL* $name]} continue
+        if {[string match TAPCELL* $master_name]} continue
         incr cells
-        if {[string match *_ASAP7_75t_SL $name]} {
+        if {[string match *_ASAP7_75t_SL $master_name]} {
             incr slvt
         }
     }
@@ -120,24 +116,18 @@ proc cell_figures {} {
         set box [$row getBBox]
         set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
     }
-    return [dict create cells $cells slvt_share [expr {double($slvt) / $cells}] \
-                utilization [expr {$area / $row_area}]]
-}
 
-proc report_stage {name} {
-    set out $::env(FLOW_OUT)/reports
-    file mkdir $out
-    set figures [cell_figures]
     set report [open $out/$name.figures w]
     foreach {key value} [list \
             setup_wns_ps [sta::worst_slack -max] hold_wns_ps [sta::worst_slack -min] \
             setup_tns_ps [sta::total_negative_slack -max] hold_tns_ps [sta::total_negative_slack -min] \
-            cells [dict get $figures cells] slvt_share [format %.4f [dict get $figures slvt_share]] \
-            utilization [format %.4f [dict get $figures utilization]]] {
+            cells $cells slvt_share [format %.4f [expr {double($slvt) / $cells}]] \
+            utilization [format %.4f [expr {$area / $row_area}]]] {
         puts $report "$key $value"
         puts "figure $name $key $value"
     }
     close $report
+
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
         -digits 1 > $out/$name.setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $out/$name.hold.rpt

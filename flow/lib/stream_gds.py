@@ -1,7 +1,4 @@
-"""Streams a routed DEF to GDS with the kit's cell layouts.
-
-klayout -zz -r stream_gds.py -rd def_file=DEF -rd gds=OUT -rd lyt=LYT -rd lefs="A B" -rd cells="X.gds Y.gds"
-"""
+"""GDS of a routed DEF with the kit's cell layouts."""
 
 import pya
 

@@ -31,12 +31,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Pins
-# Every signal pin is on the east edge, on M4, which meets that edge head
-# on. In the top, the ten tiles of the left band and the six of the bottom
-# right all have a channel or the spine to their east or west, so the one
-# abstract serves every placement as R0 or MY (MX and R180 where the pin
-# order must flip). Outputs fill the lower half, inputs the upper half, and
-# the clock sits in the middle.
+# Every signal pin is on the east edge, on M4. Each tile in the top has a
+# channel or the spine to its east or west, so one abstract serves all 16
+# placements, mirrored where the pin order must flip.
 set die [[ord::get_db_block] getDieArea]
 set height [expr {double([$die dy]) / $units}]
 set width [expr {double([$die dx]) / $units}]

@@ -1,13 +1,12 @@
 # mlse_tile power grid
-# M1 and M2 rails under every row, tied to vertical M5 straps, which are the
-# tile's supply pins. Nothing of the tile lies above M5, so the top reaches
-# the straps from its own M6.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The M5 straps are the tile's supply pins. Nothing of the tile lies above
+# M5, so the top reaches them from its own M6.
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

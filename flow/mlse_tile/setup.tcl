@@ -30,8 +30,7 @@ set fill_cells {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLE
 # Scan
 set scan_chains 4
 
-# Recursion loops: the worst path into the state registers of each of the
-# three add-compare-select units, from anywhere and from the state alone
+# Worst paths into each recursion's state, from anywhere and from the state
 proc report_recursion {stage} {
     set report [open $::env(FLOW_OUT)/reports/$stage.recursion.rpt w]
     close $report

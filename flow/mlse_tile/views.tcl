@@ -1,8 +1,9 @@
-# mlse_tile timing view of one corner, in a session of its own
-# With several corners loaded, every view would take the slow corner's clock
-# to output, which hides hold at the top.
+# mlse_tile timing view of one corner
 
 source [file join [file dirname [info script]] setup.tcl]
+
+# One corner a session: with several corners loaded, every view took the slow
+# corner's clock to output, which hid hold at the top.
 set corner $::env(FLOW_CORNER)
 foreach flavour {LVT SLVT} {
     foreach file [liberty_files $corner $flavour] {
