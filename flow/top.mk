@@ -1,6 +1,4 @@
-# Top flow: synthesis of the top's own logic, floorplan and placement of mlse_top
-# around its 16 tiles. Stages rerun on a change of their inputs' content, as
-# the tile's do (flow/flow.mk).
+# Top flow, one database a stage, as the tile's
 
 TOP_OUT := build/mlse_top
 TOP_FLOW := flow/mlse_top

@@ -2,18 +2,14 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 open_top_stage 3_place
-set block [ord::get_db_block]
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
 estimate_parasitics -placement
 
-# The tree builder put none of its buffers into the channels, so the far
+# Trunk
+# The tree builder put none of its buffers into the channels, and the far
 # tiles' clock pins and the output stage hung on long bare wires (533 ps of
-# slew). The trunk is therefore placed by hand: a feed from the clk pin to a
-# hub at the foot of the vertical arm, and from the hub one chain of
-# repeaters to each tile's clock pin through the spine and the channels. The
-# builder then makes only the trees below the spine's and the output stage's
-# taps.
-# Point at a distance along a path of corner points
+# slew). We place the trunk here instead, from the clk pin to a hub at the
+# foot of the vertical arm and from there to every tile and tap, and the
+# builder makes only the trees below the taps.
 proc path_point {points distance} {
     foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
         lassign $start x0 y0
@@ -58,6 +54,8 @@ foreach iterm [concat $tile_pins $output_pins $spine_pins] {
 # Feed and hub
 # The clk pin stands in the channel that leads to the foot of the vertical
 # arm. Repeaters stand about 45 um apart on the way.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set clock_y [expr {[lindex [[[$block findBTerm clk] getBBox] yCenter]] / double($units)}]
 set hub_x [expr {[[lindex [[$block findRegion vertical_arm] getBoundaries] 0] xMin] / double($units) + 5.0}]
 set net $clock_net
@@ -176,61 +174,144 @@ clock_tree_synthesis -no_timing -max_skew 15 -max_slew 60 -root_buf BUFx12f_ASAP
     -clk_nets [concat $taps [list [$output_tap getName] [$apb_net getName]]]
 $channel_region setRegionType EXCLUSIVE
 
+# Tree buffers to their loads
 # The builder legalizes its buffers before they can join a region, and the
-# stage fences keep them out: the output stage's leaf buffers landed 160 um
+# stage fences kept them out: the output stage's leaf buffers landed 160 um
 # up the channel and the spine's along the corner's edges, with up to 320 ps
 # of slew at their registers. Each buffer goes back to the middle of its
 # loads, leaves first, and joins the region it then stands in.
-proc centre_clock_buffers {} {
-    set block [ord::get_db_block]
-    set buffers [lmap inst [$block getInsts] {expr {[string match clkbuf_* [$inst getName]] ? $inst : [continue]}}]
-    for {set pass 0} {$pass < 6} {incr pass} {
-        foreach inst $buffers {
-            set net [[$inst findITerm Y] getNet]
-            set xs {}
-            set ys {}
-            set leaf 0
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                lassign [$iterm getAvgXY] -> x y
-                lappend xs $x
-                lappend ys $y
-                if {![string match clkbuf_* [[$iterm getInst] getName]]} {
-                    set leaf 1
-                }
+set buffers [lmap inst [$block getInsts] {expr {[string match clkbuf_* [$inst getName]] ? $inst : [continue]}}]
+for {set pass 0} {$pass < 6} {incr pass} {
+    foreach inst $buffers {
+        set net [[$inst findITerm Y] getNet]
+        set xs {}
+        set ys {}
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] -> x y
+            lappend xs $x
+            lappend ys $y
+            if {![string match clkbuf_* [[$iterm getInst] getName]]} {
+                set leaf 1
             }
-            if {[llength $xs] == 0} continue
-            # A root keeps some pull toward its driver. A leaf does not: one
-            # that drove a single far register ended halfway, with 81 ps of
-            # slew at the register (run 14).
-            set driver [[[$inst findITerm A] getNet] getFirstOutput]
-            if {$driver ne "NULL" && !$leaf && [llength $xs] < 4} {
-                lassign [$driver getAvgXY] -> x y
-                lappend xs $x
-                lappend ys $y
-            }
-            set master [$inst getMaster]
-            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
-            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
-            $inst setLocation [expr {round($x)}] [expr {round($y)}]
         }
+        if {[llength $xs] == 0} continue
+        # A root keeps some pull toward its driver. A leaf does not: one that
+        # drove a single far register ended halfway, with 81 ps of slew at the
+        # register (run 14).
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && !$leaf && [llength $xs] < 4} {
+            lassign [$driver getAvgXY] -> x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set master [$inst getMaster]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
     }
-    puts "clock: [llength $buffers] tree buffers centred on their loads"
 }
-centre_clock_buffers
+puts "clock: [llength $buffers] tree buffers centred on their loads"
 join_regions
 detailed_placement
 read_constraints 1
 apply_slew_limit
 estimate_parasitics -placement
 
-# Balance
+# Tile chains balanced
+# Each chain is padded to the latest unpadded one, with the pad's delay
+# measured after the first round. The buffer at each tile pin then takes the
+# size that brings its pin nearest, for the last few ps.
+set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
+set pad_delay 20.0
+set reference ""
+for {set round 0} {$round < 6} {incr round} {
+    set arrivals [dict create]
+    foreach tile $tiles {
+        dict set arrivals $tile [get_property [get_pins $tile/clk] arrival_max_rise]
+    }
+    if {$reference eq ""} {
+        set reference [lindex [lsort -real -stride 2 -index 1 -decreasing $arrivals] 0]
+    } else {
+        set moved {}
+        foreach tile $tiles {
+            if {[dict get $added $tile] > 0} {
+                lappend moved [expr {([dict get $arrivals $tile] - [dict get $before $tile]) / [dict get $added $tile]}]
+            }
+        }
+        if {[llength $moved] > 0} {
+            set pad_delay [expr {[tcl::mathop::+ {*}$moved] / [llength $moved]}]
+        }
+    }
+    set target [dict get $arrivals $reference]
+    puts [format "clock: 4_cts round %d, tile pins at %.1f to %.1f ps, target %.1f ps, pad %.1f ps" $round \
+        [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target $pad_delay]
+    set before $arrivals
+    set added [dict create]
+    set changed 0
+    foreach tile $tiles {
+        dict set added $tile 0
+        set head [lindex [branch_chain [branch_tail $tile/clk]] 0]
+        set early [expr {$target - [dict get $arrivals $tile]}]
+        if {$early > $pad_delay / 2} {
+            set count [expr {max(1, int(round($early / $pad_delay)))}]
+            for {set pad 0} {$pad < $count} {incr pad} {
+                set head [insert_pad $head clock_${tile}_pad_4_cts_${round}_$pad]
+            }
+            dict set added $tile $count
+            incr changed
+        } elseif {$early < -$pad_delay / 2 && [string match *_pad_* [$head getName]]} {
+            remove_pad $head
+            incr changed
+        }
+    }
+    if {$changed == 0} break
+    estimate_parasitics -placement
+}
+set pads 0
+foreach tile $tiles {
+    set chain [branch_chain [branch_tail $tile/clk]]
+    incr pads [llength [lmap inst $chain {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]]
+    size_for_arrival [lindex $chain end] [list $tile/clk] $target
+}
+set arrivals [lmap tile $tiles {get_property [get_pins $tile/clk] arrival_max_rise}]
+puts [format "clock: 4_cts tile pins at %.1f to %.1f ps after sizing, %d pads in the chains" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $pads]
+
+# Spine groups and output stage balanced
 # The tiles' port registers see their clock one tile insertion after the
-# tile's pin. The tile chains are padded to the latest pin, the spine's
-# groups to the tiles' port registers, and the output stage to the input
-# stage.
-balance_tile_chains 4_cts -placement
-balance_groups clock -placement
+# tile's pin. Each spine group is padded to them, and the output stage to
+# the input stage, with the pads ahead of the branch's first repeater. A
+# branch stops within 10 ps (half a pad) of its target.
+proc pad_branch {head pins target prefix} {
+    for {set pad 0} {$pad < 40} {incr pad} {
+        set at [mean_latency $pins]
+        puts [format "clock: %s registers at %.1f ps, target %.1f ps" $prefix $at $target]
+        if {$at > $target - 10.0} break
+        set head [insert_pad $head ${prefix}_pad_$pad]
+        estimate_parasitics -placement
+    }
+}
+set register_clock_pins [lmap pin [all_registers -clock clk -clock_pins] {
+    expr {[string match u_tile_* [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
+}]
+set tile_clock_pins [lmap pin [get_pins u_tile_*/clk] {get_full_name $pin}]
+set target [expr {[mean_latency $tile_clock_pins] + $tile_clock_insertion}]
+set group_clock_pins [dict create]
+foreach pin $register_clock_pins {
+    if {[string match u_coll.u_output.* $pin]} continue
+    dict lappend group_clock_pins [clock_group $pin] $pin
+}
+dict for {group pins} $group_clock_pins {
+    pad_branch [$block findInst clock_${group}_1] $pins $target clock_$group
+}
+set output_head [lindex [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[regexp {^clock_output_[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}
+}]] 0]
+set output_clock_pins [lmap pin $register_clock_pins {expr {[string match u_coll.u_output.* $pin] ? $pin : [continue]}}]
+set input_clock_pins [lmap pin $register_clock_pins {expr {[string match u_dist.u_input.* $pin] ? $pin : [continue]}}]
+pad_branch [$block findInst $output_head] $output_clock_pins [mean_latency $input_clock_pins] clock_output
 join_regions
 detailed_placement
 set_dont_touch [get_cells clock_*]

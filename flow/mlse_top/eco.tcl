@@ -1,4 +1,4 @@
-# mlse_top ECO: clock balance, slew and timing repair and router violations on the routed top
+# mlse_top ECO on the routed top
 
 source [file join [file dirname [info script]] setup.tcl]
 open_top_stage 6_final 1
@@ -16,34 +16,27 @@ slack_figures 6_final
 
 # Router violations as routed
 # Every signal net that the router's own check names is routed again.
-proc violation_nets {report} {
-    set nets [dict create]
-    set channel [open $report]
-    foreach line [split [read $channel] "\n"] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            dict set nets $name 1
-        }
-    }
-    close $channel
-    set block [ord::get_db_block]
-    set found {}
-    foreach name [dict keys $nets] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: net $name of $report is not in the design"
-        }
-        if {![$net isSpecial]} {
-            lappend found $net
-        }
-    }
-    return $found
-}
-detailed_route -check_only -output_drc $::env(FLOW_OUT)/reports/6_final.drc.rpt
+set drc_report $::env(FLOW_OUT)/reports/6_final.drc.rpt
+detailed_route -check_only -output_drc $drc_report
 set block [ord::get_db_block]
+set violation_nets [dict create]
+set channel [open $drc_report]
+foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set violation_nets $name 1
+    }
+}
+close $channel
 set reroute [dict create]
-foreach net [violation_nets $::env(FLOW_OUT)/reports/6_final.drc.rpt] {
-    dict set reroute [$net getName] 1
+foreach name [dict keys $violation_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name of $drc_report is not in the design"
+    }
+    if {![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+    }
 }
 puts "eco: 6_final router check names [dict size $reroute] signal nets"
 
@@ -132,22 +125,18 @@ proc end_round {label named} {
 }
 
 # Clock balance on extracted wires
-# The tree stage balances the chains on estimated wires, and after routing
-# the tiles' clock pins spread over 83 ps (run 13). Here the chains, the
-# spine's groups and the output stage all aim at one arrival at the tiles'
-# pins, and that plus a tile's insertion at the top's registers, as early
-# as the pads already in place allow. Each branch is padded or unpadded
-# until it lies from 0.3 of a pad early to 0.7 late (a pad's worth measured
-# on the branch once its count has changed), and its pads and last buffer
-# then take the sizes that bring it nearest. Pads come and go at the far
-# end of each branch: pads taken out at the hub's end moved other branches
-# by up to 15 ps, as the hub's net was routed again. No pad is taken out of
-# a branch that has had one put in here, since a branch whose pad is worth
-# more than the window swung between two counts.
+# The tree stage balances on estimated wires, and after routing the tiles'
+# clock pins spread over 83 ps (run 13). Here every branch aims at one
+# arrival at the tiles' pins (plus a tile insertion for the top's registers)
+# and is padded until it lies from 0.3 of a pad early to 0.7 late, then
+# sized. Pads come and go at the far end of a branch, because pads taken out
+# at the hub's end moved other branches by up to 15 ps when the hub's net was
+# routed again. A branch that got a pad here never loses one, since a branch
+# whose pad is worth more than the window swung between two counts.
 remove_fillers
 set pad_delay 19.0
 set tile_pad_delay 24.0
-proc clock_branches {} {
+proc balance_routed_clock {label action} {
     set branches [dict create]
     foreach pin [get_pins u_tile_*/clk] {
         dict set branches [get_full_name $pin] [list [get_full_name $pin]]
@@ -158,11 +147,7 @@ proc clock_branches {} {
         set group [expr {[string match u_coll.u_output.* $name] ? "output" : [clock_group $name]}]
         dict lappend branches $group $name
     }
-    return $branches
-}
 
-proc balance_routed_clock {label action} {
-    set branches [clock_branches]
     set limit -1e9
     set plan {}
     dict for {branch pins} $branches {
@@ -248,37 +233,33 @@ set eco_hold_margin 12
 # (9,317 buffers), and the global route then overflowed. Timing is then
 # repaired without threshold swaps, so that the top's SLVT share stays where
 # routing left it.
-proc split_slow_wires {limit} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set slow {}
-    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
-        if {[get_property $pin is_clock] || [get_property $pin slew_max] <= $limit} continue
-        lappend slow $pin
-    }
-    foreach pin $slow {
-        set iterm [$block findITerm [get_full_name $pin]]
-        set driver [[$iterm getNet] getFirstOutput]
-        lassign [$iterm getAvgXY] -> x y
-        if {$driver ne "NULL"} {
-            lassign [$driver getAvgXY] -> driver_x driver_y
-        } else {
-            set box [[lindex [[$iterm getNet] getBTerms] 0] getBBox]
-            set driver_x [$box xCenter]
-            set driver_y [$box yCenter]
-        }
-        set load [$iterm getInst]
-        set held [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
-            -location [list [expr {($x + $driver_x) / 2.0 / $units}] [expr {($y + $driver_y) / 2.0 / $units}]] \
-            -buffer_name slew_repeater -net_name slew_net
-        $load setDoNotTouch $held
-        puts [format "eco: repeater halfway to %s (%.1f ps)" [get_full_name $pin] [get_property $pin slew_max]]
-    }
-}
 start_round
-split_slow_wires $eco_slew_limit
+set units [$block getDbUnitsPerMicron]
+set slow {}
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin is_clock] || [get_property $pin slew_max] <= $eco_slew_limit} continue
+    lappend slow $pin
+}
+foreach pin $slow {
+    set iterm [$block findITerm [get_full_name $pin]]
+    set driver [[$iterm getNet] getFirstOutput]
+    lassign [$iterm getAvgXY] -> x y
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] -> driver_x driver_y
+    } else {
+        set box [[lindex [[$iterm getNet] getBTerms] 0] getBBox]
+        set driver_x [$box xCenter]
+        set driver_y [$box yCenter]
+    }
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {($x + $driver_x) / 2.0 / $units}] [expr {($y + $driver_y) / 2.0 / $units}]] \
+        -buffer_name slew_repeater -net_name slew_net
+    $load setDoNotTouch $held
+    puts [format "eco: repeater halfway to %s (%.1f ps)" [get_full_name $pin] [get_property $pin slew_max]]
+}
 repair_timing -setup -setup_margin 10 -skip_vt_swap
 repair_timing -hold -hold_margin $eco_hold_margin
 end_round repair {}

@@ -1,4 +1,4 @@
-# mlse_top floorplan: L-shaped die, tiles, spine rows, stage regions, pins, taps and grid
+# mlse_top floorplan
 
 source [file join [file dirname [info script]] setup.tcl]
 load_platform
@@ -11,7 +11,40 @@ wire_values
 
 # Scan flops
 # Every flop but the synchronizers' becomes its scan twin now, before the
-# stages are traced and their regions sized.
+# stages are traced and their regions sized. The netlist is flat, so the
+# synchronizers are found by their instance paths in the RTL.
+proc module_paths {module} {
+    set repository [file dirname $::flow_dir]
+    set children {}
+    set list [open $repository/rtl/mlse_top.f]
+    foreach file [split [read $list] "\n"] {
+        if {$file eq ""} continue
+        set channel [open $repository/$file]
+        set text [read $channel]
+        close $channel
+        if {![regexp {\mmodule\s+(\w+)} $text -> parent]} continue
+        foreach {match child name} [regexp -all -inline -line {^\s*(\w+)\s*(?:#\s*\(.*\)\s*)?(u_\w+)\s*\($} $text] {
+            dict lappend children $parent [list $child $name]
+        }
+    }
+    close $list
+    set found {}
+    set queue [list [list mlse_top ""]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry parent prefix
+        if {![dict exists $children $parent]} continue
+        foreach pair [dict get $children $parent] {
+            lassign $pair child name
+            set path [expr {$prefix eq "" ? $name : "$prefix.$name"}]
+            if {$child eq $module} {
+                lappend found $path
+            }
+            lappend queue [list $child $path]
+        }
+    }
+    return $found
+}
 set kept {}
 foreach module $scan_kept_modules {
     foreach path [module_paths $module] {
@@ -89,27 +122,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # or the channel that leads there, and its LLR pins face the inner corner.
 set facing {0 east 1 east 2 east 3 west 4 west}
 
-proc pin_side {master} {
-    set east 0
-    set west 0
-    set width [$master getWidth]
-    set llr_y {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL"} continue
-        set box [$mterm getBBox]
-        if {[$box xMax] == $width} {
-            incr east
-        } elseif {[$box xMin] == 0} {
-            incr west
-        }
-        if {[string match llr_* [$mterm getName]]} {
-            lappend llr_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
+set east 0
+set west 0
+set llr_y {}
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [$mterm getBBox]
+    if {[$box xMax] == [$tile_master getWidth]} {
+        incr east
+    } elseif {[$box xMin] == 0} {
+        incr west
     }
-    set mean [expr {[tcl::mathop::+ {*}$llr_y] / double([llength $llr_y])}]
-    list [expr {$east >= $west ? "east" : "west"}] [expr {$mean < [$master getHeight] / 2 ? "low" : "high"}]
+    if {[string match llr_* [$mterm getName]]} {
+        lappend llr_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
 }
-lassign [pin_side $tile_master] pin_edge llr_half
+set pin_edge [expr {$east >= $west ? "east" : "west"}]
+set llr_mean [expr {[tcl::mathop::+ {*}$llr_y] / double([llength $llr_y])}]
+set llr_half [expr {$llr_mean < [$tile_master getHeight] / 2 ? "low" : "high"}]
 
 proc slot_orient {column row} {
     global facing pin_edge llr_half
@@ -248,24 +278,24 @@ foreach path $group_order {
 proc tile_net {name pin} {
     [[[ord::get_db_block] findInst $name] findITerm $pin] getNet
 }
-proc port_net {name} {
-    [[ord::get_db_block] findBTerm $name] getNet
-}
-proc first_member {path} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match "$path.*" [$inst getName]] && [sequential $inst]} {
-            return $inst
-        }
-    }
-    error "floorplan: no register under $path"
-}
+
 set input_path [common_path [registers_after [port_net smp_data\[0\]]] "the sample input stage"]
 set output_path [common_path [registers_before [port_net llr_data\[0\]]] "the LLR output stage"]
 set vertical_first [lindex [dict get $groups $vertical_stage] 0]
 set root_path [common_path [registers_before [[[lindex [registers_before [tile_net $vertical_first smp_data\[0\]]] 0] findITerm D] getNet]] \
     "the distribution root"]
-set centre_path [common_path [registers_after [output_net [first_member [dict get $return_paths $vertical_stage]]]] \
-    "the collector's centre stage"]
+set vertical_return [dict get $return_paths $vertical_stage]
+set return_register ""
+foreach inst [$block getInsts] {
+    if {[string match "$vertical_return.*" [$inst getName]] && [sequential $inst]} {
+        set return_register $inst
+        break
+    }
+}
+if {$return_register eq ""} {
+    error "floorplan: no register under $vertical_return"
+}
+set centre_path [common_path [registers_after [output_net $return_register]] "the collector's centre stage"]
 set adapt_path [common_path [registers_after [tile_net [lindex $tiles 0 0] adp_valid]] "the tuple input of the adaptation"]
 foreach {what path} [list input $input_path output $output_path root $root_path centre $centre_path \
         adaptation $adapt_path vertical $vertical_stage corner $corner_stage horizontal $horizontal_stage] {
@@ -355,57 +385,56 @@ proc with_chains {insts} {
     lsort -unique $result
 }
 
-# Logic whose every load lies in a stage, traced back from the stage's
-# registers. Synthesis names only the registers after their module, and the
-# adaptation's adders, left outside its fence, piled up along its upper edge
-# (1,093 cells in a 10 um band, and 1,251 of the 1,507 tracks of overflow of
-# run 9's global route).
-proc with_logic {insts} {
-    set inside [dict create]
-    foreach inst $insts {
-        dict set inside [$inst getName] 1
+# Adaptation logic
+# The adaptation's fence also takes the logic whose every load lies in it,
+# traced back from its registers. Synthesis names only the registers after
+# their module, and the adders left outside piled up along the fence's upper
+# edge (1,093 cells in a 10 um band, and 1,251 of the 1,507 tracks of
+# overflow of run 9's global route).
+set adaptation_registers [with_chains [members [list $adapt_path]]]
+set inside [dict create]
+foreach inst $adaptation_registers {
+    dict set inside [$inst getName] 1
+}
+set candidates [dict create]
+set queue [lmap inst $adaptation_registers {expr {[sequential $inst] ? $inst : [continue]}}]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal]} continue
+        set net [$input getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set source [$driver getInst]
+        set name [$source getName]
+        if {[dict exists $inside $name] || [dict exists $candidates $name]} continue
+        if {[sequential $source] || [[$source getMaster] isBlock]} continue
+        dict set candidates $name $source
+        lappend queue $source
     }
-    set candidates [dict create]
-    set queue [lmap inst $insts {expr {[sequential $inst] ? $inst : [continue]}}]
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue inst]
-        foreach input [$inst getITerms] {
-            if {![$input isInputSignal]} continue
-            set net [$input getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set source [$driver getInst]
-            set name [$source getName]
-            if {[dict exists $inside $name] || [dict exists $candidates $name]} continue
-            if {[sequential $source] || [[$source getMaster] isBlock]} continue
-            dict set candidates $name $source
-            lappend queue $source
-        }
-    }
-    set changed 1
-    while {$changed} {
-        set changed 0
-        foreach name [dict keys $candidates] {
-            set net [output_net [dict get $candidates $name]]
-            set keep [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0}]
-            if {$keep} {
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set load [[$iterm getInst] getName]
-                    if {![dict exists $inside $load] && ![dict exists $candidates $load]} {
-                        set keep 0
-                        break
-                    }
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach name [dict keys $candidates] {
+        set net [output_net [dict get $candidates $name]]
+        set keep [expr {$net ne "NULL" && [llength [$net getBTerms]] == 0}]
+        if {$keep} {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [[$iterm getInst] getName]
+                if {![dict exists $inside $load] && ![dict exists $candidates $load]} {
+                    set keep 0
+                    break
                 }
             }
-            if {!$keep} {
-                dict unset candidates $name
-                set changed 1
-            }
+        }
+        if {!$keep} {
+            dict unset candidates $name
+            set changed 1
         }
     }
-    concat $insts [dict values $candidates]
 }
 
 # Stage strips are sized for 30% of their rows. At 50% the input strip under
@@ -418,7 +447,7 @@ set stage_members [dict create \
     horizontal_arm [with_chains [members [list $horizontal_stage [dict get $return_paths $horizontal_stage]]]] \
     root [with_chains [members [list $root_path]]] \
     corner [with_chains [members [list $centre_path $corner_stage [dict get $return_paths $corner_stage]]]] \
-    adaptation [with_logic [with_chains [members [list $adapt_path]]]] \
+    adaptation [concat $adaptation_registers [dict values $candidates]] \
     apb [with_chains [members [list u_apb]]]]
 # A strip along a tile edge also takes the halo, and is never narrower than
 # 16 rows, which leaves room for the buffers between its flops.
@@ -445,58 +474,49 @@ cut_rows -halo_width_x $tile_halo -halo_width_y $tile_halo
 set areas [list \
     [list $core_left $core_bottom $notch_x $core_top] \
     [list $core_left $core_bottom $core_right [expr {$notch_y - $row_height}]]]
-# A row keeps the parts of it that lie in an area, whole sites only.
-proc clip_rows {areas} {
-    set block [ord::get_db_block]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set spacing [$row getSpacing]
-        lassign [$row getOrigin] left y
-        set pieces {}
-        foreach area $areas {
-            lassign [lmap value $area {expr {round($value * $::units)}}] x0 y0 x1 y1
-            if {[$box yMin] < $y0 - 1 || [$box yMax] > $y1 + 1} continue
-            set first [expr {int(ceil(double(max($x0, [$box xMin]) - $left) / $spacing))}]
-            set last [expr {int(floor(double(min($x1, [$box xMax]) - $left) / $spacing))}]
-            if {$last > $first} {
-                lappend pieces [list $first $last]
-            }
-        }
-        set name [$row getName]
-        set site [$row getSite]
-        set orient [$row getOrient]
-        odb::dbRow_destroy $row
-        set merged {}
-        foreach piece [lsort -integer -index 0 $pieces] {
-            lassign [lindex $merged end] low high
-            if {[llength $merged] > 0 && [lindex $piece 0] <= $high} {
-                lset merged end [list $low [expr {max($high, [lindex $piece 1])}]]
-            } else {
-                lappend merged $piece
-            }
-        }
-        set index 0
-        foreach piece $merged {
-            lassign $piece first last
-            odb::dbRow_create $block ${name}_$index $site [expr {$left + $first * $spacing}] $y $orient HORIZONTAL \
-                [expr {$last - $first}] $spacing
-            incr index
+# Each row keeps the parts of it that lie in an area, whole sites only.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] left y
+    set pieces {}
+    foreach area $areas {
+        lassign [lmap value $area {expr {round($value * $units)}}] x0 y0 x1 y1
+        if {[$box yMin] < $y0 - 1 || [$box yMax] > $y1 + 1} continue
+        set first [expr {int(ceil(double(max($x0, [$box xMin]) - $left) / $spacing))}]
+        set last [expr {int(floor(double(min($x1, [$box xMax]) - $left) / $spacing))}]
+        if {$last > $first} {
+            lappend pieces [list $first $last]
         }
     }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set merged {}
+    foreach piece [lsort -integer -index 0 $pieces] {
+        lassign [lindex $merged end] low high
+        if {[llength $merged] > 0 && [lindex $piece 0] <= $high} {
+            lset merged end [list $low [expr {max($high, [lindex $piece 1])}]]
+        } else {
+            lappend merged $piece
+        }
+    }
+    set index 0
+    foreach piece $merged {
+        lassign $piece first last
+        odb::dbRow_create $block ${name}_$index $site [expr {$left + $first * $spacing}] $y $orient HORIZONTAL \
+            [expr {$last - $first}] $spacing
+        incr index
+    }
 }
-clip_rows $areas
 puts "floorplan: [llength [$block getRows]] row pieces"
 
-
 # Stage regions
-# Each register stage is fenced into the part of the spine that the plan
-# gives it: the vertical arm's stages along the tiles' edge, the horizontal
-# arm's along the bottom of that arm, the input stage under the sample pins
-# and the root, centre and adaptation in the middle of the inner corner.
-# The fences are inclusive: other cells may stand in them too. Exclusive
-# fences piled the logic between the stages against their edges, and at the
-# corner's right edge that wall of cells held 1,600 of the router's 2,900
-# violations.
+# Each register stage is fenced into its part of the spine. The fences are
+# inclusive, because exclusive ones piled the logic between the stages
+# against their edges, and at the corner's right edge that wall of cells held
+# 1,600 of the router's 2,900 violations.
 proc stage_region {name args} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -568,13 +588,10 @@ stage_region vertical_arm [list $spine_left $notch_y \
     [expr {$spine_left + [region_extent vertical_arm [expr {$core_top - $notch_y}]]}] $core_top]
 stage_region horizontal_arm [list $notch_x $spine_bottom $core_right \
     [expr {$spine_bottom + [region_extent horizontal_arm $arm_length]}]]
-# The corner takes the collector's and distributor's wires from every tile.
-# The samples enter at its upper right, under their pins, and leave through
-# the arms' strips along its left and lower edges, where the LLRs also come
-# back and go down the channel to the output stage. So the root stands in
-# the upper right, and the centre stage with the corner's own regional
-# stages in the lower left, where the strips meet. As one fence over the
-# whole square, the logic between them piled up at the right edge.
+# The root stands in the corner's upper right, under the sample pins, and
+# the centre stage with the corner's regional stages in the lower left,
+# where the arms' strips meet. As one fence over the whole corner, the logic
+# between them piled up at its right edge.
 set root_side [expr {sqrt([scan_area [dict get $stage_members root]] / $region_density)}]
 stage_region root [list [expr {$notch_x - $root_side}] [expr {$notch_y - $root_side}] $notch_x $notch_y]
 set corner_side [expr {sqrt([scan_area [dict get $stage_members corner]] / $region_density)}]
@@ -582,14 +599,12 @@ set corner_left [expr {$spine_left + $tile_halo}]
 set corner_bottom [expr {$spine_bottom + $tile_halo}]
 stage_region corner [list $corner_left $corner_bottom [expr {$corner_left + $corner_side}] [expr {$corner_bottom + $corner_side}]]
 
-# The adaptation moves into the vertical arm just above the corner, beside
-# the arm's strip. Over 60 um of the arm its queues asked for six times the
-# tracks there, so it gets 120 um. Split between both arms, it drew the
-# logic of both into the corner's mouth, with 6,800 tracks of overflow on
-# the trial route against 1,400.
-# The register file stays below it, at the height of its pins: pushed up
-# the arm, its read path from the address pins to the data pins missed by
-# 155 ps.
+# The adaptation takes 120 um of the vertical arm just above the corner. Over
+# 60 um its queues asked for six times the tracks there, and split between
+# both arms it drew their logic into the corner's mouth (6,800 tracks of
+# overflow on the trial route against 1,400). The register file stays below
+# it at the height of its pins, because pushed up the arm its read path
+# missed by 155 ps.
 set adapt_left [expr {$spine_left + [region_extent vertical_arm [expr {$core_top - $notch_y}]] + 2.0}]
 set adapt_width [expr {$notch_x - $adapt_left}]
 set apb_top [expr {$notch_y + max(10.0, [region_extent apb $adapt_width])}]

@@ -1,9 +1,9 @@
-# mlse_top static drop on the placed grid, fed at the bump points
-# The tiles draw an assumed power until their own runs give theirs: a share
-# of TILE_POWER_MW each, spread over their M5 pins.
+# mlse_top static drop on the placed grid
 
 source [file join [file dirname [info script]] setup.tcl]
 open_top_stage 3_place
+
+# Each tile draws an assumed TILE_POWER_MW.
 set tile_power [expr {$::env(TILE_POWER_MW) * 1e-3}]
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {

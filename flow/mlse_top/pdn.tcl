@@ -1,23 +1,18 @@
 # mlse_top power grid
-# Rails and M5 straps feed the spine's cells. Horizontal M6 straps cross
-# every tile and meet its M5 supply pins, M7 joins the M6 straps, and an
-# M8/M9 mesh carries the current up to the bumps, whose M9 straps lie one
-# under each bump column.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Most of the spine's drop lies between the rails and M7. Wider M5 straps
+# (0.216 um) and M7 every 5.4 um took the worst drop on one placement from
+# 3.8% to 2.8%. Denser M5 gave 2.1% but left the router short of tracks in
+# the spine, and M6 keeps its pitch for the long runs over the tiles. M8
+# carries no signal, so its straps are as wide and dense as its rules allow.
+# The M6 straps meet the tiles' M5 pins, and each bump column lies over an
+# M9 strap.
 define_pdn_grid -name top -voltage_domains CORE
-# Most of the spine's drop lies between the rails and M7, under the densest
-# logic. On one placement, M5 straps of 0.216 um in place of 0.12 um and M7
-# straps every 5.4 um in place of 10.8 um took the worst drop from 3.8% to
-# 2.8%. M5 straps every 1.35 um gave 2.1%, but took a third of M5 in the
-# spine, where the router then ran out of tracks. M8 carries no signal, so
-# its straps are as wide and dense as its rules allow: 2 um, and 1 um apart
-# since they run the die's whole width. M6 keeps its pitch, because the long
-# runs over the tiles need its tracks.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3

@@ -17,12 +17,11 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 global_placement -density $placement_density
 
 # Scan chains
-# Chain i runs from scan_in[i] through the four chains of u_tile_i, which the
-# RTL joins in series, then through a share of the top's flops to
-# scan_out[i]. The top's flops are ordered along the spine, from the top of
-# the vertical arm round the corner to the end of the horizontal arm, and the
-# shares go to the tiles in the order of their last scan pins along that way.
-# The output stage's flops, in the foot of a channel, come last.
+# Chain i runs from scan_in[i] through u_tile_i's four chains, which the RTL
+# joins in series, then through a share of the top's flops to scan_out[i].
+# The top's flops are ordered along the spine, and the shares go to the tiles
+# in the order of their last scan pins along it. The output stage's flops
+# come last.
 set outline [[$block getDieAreaPolygon] getPoints]
 lassign [lsort -integer -unique [lmap point $outline {lindex $point 0}]] -> notch_x
 lassign [lsort -integer -unique [lmap point $outline {lindex $point 1}]] -> notch_y die_top
@@ -73,15 +72,8 @@ foreach entry [lsort -integer -index 1 $tiles] {
         set band [expr {($along - $base) / $strip}]
         lappend keyed [list $band [expr {$band % 2 ? -$across : $across}] $inst]
     }
-    set net [pin_net [$block findInst u_tile_$index] scan_out\[3\]]
-    set names {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        set inst [lindex $entry 2]
-        [$inst findITerm SI] connect $net
-        [$inst findITerm SE] connect $enable_net
-        set net [pin_net $inst QN]
-        lappend names [$inst getName]
-    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    lassign [link_chain $ordered [pin_net [$block findInst u_tile_$index] scan_out\[3\]] $enable_net] net names
     drive_port scan_out\[$index\] $net
     dict set chains $index $names
 }
@@ -99,20 +91,17 @@ foreach index [lsort -integer [dict keys $chains]] {
 close $chain_file
 puts "place: top flops per chain [lmap index [lsort -integer [dict keys $chains]] {llength [dict get $chains $index]}]"
 
-# Timing-driven placement from there
+# Timing-driven placement
 global_placement -timing_driven -routability_driven -incremental -density $placement_density
 
 # Tile pin repeaters
-# Every tile input, and every tile output whose net reaches its next cell
-# only after a long wire, gets a repeater beside it in the channel, so that
-# the tiles' pins keep the 150 ps of slew that their port budgets assume
-# while the rest of the top may take more. Repair had put the first repeater
-# of some LLR outputs 125 um away, and after routing 20 tile outputs and 3
-# inputs had over 150 ps. Repair moved or removed such repeaters and
-# buffered the short nets again, so both stay as placed here. Outputs are
-# taken at three fifths of the reach, which leaves room for legalizing in
-# the crowded channels (up to 34 um at four fifths of 30 um), and
-# again after repair and after legalizing, which move the loads of some.
+# Every tile input, and every tile output whose next cell lies far off, gets
+# a repeater beside it in the channel, so that the tiles' pins keep the
+# 150 ps of slew that their port budgets assume. Left to repair, some LLR
+# outputs had their first repeater 125 um away. The repeaters and their nets
+# are dont_touch, because repair moved or removed them. Outputs are taken at
+# three fifths of the reach to leave room for legalizing in the crowded
+# channels, and the pass runs again after repair and after legalizing.
 proc repeat_far_tile_pins {} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]

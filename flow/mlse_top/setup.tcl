@@ -33,9 +33,9 @@ set m7_strap_offset 2.0
 # 210). The tile's Liberty gives 202 to 234 ps over all its registers.
 set tile_clock_insertion 210.0
 
-# Stage groups of the spine that meet the tiles' pins, each on a clock tap
-# of its own; the other registers of clk form the group spine, the output
-# stage aside.
+# Spine stages that meet the tiles' pins, each group on a clock tap of its
+# own. The other registers of clk form the group spine, apart from the
+# output stage.
 set clock_groups {
     vertical {u_dist.u_vertical.* u_coll.u_vertical.*}
     corner {u_dist.u_corner.* u_coll.u_corner.* u_coll.u_centre.* u_dist.u_root.*}
@@ -75,43 +75,6 @@ set tile_pin_reach 40.0
 set scan_chains 16
 set scan_kept_modules {mlse_sync mlse_rst_sync}
 
-# Instance paths of a module under mlse_top, from the RTL file list. The
-# netlist is flat, so the synchronizers are known only by their path.
-proc module_paths {module} {
-    set repository [file dirname $::flow_dir]
-    set children {}
-    set list [open $repository/rtl/mlse_top.f]
-    foreach file [split [read $list] "\n"] {
-        if {$file eq ""} continue
-        set channel [open $repository/$file]
-        set text [read $channel]
-        close $channel
-        if {![regexp {\mmodule\s+(\w+)} $text -> parent]} continue
-        foreach {match child name} [regexp -all -inline -line {^\s*(\w+)\s*(?:#\s*\(.*\)\s*)?(u_\w+)\s*\($} $text] {
-            dict lappend children $parent [list $child $name]
-        }
-    }
-    close $list
-    set found {}
-    set queue [list [list mlse_top ""]]
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue entry]
-        lassign $entry parent prefix
-        if {![dict exists $children $parent]} continue
-        foreach pair [dict get $children $parent] {
-            lassign $pair child name
-            set path [expr {$prefix eq "" ? $name : "$prefix.$name"}]
-            if {$child eq $module} {
-                lappend found $path
-            }
-            lappend queue [list $child $path]
-        }
-    }
-    return $found
-}
-
-# The tile's abstract and its Liberty at each corner, as the tile's flow
-# writes them.
 proc load_tile_views {} {
     read_lef $::env(TILE_LEF)
     foreach {corner file} $::env(TILE_LIBS) {
@@ -134,10 +97,6 @@ proc open_top_stage {name {tree_built 0}} {
 # out, 20 um on average. A new cell that stands in a stage's region joins it,
 # and a buffer or inverter off the spine joins the channels, so that each
 # stays where the repair put it.
-proc box_contains {box x y} {
-    expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}
-}
-
 proc join_regions {} {
     set block [ord::get_db_block]
     set stage_boxes {}
@@ -167,7 +126,8 @@ proc join_regions {} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set target NULL
         foreach entry $stage_boxes {
-            if {[box_contains [lindex $entry 0] $x $y]} {
+            set stage_box [lindex $entry 0]
+            if {$x >= [$stage_box xMin] && $x < [$stage_box xMax] && $y >= [$stage_box yMin] && $y < [$stage_box yMax]} {
                 set target [lindex $entry 1]
                 break
             }
@@ -191,8 +151,7 @@ proc apply_slew_limit {} {
     set_max_transition $::top_slew_limit [current_design]
 }
 
-# Worst slew at the tiles' pins, inputs and outputs apart, and the pins over
-# the limit
+# Worst slew at the tiles' inputs and outputs, and the pins over the limit
 proc report_tile_pins {stage} {
     set report [open $::env(FLOW_OUT)/reports/$stage.tile_pins.rpt w]
     foreach direction {input output} {
@@ -216,8 +175,7 @@ proc report_tile_pins {stage} {
     close $report
 }
 
-# Worst clock slew at the registers and at the tiles' clock pins, and the
-# spread of arrival at each
+# Worst clock slew and spread of arrival, at the registers and the tiles
 proc report_clock_pins {stage} {
     set register_pins {}
     foreach pin [get_pins -of_objects [all_registers -cells]] {
@@ -407,104 +365,4 @@ proc mean_latency {pins} {
         set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
     }
     expr {$total / [llength $pins]}
-}
-
-# Pads ahead of head until the mean arrival at pins comes within 10 ps (half
-# a pad) of target
-proc pad_branch {head pins target prefix estimate} {
-    for {set pad 0} {$pad < 40} {incr pad} {
-        set at [mean_latency $pins]
-        puts [format "clock: %s registers at %.1f ps, target %.1f ps" $prefix $at $target]
-        if {$at > $target - 10.0} break
-        set head [insert_pad $head ${prefix}_pad_$pad]
-        estimate_parasitics $estimate
-    }
-}
-
-# Each chain is padded to the latest unpadded one, with the pad's delay
-# measured after the first round. The buffer at each tile pin then takes the
-# size that brings its pin nearest, for the last few ps.
-proc balance_tile_chains {stage estimate} {
-    set block [ord::get_db_block]
-    set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
-    set pad_delay 20.0
-    set reference ""
-    for {set round 0} {$round < 6} {incr round} {
-        set arrivals [dict create]
-        foreach tile $tiles {
-            dict set arrivals $tile [get_property [get_pins $tile/clk] arrival_max_rise]
-        }
-        if {$reference eq ""} {
-            set reference [lindex [lsort -real -stride 2 -index 1 -decreasing $arrivals] 0]
-        } else {
-            set moved {}
-            foreach tile $tiles {
-                if {[dict get $added $tile] > 0} {
-                    lappend moved [expr {([dict get $arrivals $tile] - [dict get $before $tile]) / [dict get $added $tile]}]
-                }
-            }
-            if {[llength $moved] > 0} {
-                set pad_delay [expr {[tcl::mathop::+ {*}$moved] / [llength $moved]}]
-            }
-        }
-        set target [dict get $arrivals $reference]
-        puts [format "clock: %s round %d, tile pins at %.1f to %.1f ps, target %.1f ps, pad %.1f ps" $stage $round \
-            [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target $pad_delay]
-        set before $arrivals
-        set added [dict create]
-        set changed 0
-        foreach tile $tiles {
-            dict set added $tile 0
-            set head [lindex [branch_chain [branch_tail $tile/clk]] 0]
-            set early [expr {$target - [dict get $arrivals $tile]}]
-            if {$early > $pad_delay / 2} {
-                set count [expr {max(1, int(round($early / $pad_delay)))}]
-                for {set pad 0} {$pad < $count} {incr pad} {
-                    set head [insert_pad $head clock_${tile}_pad_${stage}_${round}_$pad]
-                }
-                dict set added $tile $count
-                incr changed
-            } elseif {$early < -$pad_delay / 2 && [string match *_pad_* [$head getName]]} {
-                remove_pad $head
-                incr changed
-            }
-        }
-        if {$changed == 0} break
-        estimate_parasitics $estimate
-    }
-    set pads 0
-    foreach tile $tiles {
-        set chain [branch_chain [branch_tail $tile/clk]]
-        incr pads [llength [lmap inst $chain {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]]
-        size_for_arrival [lindex $chain end] [list $tile/clk] $target
-    }
-    set arrivals [lmap tile $tiles {get_property [get_pins $tile/clk] arrival_max_rise}]
-    puts [format "clock: %s tile pins at %.1f to %.1f ps after sizing, %d pads in the chains" $stage \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $pads]
-}
-
-# The spine's groups padded to the tiles' port registers, and the output
-# stage to the input stage. Pads of a group stand ahead of its first
-# repeater.
-proc balance_groups {prefix estimate} {
-    set block [ord::get_db_block]
-    set register_pins [lmap pin [all_registers -clock clk -clock_pins] {
-        expr {[string match u_tile_* [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
-    }]
-    set tile_pins [lmap pin [get_pins u_tile_*/clk] {get_full_name $pin}]
-    set target [expr {[mean_latency $tile_pins] + $::tile_clock_insertion}]
-    set pins [dict create]
-    foreach pin $register_pins {
-        if {[string match u_coll.u_output.* $pin]} continue
-        dict lappend pins [clock_group $pin] $pin
-    }
-    dict for {group group_pins} $pins {
-        pad_branch [$block findInst clock_${group}_1] $group_pins $target ${prefix}_$group $estimate
-    }
-    set output_head [lindex [lsort -dictionary [lmap inst [$block getInsts] {
-        expr {[regexp {^clock_output_[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}
-    }]] 0]
-    set output_pins [lmap pin $register_pins {expr {[string match u_coll.u_output.* $pin] ? $pin : [continue]}}]
-    set input_pins [lmap pin $register_pins {expr {[string match u_dist.u_input.* $pin] ? $pin : [continue]}}]
-    pad_branch [$block findInst $output_head] $output_pins [mean_latency $input_pins] ${prefix}_output $estimate
 }

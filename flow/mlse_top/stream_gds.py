@@ -1,7 +1,4 @@
-"""GDS of the routed top, with the kit's cell layouts and the tile's GDS.
-
-python3 stream_gds.py TOP.def TILE.gds OUT.gds
-"""
+"""GDS of the routed top with the cells' and the tile's layouts."""
 
 import os
 import sys
