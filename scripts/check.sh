@@ -43,7 +43,7 @@ step() {
     flock "$out/.print" cat "$report"
 }
 
-# A signoff verdict of PASS, OPEN or PARTIAL exits 0; FAIL and ERROR do not.
+# A sign-off verdict of PASS, OPEN or PARTIAL exits 0, and FAIL or ERROR does not.
 signoff_step() {
     local name=$1
     shift

@@ -1,6 +1,4 @@
-# Holds the placed tile and its flow settings to the floorplan and scan targets.
-# Run in the router's Tcl with FLOW_OUT set; reads FLOW_OUT/3_place.odb (or
-# CHECK_DB). Exits 1 on any miss and on anything it could not read.
+# Floorplan and scan targets of the placed tile and its flow settings
 
 set repository [file dirname [file dirname [file normalize [info script]]]]
 set settings $repository/flow/mlse_tile/setup.tcl

@@ -1,7 +1,4 @@
-# Holds the placed top and its flow settings to the floorplan targets.
-# Run in the router's Tcl with FLOW_OUT and TILE_LEF set; reads
-# FLOW_OUT/3_place.odb (or CHECK_DB). Exits 1 on any miss and on anything it
-# could not read.
+# Floorplan targets of the placed top and its flow settings
 
 set repository [file dirname [file dirname [file normalize [info script]]]]
 set settings $repository/flow/mlse_top/setup.tcl

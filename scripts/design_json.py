@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Write design.json (mlse_top) and designs/mlse_tile.json from the RTL file lists.
-
-Run from the repository root: python3 scripts/design_json.py
-"""
+"""Writes design.json (mlse_top) and designs/mlse_tile.json from the RTL file lists."""
 import json
 from pathlib import Path
 
