@@ -31,7 +31,7 @@ tile_place_inputs = $(TILE_OUT)/2_floorplan.odb $(TILE_COMMON) $(TILE_FLOW)/plac
 tile_cts_inputs = $(TILE_OUT)/3_place.odb $(TILE_COMMON) $(TILE_FLOW)/clock.tcl
 tile_route_inputs = $(TILE_OUT)/4_cts.odb $(TILE_COMMON) $(TILE_FLOW)/route.tcl tools/layout_hooks.tcl
 tile_final_inputs = $(TILE_OUT)/5_route.odb $(TILE_COMMON) $(TILE_FLOW)/finish.tcl flow/lib/stream_gds.py
-tile_views_inputs = $(TILE_OUT)/6_final.odb $(TILE_COMMON) $(TILE_FLOW)/views.tcl
+tile_views_inputs = $(TILE_OUT)/6_final.odb $(TILE_OUT)/6_final.spef $(TILE_COMMON) $(TILE_FLOW)/views.tcl
 tile_eco_inputs = $(TILE_OUT)/6_final.odb $(TILE_COMMON) $(TILE_FLOW)/eco.tcl tools/layout_hooks.tcl $(wildcard $(TILE_ECO_SPEF)/*.spef)
 
 # $(call stream_tile,STAGE): STAGE.def to STAGE.gds with the kit's cell layouts
@@ -54,7 +54,7 @@ $(TILE_OUT)/place.sum: $(TILE_OUT)/2_floorplan.odb
 $(TILE_OUT)/cts.sum: $(TILE_OUT)/3_place.odb
 $(TILE_OUT)/route.sum: $(TILE_OUT)/4_cts.odb
 $(TILE_OUT)/final.sum: $(TILE_OUT)/5_route.odb
-$(TILE_OUT)/views.sum: $(TILE_OUT)/6_final.odb
+$(TILE_OUT)/views.sum: $(TILE_OUT)/6_final.spef
 $(TILE_OUT)/eco.sum: $(TILE_OUT)/6_final.odb
 
 $(TILE_OUT)/synth.v: $(TILE_OUT)/synth.sum
@@ -81,10 +81,11 @@ $(TILE_OUT)/6_final.odb: $(TILE_OUT)/final.sum
 $(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb
 	$(call stream_tile,6_final)
 
-# Parasitics for the hand-off, extracted from the routed DEF with the kit's rules
-$(TILE_OUT)/6_final.spef: $(TILE_OUT)/6_final.odb
-	CHECK_THREADS=$(FLOW_THREADS) CHECK_DEF=$(TILE_OUT)/6_final.def CHECK_BLOCK_LEFS= CHECK_SPEF=$@ \
-	    $(call place_and_route,scripts/flat_timing_extract.tcl,$(TILE_OUT)/logs/6_final_spef.log)
+# Parasitics for the timing views and the hand-off
+$(TILE_OUT)/6_final.spef: $(TILE_OUT)/6_final.odb flow/lib/extract.tcl
+	EXTRACT_DEF=$(TILE_OUT)/6_final.def EXTRACT_BLOCK_LEFS= EXTRACT_SPEF=$@ \
+	    openroad -no_splash -threads 1 -exit flow/lib/extract.tcl > $(TILE_OUT)/logs/6_final_spef.log 2>&1 \
+	    || (rm -f $@; exit 1)
 
 # ECO round on the final database, with sign-off's SPEF where TILE_ECO_SPEF
 # names its folder (build/signoff/mlse_tile/parasitics after a sign-off run

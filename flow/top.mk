@@ -21,7 +21,7 @@ top-place: $(TOP_OUT)/3_place.odb
 top-cts: $(TOP_OUT)/4_cts.odb
 top-route: $(TOP_OUT)/5_route.odb
 top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.v
-top-eco: $(TOP_OUT)/7_eco.gds $(TOP_OUT)/7_eco.v
+top-eco: $(TOP_OUT)/7_eco.gds $(TOP_OUT)/7_eco.v $(TOP_OUT)/mlse_top.spef
 top-picture: $(TOP_OUT)/mlse_top.png
 
 # Input sets
@@ -90,6 +90,12 @@ $(TOP_OUT)/7_eco.v: $(TOP_OUT)/7_eco.odb
 $(TOP_OUT)/7_eco.gds: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/stream_gds.py
 	$(PYTHON_EXE) $(TOP_FLOW)/stream_gds.py $(TOP_OUT)/7_eco.def $(TILE_OUT)/6_final.gds $@ \
 	    > $(TOP_OUT)/logs/7_gds.log 2>&1
+
+# Parasitics for the hand-off, the tiles by their abstract
+$(TOP_OUT)/mlse_top.spef: $(TOP_OUT)/7_eco.odb flow/lib/extract.tcl
+	EXTRACT_DEF=$(TOP_OUT)/7_eco.def EXTRACT_BLOCK_LEFS=$(TOP_TILE_LEF) EXTRACT_SPEF=$@ \
+	    openroad -no_splash -threads 1 -exit flow/lib/extract.tcl > $(TOP_OUT)/logs/7_eco_spef.log 2>&1 \
+	    || (rm -f $@; exit 1)
 
 $(TOP_OUT)/mlse_top.png: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_OUT)/7_eco.def PICTURE=$@ TILE_LEF=$(TOP_TILE_LEF) \

@@ -16,5 +16,5 @@ read_db $::env(FLOW_OUT)/6_final.odb
 # No driving cell: the model would count it into every arc.
 set ::tile_views 1
 read_constraints 1
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $::env(FLOW_OUT)/6_final.spef
 write_timing_model -library_name mlse_tile_$corner $::env(FLOW_OUT)/mlse_tile_$corner.lib
