@@ -28,11 +28,9 @@ VIEWS_STA ?= sta
 views: tile-final top-eco
 	$(MAKE) --no-print-directory views-collect
 
-# Each view as file:stage:writer:source. Both SPEF files are extractions of
-# the routed DEF with the kit's rules, the tile's by
-# scripts/flat_timing_extract.tcl and the top's by its ECO stage after the
-# last repair. ASAP7 has one set of extraction rules, so one file serves SS,
-# TT and FF. Sign-off extracts its own parasitics.
+# Each view as file:stage:writer:source. Both SPEF files are extracted from
+# the routed DEF as sign-off extracts its own, and one file serves SS, TT and
+# FF, because ASAP7 has one set of extraction rules.
 VIEWS_FILES = \
     mlse_tile.lef:tile-final:flow/mlse_tile/finish.tcl:$(VIEWS_TILE)/mlse_tile.lef \
     mlse_tile_SS.lib:tile-final:flow/mlse_tile/views.tcl:$(VIEWS_TILE)/mlse_tile_SS.lib \
@@ -40,10 +38,10 @@ VIEWS_FILES = \
     mlse_tile_FF.lib:tile-final:flow/mlse_tile/views.tcl:$(VIEWS_TILE)/mlse_tile_FF.lib \
     mlse_tile.gds:tile-final:flow/lib/stream_gds.py:$(VIEWS_TILE)/6_final.gds \
     mlse_tile.v:tile-final:flow/mlse_tile/finish.tcl:$(VIEWS_TILE)/6_final.v \
-    mlse_tile.spef:tile-final:scripts/flat_timing_extract.tcl:$(VIEWS_TILE)/6_final.spef \
+    mlse_tile.spef:tile-final:flow/lib/extract.tcl:$(VIEWS_TILE)/6_final.spef \
     mlse_top.gds:top-eco:flow/mlse_top/stream_gds.py:$(VIEWS_TOP)/7_eco.gds \
     mlse_top.v:top-eco:flow/mlse_top/eco.tcl:$(VIEWS_TOP)/7_eco.v \
-    mlse_top.spef:top-eco:flow/mlse_top/eco.tcl:$(VIEWS_TOP)/7_eco.spef \
+    mlse_top.spef:top-eco:flow/lib/extract.tcl:$(VIEWS_TOP)/mlse_top.spef \
     mlse_top_with_tiles.v:views-collect:cat \
     mlse_top_func.sdc:views-collect:scripts/inline_sdc.py \
     mlse_top_shift.sdc:views-collect:scripts/inline_sdc.py
@@ -61,7 +59,7 @@ views-collect:
 	cp $(VIEWS_TILE)/6_final.spef $(VIEWS_DIR)/mlse_tile.spef
 	cp $(VIEWS_TOP)/7_eco.gds $(VIEWS_DIR)/mlse_top.gds
 	cp $(VIEWS_TOP)/7_eco.v $(VIEWS_DIR)/mlse_top.v
-	cp $(VIEWS_TOP)/7_eco.spef $(VIEWS_DIR)/mlse_top.spef
+	cp $(VIEWS_TOP)/mlse_top.spef $(VIEWS_DIR)/mlse_top.spef
 	cat $(VIEWS_DIR)/mlse_tile.v $(VIEWS_DIR)/mlse_top.v > $(VIEWS_DIR)/mlse_top_with_tiles.v
 	python3 scripts/inline_sdc.py constraints/mlse_top_func.sdc > $(VIEWS_DIR)/mlse_top_func.sdc
 	python3 scripts/inline_sdc.py constraints/mlse_top_shift.sdc > $(VIEWS_DIR)/mlse_top_shift.sdc
