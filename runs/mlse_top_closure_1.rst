@@ -14,10 +14,10 @@ Causes
 **Flat setup, -37.9 ps.** The worst flat path was inside the top, from
 ``u_adapt.highest[8]`` to ``u_adapt.event_late``, which sign-off's
 hierarchical run timed at +14.9 ps. The path and its clocks were the same in
-both. The flat check had extracted the top with laypnr's extractor, whose
+both. The flat check had extracted the top with the router's own extractor, whose
 long wires carried up to 10% more capacitance than sign-off's::
 
-                                      flat (laypnr SPEF)   sign-off
+                                      flat (router's SPEF) sign-off
     launch clock at u_adapt.highest[8]     563.5 ps        554.7 ps
     remap41582 (XOR2x2), load             32.8 fF          30.3 fF
     remap41582 delay                      150.6 ps         137.6 ps
