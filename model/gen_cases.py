@@ -27,17 +27,17 @@ TRUE_KERNEL = tuple(round(h) for h in CHANNEL)
 OFF_KERNEL = tuple(round(0.8 * h) for h in CHANNEL[:1]) + tuple(round(0.75 * h) for h in CHANNEL[1:])
 SIGMA = 4.5
 
-# range_ends: h1 at the top of its range, S(7) = 2040 and S(6) = -2056
+# range_ends kernel, h1 at the top of its range (S(7) = 2040, S(6) = -2056)
 RANGE_KERNEL = (-64, 2047, -215, 260, 0, 11, 1)
 RANGE_TRANSITION = 3
 RANGE_SIGMA = 2.5
 
-# resend_stop: gap with a commit, the last stream, and the kernel of the running preload
+# resend_stop gap, last stream and running preload kernel
 STOPPED_GAP = 650
 RESEND_LAST_WORDS = 900
 RESEND_KERNEL = tuple(round(0.9 * h) for h in CHANNEL)
 
-# tile_ties: all-zero and all-one paths free, every other transition on the top rail
+# tile_ties levels, all-zero and all-one paths free
 TIE_LEVELS = (0,) + (127,) * 6 + (0,)
 LEAN_LEVELS = (0,) + (127,) * 6 + (8,)
 NOISE_LEVEL_SPAN = 6

@@ -11,10 +11,10 @@ RESET_MU = 8
 RESET_POSITION = 64
 NUMBER_MODULUS = 1 << BLOCK_NUMBER_BITS
 # A running-stream commit names a boundary at least this many blocks ahead,
-# so that the APB writes and the crossing are done long before it.
+# to leave the APB writes and the crossing ample time before it.
 COMMIT_LEAD_BLOCKS = 80
-# A commit between streams starts its APB writes this many lines or more
-# before the next stream, which leaves the handshake time to end in the gap.
+# A commit between streams starts its APB writes at least this many lines
+# before the next stream, to let the handshake end inside the gap.
 STOPPED_COMMIT_LINES = 600
 # Tuple j reaches the queue about TILE_LAT + 6 cycles after block j starts.
 TUPLE_TRAVEL_EXTRA = 6
@@ -149,7 +149,7 @@ class Core:
         self.held = bundle
 
     def block_start(self, number, line):
-        """Steps 1 to 3 of a block start. Returns (levels, position, first_send)."""
+        """Level set, release and held bundle of one block start, as (levels, position, first_send)."""
         first_send = number > self.highest
 
         # level set and position
@@ -174,9 +174,9 @@ class Core:
             self.release(number - ADAPT_LAG + 1, line)
 
         # held bundle
-        # We take it at any block start once its boundary is at most B+1, resends
-        # included, and call it late when the boundary block was already sent.
-        # The specification names only the next first send for a late bundle.
+        # We apply it at any block start, resends included, once its boundary is at
+        # most B+1, and call it late when the boundary block was already sent. Only
+        # the next first send is defined for a late bundle.
         if self.held is not None and serial_at_most(self.held.boundary, (number + 1) % NUMBER_MODULUS):
             if serial_at_most(self.held.boundary, self.highest % NUMBER_MODULUS):
                 self.late = True
@@ -274,6 +274,7 @@ def run_top(params, stimulus, commits):
     for commit in commits:
         if commit.when == 0:
             core.commit_stopped(commit.bundle)
+
     # A running commit is held from its line on. The bundle really arrives a few
     # hundred cycles later, which changes nothing while the boundary is far ahead.
     running = sorted((c for c in commits if c.when == 1), key=lambda c: c.line)
@@ -324,7 +325,7 @@ def run_top(params, stimulus, commits):
         assert 1 <= dropped <= 2, dropped
         core.next_number = first_dropped
 
-    # tile views and the OR tree, checked against the bit rule
+    # tile views and OR tree
     views = tile_views(params, stimulus, blocks)
     outputs = []
     for tile, view in enumerate(views):
