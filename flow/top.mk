@@ -32,7 +32,7 @@ top_place_inputs = $(TOP_OUT)/2_floorplan.odb $(TOP_COMMON) $(TOP_FLOW)/place.tc
 top_cts_inputs = $(TOP_OUT)/3_place.odb $(TOP_COMMON) $(TOP_FLOW)/clock.tcl
 top_route_inputs = $(TOP_OUT)/4_cts.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl
 top_final_inputs = $(TOP_OUT)/5_route.odb $(TOP_COMMON) $(TOP_FLOW)/finish.tcl
-top_eco_inputs = $(TOP_OUT)/6_final.odb $(TOP_COMMON) $(TOP_FLOW)/eco.tcl
+top_eco_inputs = $(TOP_OUT)/6_final.odb $(TOP_COMMON) $(TOP_FLOW)/eco.tcl flow/lib/extract.tcl
 
 $(TOP_OUT)/%.sum: flow-force
 	@mkdir -p $(@D)/logs

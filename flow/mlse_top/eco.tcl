@@ -2,7 +2,22 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 open_top_stage 6_final 1
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Parasitics as sign-off extracts them
+# The router's own extraction read hold at an input register 11.5 ps better
+# than sign-off did, so the ECO's hold margin was lost. Each extraction
+# writes the routed DEF and extracts it with OpenROAD and the kit's rules.
+proc extract_routed {} {
+    set def $::env(FLOW_OUT)/reports/7_eco_extract.def
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_BLOCK_LEFS) $::env(TILE_LEF)
+    set ::env(EXTRACT_SPEF) $::env(FLOW_OUT)/reports/7_eco_extract.spef
+    exec openroad -no_splash -threads 1 -exit flow/lib/extract.tcl >& $::env(FLOW_OUT)/logs/7_eco_extract.log
+    read_spef $::env(EXTRACT_SPEF)
+    file delete $def
+}
+extract_routed
 
 proc slack_figures {stage} {
     foreach corner {ss ff} {
@@ -121,7 +136,7 @@ proc end_round {label named} {
     detailed_route -output_drc $::env(FLOW_OUT)/reports/7_eco_$label.drc.rpt -droute_end_iter 64 -spread_off_track \
         -droute_time_limit 900
     puts "eco: $label wiring faults [wiring_faults]"
-    extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+    extract_routed
 }
 
 # Clock balance on extracted wires
@@ -226,6 +241,14 @@ balance_routed_clock balanced report
 # at SS (run 16).
 set eco_hold_margin 12
 
+# Port budgets again
+# The balance moved the port registers' clock, so the register that the
+# constraints took as the mean arrival at the start is no longer at the mean.
+# With the old reference the ECO read 12.2 ps of hold at FF where sign-off
+# read 0.6 ps, on the input register of smp_data[162].
+read_constraints 1
+read_spef $::env(FLOW_OUT)/reports/7_eco_extract.spef
+
 # On the extracted wires a few long nets still lead an edge slower than
 # eco_slew_limit to one of their loads. Each such load gets a repeater of
 # its own halfway along, which halves the wire on both sides. repair_design
@@ -280,7 +303,7 @@ check_placement
 
 # The router's check on the filled layout
 detailed_route -check_only -output_drc $::env(FLOW_OUT)/reports/7_eco.drc.rpt
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 slack_figures 7_eco
 
 save_stage 7_eco
