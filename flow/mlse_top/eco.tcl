@@ -146,8 +146,11 @@ proc end_round {label named} {
 # and is padded until it lies from 0.3 of a pad early to 0.7 late, then
 # sized. Pads come and go at the far end of a branch, because pads taken out
 # at the hub's end moved other branches by up to 15 ps when the hub's net was
-# routed again. A branch that got a pad here never loses one, since a branch
-# whose pad is worth more than the window swung between two counts.
+# routed again. A branch that got a pad here loses one only once its step
+# has been measured, since a branch whose pad was worth more than the window
+# swung between two counts on the guessed step. With sign-off's extraction
+# two pads on u_tile_0's branch were worth 37 ps each where 24 were guessed,
+# and the branch stayed 22 ps late while it could not lose them (run 19).
 remove_fillers
 set pad_delay 19.0
 set tile_pad_delay 24.0
@@ -203,7 +206,8 @@ proc balance_routed_clock {label action} {
             for {set pad 0} {$pad < max(1, int(round($early / $step)))} {incr pad} {
                 set tail [insert_pad_after $tail clock_${label}_pad_[incr ::pad_count]]
             }
-        } elseif {$early < -0.7 * $step && [lsearch -glob [lmap pad $pads {$pad getName}] clock_pads_*] < 0} {
+        } elseif {$early < -0.7 * $step && ([dict exists $::branch_step $branch]
+                || [lsearch -glob [lmap pad $pads {$pad getName}] clock_pads_*] < 0)} {
             incr changed
             foreach pad [lrange [lreverse $pads] 0 [expr {max(1, int(round(-$early / $step))) - 1}]] {
                 remove_pad $pad
