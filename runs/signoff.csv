@@ -12,16 +12,16 @@ mlse_tile,synth_cells,22801
 mlse_tile,timed_endpoints,24302
 mlse_tile,wire_length_um,156438
 mlse_top,bench_llrs_per_cycle,24
-mlse_top,cell_area_um2,5251.37
+mlse_top,cell_area_um2,5240.02
 mlse_top,core_area_um2,223511
 mlse_top,die_area_um2,233840
 mlse_top,excepted_endpoints,1996
 mlse_top,exceptions,10
-mlse_top,hold_slack_ns,0.010971
+mlse_top,hold_slack_ns,0.01218
 mlse_top,max_delays_ns,10.931
 mlse_top,period_ns,0.931
 mlse_top,power_mw,253.489
-mlse_top,setup_slack_ns,0.00957
+mlse_top,setup_slack_ns,0.020234
 mlse_top,synth_cells,11070
 mlse_top,timed_endpoints,21336
-mlse_top,wire_length_um,1.41692e+06
+mlse_top,wire_length_um,1.40593e+06
