@@ -2,76 +2,252 @@ Jackfish-MLSE integration notes
 ===============================
 
 Jackfish-MLSE is delivered as one hard block, ``mlse_top``, which contains 16
-placements of the hardened tile ``mlse_tile``. Chip integration sees only the
-top. The tile's views are handed over as well, because the top's netlist and
-GDS refer to them and because a flat timing run needs them.
+placements of the hardened tile ``mlse_tile``. Chip integration places only
+the top. The tile's views come with it, because the top's netlist and GDS
+refer to the tile and because a flat timing run needs them.
+
+Figures in these notes come from the recorded sign-off of the release
+(``runs/release_1_0.rst``), unless a section names another run.
 
 Hand-off views
 --------------
 
-All views are rebuilt by ``make`` from the repository and land in
-``build/``.
+``make views`` rebuilds both levels from the repository if needed and copies
+every view into ``build/views/``, with a manifest (``MANIFEST``) that gives
+each file, the make stage that wrote it, its size and its sha256. The
+manifest is generated and not committed. Before it writes the manifest, the
+target checks that the top's GDS holds the tile's layout in every placement,
+that the netlist with both module sets links, and that each SDC reads
+against the top's netlist without a warning.
 
-=================== ============================================= ==========================
-view                what it is                                    target
-=================== ============================================= ==========================
-tile LEF            abstract with M4/M5 pins and M5 supply straps ``make tile-final``
-tile Liberty        SS, TT and FF timing models, each written in  ``make tile-final``
-                    a session of its own corner
-tile GDS            routed, filled tile                           ``make tile-final``
-tile netlist, SPEF  routed netlist and extracted parasitics       ``make tile-final``
-top GDS             top merged with the 16 tile placements        ``make top-final``
-top netlist, SDC    routed netlist and the constraints by mode    ``make top-final``
-=================== ============================================= ==========================
+========================= ========= ==================================================
+file                      level     view
+========================= ========= ==================================================
+``mlse_tile.lef``         mlse_tile abstract, one for all 16 placements
+``mlse_tile_SS.lib``      mlse_tile timing view at SS, written in a session of its own
+``mlse_tile_TT.lib``      mlse_tile timing view at TT, likewise
+``mlse_tile_FF.lib``      mlse_tile timing view at FF, likewise
+``mlse_tile.gds``         mlse_tile routed and filled layout
+``mlse_tile.v``           mlse_tile routed netlist
+``mlse_tile.spef``        mlse_tile parasitics
+``mlse_top.gds``          mlse_top  layout with the tile's GDS merged in
+``mlse_top.v``            mlse_top  routed netlist, the tiles as instances
+``mlse_top_with_tiles.v`` mlse_top  routed netlist with the tile's netlist
+``mlse_top.spef``         mlse_top  parasitics, the tiles by their abstract
+``mlse_top_func.sdc``     mlse_top  constraints of the ``func`` mode
+``mlse_top_shift.sdc``    mlse_top  constraints of the ``shift`` mode
+========================= ========= ==================================================
 
-Outline and pins
-----------------
+Both SPEF files are extracted with the kit's rules and via resistances, as
+sign-off extracts its own, and one file serves every corner, because ASAP7
+has one rule set. Each SDC inlines the repository's constraint files. It
+still sources the installed sign-off's ``sdc.tcl``, whose ``at_mean_arrival``
+counts the port budgets from the mean clock arrival at the port registers.
+A chip run without that helper must refer the budgets to the same arrival,
+which the section Port budgets and clock insertion gives.
 
-The top is an L: a square bounding box with its upper-right quarter left to
-the clock-recovery and FFE block. Samples enter on the notch's horizontal
-edge (``smp_*``), LLRs leave on the bottom edge (``llr_*``), and APB, the
-clocks, the resets and scan come in on the left edge. The flow documentation
-gives the exact outline, pin order and layers in its section Top floorplan.
+Outline
+-------
 
-The top routes signals on M1 to M7 and its supplies up to M9. M8 and M9 carry
-the chip's power grid, which the top joins through an M8/M9 mesh under the
-bumps. The top takes 2.0% of the static IR-drop budget from the bumps to the
-tile pins, and the tile 1.0% inside itself, since the two add.
+The top is an L. Its bounding box is 484.11 x 483.03 um (233,840 um2), and
+the upper-right quarter is left to the clock-recovery and FFE block. The
+outline's corners, in um from the lower-left corner:
 
-Clocks, resets and modes
-------------------------
+======== ========= =========
+corner   x         y
+======== ========= =========
+1        0         0
+2        0         483.030
+3        242.028   483.030
+4        242.028   241.380
+5        484.110   241.380
+6        484.110   0
+======== ========= =========
 
-``clk`` (931 ps) and ``apb_pclk`` (10 ns) are asynchronous to each other.
-Both resets assert asynchronously and are released synchronously inside the
-block. ``rst_n`` must stay low for at least 50 ns and ``apb_presetn`` for at
-least 30 ns. After a core reset the block waits for a rising edge of
-``smp_valid`` before it accepts a stream, and software must commit its
-configuration again before traffic, because the kernel returns to zero.
+So the notch is x 242.028 to 484.110 and y 241.380 to 483.030, and its
+inner corner is at (242.028, 241.380). The block's own area, without the
+notch, is 175,341 um2. The tiles are 86.67 um squares: ten in the left arm
+(two columns, five rows) and six in the bottom arm (three columns, two rows),
+with 9.99 um channels between them. The spine between the tiles and the
+notch holds all top-level logic.
 
-The constraints come in two modes, ``func`` and ``shift``. In ``shift`` both
-clocks run at 100 MHz and ``scan_en`` is 1. The block has 16 scan chains,
-``scan_in[i]`` to ``scan_out[i]``, each threading four tile chains and a share
-of the top's flops. Scan flops in ASAP7 have only an inverted output, so each
-flop inverts the shifted data.
+The block draws signals on M1 to M7 and supplies up to M9. Nothing of the
+block is drawn on M8 and M9 but the power mesh, so the chip's own grid can
+join it there.
 
-Port budgets
+Pins
+----
+
+Every signal pin is a 0.032 um wide rectangle that reaches 0.070 um into
+the die from its edge. Pins on the left edge are on M6, and pins on the
+horizontal edges are on M7. Positions are
+pin centres, in um.
+
+==================== ===== ================ ====================
+interface            layer edge             position
+==================== ===== ================ ====================
+``smp_data[167:0]``  M7    notch, y 241.380 x 244.048 to 314.384
+``smp_valid``        M7    notch, y 241.380 x 315.792
+``llr_data[143:0]``  M7    bottom, y 0      x 171.472 to 232.336
+``llr_valid``        M7    bottom, y 0      x 232.592
+``scan_en``          M6    left, x 0        y 169.616
+``scan_in[15:0]``    M6    left, x 0        y 169.744 to 171.664
+``scan_out[15:0]``   M6    left, x 0        y 171.792 to 175.248
+``clk``              M6    left, x 0        y 193.424
+``rst_n``            M6    left, x 0        y 194.448
+``apb_pclk``         M6    left, x 0        y 194.576
+``apb_presetn``      M6    left, x 0        y 194.704
+``apb_psel``         M6    left, x 0        y 198.544
+``apb_penable``      M6    left, x 0        y 198.672
+``apb_pwrite``       M6    left, x 0        y 198.800
+``apb_paddr[11:0]``  M6    left, x 0        y 198.928 to 200.336
+``apb_prdata[31:0]`` M6    left, x 0        y 202.000 to 207.504
+``apb_pwdata[31:0]`` M6    left, x 0        y 207.632 to 213.136
+``apb_pready``       M6    left, x 0        y 213.264
+``apb_pslverr``      M6    left, x 0        y 213.392
+==================== ===== ================ ====================
+
+Pins on the left edge lie on every other M6 track between the M6 supply
+straps. The supply pins ``VDD`` and ``VSS`` are the M6 to M9 straps where
+they reach the die edge.
+
+Port budgets and clock insertion
+--------------------------------
+
+Budgets count from the mean clock arrival at the block's port registers, so
+the chip's clock must reach ``clk`` and ``apb_pclk`` early by the insertion
+below. Each input is assumed to be driven by a BUFx4_ASAP7_75t_R, and each
+output to see 4 fF.
+
+================== ============ =================================
+ports              budget       clock
+================== ============ =================================
+``smp_*``          330 ps in    ``clk``
+``llr_*``          440 ps out   ``clk``
+APB                4.5 ns in    ``apb_pclk``
+                   and out
+``scan_*``         4 ns in and  ``clk``, paths bounded by the
+                   out          10 ns shift period
+================== ============ =================================
+
+============== ================== ================== ================
+clock          insertion at SS    insertion at FF    port skew at SS
+============== ================== ================== ================
+``clk``        604 ps             354 ps             2.4 ps
+``apb_pclk``   229 ps             143 ps             5.3 ps
+============== ================== ================== ================
+
+The LLR output registers stand beside the ``llr_*`` pins and are clocked at
+the sample input registers' arrival. Inside a tile, the mean clock arrival
+at its port registers is 198 ps after its ``clk`` pin at SS and 118 ps at
+FF. The top's tree pads every tile's ``clk`` pin to one arrival.
+
+Power grid
+----------
+
+Rails on M1 and M2 and straps on M5 to M9 make the top's grid. The tiles
+take their supply through M5 pins that the top's M6 straps cross.
+
+======= ====================== =========================================
+layer   straps                 role
+======= ====================== =========================================
+M5      0.216 um, 2.7 um pitch spine cells, between the rows
+M6      0.288 um pairs,        over the tiles, to the tiles' M5 pins
+        5.4 um pitch
+M7      0.544 um, 5.4 um pitch joins M6 to M8
+M8      2.0 um, 6.0 um pitch   mesh, horizontal
+M9      2.0 um, 50 um pitch    mesh, vertical, one strap under each bump
+        per rail               column
+======= ====================== =========================================
+
+The drop figures assume bumps on a 50 um grid for each rail, with the VSS
+grid offset by 25 um in both directions, so every bump column lies over an
+M9 strap of its rail. A bump is kept where its 16 um pad lies wholly inside
+the block's outline: 65 for VDD and 61 for VSS. Each bump feeds its strap at
+five points 4 um apart under the pad. The points are listed in
+``signoff/mlse_top_power.toml``, which the floorplan writes. A chip grid
+with fewer or farther bumps will see more drop than the figures below.
+
+The specification's 3% of static drop per rail is shared between the two
+levels, because their drops add. The top takes 2% from the bumps to the tile
+pins and the tile 1% inside itself. Measured at TT on the workload's power
+(253.5 mW for the block), the top dropped 0.98% on VDD and 0.84% on VSS, and
+the tile 0.26% and 0.31%.
+
+Resets
+------
+
+Both resets are active low, assert asynchronously and are released
+synchronously inside the block, each through a synchronizer in its own
+clock domain. They can be applied in either order, alone or together, and
+need no relation to each other or to the clocks. Both clocks must run
+during a reset.
+
+=============== ======= ==================================================
+reset           minimum what it must clear
+=============== ======= ==================================================
+``rst_n``       50 ns   core synchronizer, the three-register reset
+                        pipeline to the tiles, the APB side's detection of
+                        the core reset and the withdrawal of a commit
+``apb_presetn`` 30 ns   APB synchronizer and the drop of an open request on
+                        the core side
+=============== ======= ==================================================
+
+After a core reset the kernel is zero, so software must commit its
+configuration again before traffic. The block then waits for a rising edge
+of ``smp_valid`` before it accepts a stream. An APB access in the first
+``apb_pclk`` cycles after either reset completes with the outcome that the
+interface document gives.
+
+Scan
+----
+
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chain i
+runs through the four chains of ``u_tile_i``, which the RTL joins in series,
+and then through a share of the top's flops.
+Every chain holds 6,112 or 6,113 flops (97,804 in all), so one load takes
+6,113 shift cycles, 61.1 us at the specified shift clock of 100 MHz. Scan
+flops in ASAP7 have only an inverted output, so the data inverts at every
+flop. The chain order is written by the top's placement stage
+(``build/mlse_top/scan_chains.txt``).
+
+In the ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is 1. In
+``func`` it is 0. Sign-off holds ``scan_en`` constant in each mode, so the
+tester must change it at least one shift period (10 ns) before the next
+active clock edge. Its buffer tree reaches the scan enables up to 1.10 ns after
+the pin at SS and 0.65 ns at FF (flat timing on the release layouts, in
+``runs/release_1_0.rst``), and the flow bounds it to one shift period.
+
+Timing views
 ------------
 
-================== ============ =========================================
-ports              budget       driver and load assumed
-================== ============ =========================================
-``smp_*``          330 ps in    BUFx4_ASAP7_75t_R, 4 fF
-``llr_*``          440 ps out   BUFx4_ASAP7_75t_R, 4 fF
-APB                4.5 ns in    BUFx4_ASAP7_75t_R, 4 fF
-                   and out
-``scan_*``         4 ns         BUFx4_ASAP7_75t_R, 4 fF
-================== ============ =========================================
+The top is timed with the tiles by their Liberty views, written from the
+routed tile one corner at a time. A flat run with both netlists and both
+levels' parasitics is the reference. For the worst paths across the tile
+boundary, the slack by the Liberty view must agree with the flat slack
+within 10 ps, both ways, for setup at SS and hold at FF. On the release
+layouts the largest difference over the 6,608 paired tile pins was +1.9 ps
+at SS and +4.7 ps at FF (``runs/release_1_0.rst``). Views written from the
+router's own extraction had missed by 10.4 ps, which is why the views now
+read parasitics extracted as sign-off extracts them
+(``runs/mlse_top_closure_2.rst``).
 
-Budgets count from the mean clock arrival at the block's port registers. The
-LLR output registers stand beside the ``llr_*`` pins on the bottom edge and
-are clocked at the same arrival as the sample input registers, about 590 ps
-after the ``clk`` pin at SS. On run 16 the LLR outputs had 205 ps to spare
-at SS and 18.5 ps of hold at FF against these budgets.
+What the views leave out
+------------------------
+
+- The Liberty views hold timing arcs and pin capacitance only, at three
+  corners. They carry no power or crosstalk figures.
+- The SPEF files come from OpenROAD's extraction with the kit's rules at
+  one corner. Sign-off extracts its own parasitics for each corner.
+- Power (253.5 mW) was simulated at TT only, on the testbench's sustained
+  workload in the ``func`` mode. Leakage at SS is several times that at TT
+  and was not measured.
+- IR drop is static only. The kit's LEF has no current-density limits, so
+  no electromigration check was run, and no dynamic drop was computed.
+- LVS compares the GDS's pins and ports with the database's nets. The
+  flow's device-level LVS does not run with the installed kit.
+- Tiles and top are timed at SS and FF (and TT for information) with 5% OCV.
+  No other corner was run.
 
 Latency
 -------
