@@ -440,3 +440,13 @@ coverage reached 100% of lines and 98.9% of branches in the tile and passed
 its bar at the top, and the tile had signed off. From then on, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message.
+
+Release
+-------
+
+Release 1.0 is tagged ``release-1.0``. Its design files, flow and checks are
+those of commit 9056628, on which the release run was made (run record
+"Release 1.0"), and the commits after it up to the tag change only documents
+and records. The RTL freeze commit is db245f7. The one RTL change since then,
+db4df27, added the tile's assertion on the spacing of block starts and left
+the synthesized netlist unchanged.
