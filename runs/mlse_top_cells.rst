@@ -149,21 +149,27 @@ input stage's arrival and the ports' hold no longer takes a dozen buffers
 each, while slew repair elsewhere aims at 250 ps and each tile pin has a
 repeater of its own.
 
-====================================  ==============  ===========
-Class                                 run 9 + ECO     signed off
-====================================  ==============  ===========
-synthesized registers and logic       10,255          9,707
-hold repair                           3,182           4,142
-setup repair (rebuffer, remap)        8,309           10,793
-slew repair (load_slew)               11,597          4,957
-wire repair (max_length)              144             507
-tile pin repeaters                    0               6,596
-slew repeaters of the ECO             0               4
-clock trunk and tree                  232             394
-port buffers and ties                 330             333
-top's cells                           34,049          37,433
-====================================  ==============  ===========
+====================================  ==============  ===========  ===========
+Class                                 run 9 + ECO     signed off   release 1.0
+====================================  ==============  ===========  ===========
+synthesized registers and logic       10,255          9,707        10,005
+hold repair                           3,182           4,142        4,139
+setup repair (rebuffer, remap)        8,309           10,793       10,098
+slew repair (load_slew)               11,597          4,957        4,830
+wire repair (max_length)              144             507          517
+tile pin repeaters                    0               6,596        6,602
+slew repeaters of the ECO             0               4            3
+clock trunk and tree                  232             394          429
+port buffers and ties                 330             333          335
+top's cells                           34,049          37,433       36,958
+====================================  ==============  ===========  ===========
 
 The tile pin repeaters took 6,596 cells and the slew target of the other
 nets gave 6,640 back. Hold repair now runs with 12 ps in hand at the ECO
 stage, for flat timing (``runs/mlse_top_closure_1.rst``).
+
+The release column counts the layout of the release run (run 20, whose
+``7_eco.def`` is byte-identical to that of the rebuild at e3321c6 that was
+counted), with the same command. Its ECO reads the constraints again after
+the clock balance and extracts as sign-off does, so hold repair still took
+4,139 cells (``runs/mlse_top_closure_2.rst``).

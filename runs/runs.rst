@@ -35,6 +35,12 @@ top run 15 + ECO     ECO        +38.8     0        +7.2     34        0      12.
 top run 16 + ECO     ECO        +8.2      0        +12.1    30        0      12.5% of 44,662 um2 rows
 tile clean sign-off  final      +59.2     0        +10.3    n/a       0      66.3% of 84.5 um core
 top clean sign-off   final      +9.6      0        +11.0    n/a       0      see record
+top run 17 + ECO     ECO        +15.3     0        +0.6     59        0      see record
+top run 18 + ECO     ECO        +19.2     0        +0.6     59        0      see record
+top run 19 + ECO     ECO        +20.3     0        +12.2    59        0      see record
+top run 20 + ECO     ECO        +20.2     0        +12.2    59        0      12.5% of 44,662 um2 rows
+tile release 1.0     final      +59.2     0        +10.3    n/a       0      66.3% of 84.5 um core
+top release 1.0      final      +20.2     0        +12.2    59        0      12.5% of 44,662 um2 rows
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -45,10 +51,15 @@ top), ``mlse_top_clock_route.rst`` (the top's first trees and routes),
 ``mlse_top_round3.rst`` (the top's grid, clock trunk and corner),
 ``mlse_top_eco_1.rst`` (the ECO stage on run 9's final database),
 ``mlse_top_cells.rst`` (where the top's cells come from) and
-``mlse_top_closure_1.rst`` (the clock at the tile boundary, runs 11 to 16), with the
+``mlse_top_closure_1.rst`` (the clock at the tile boundary, runs 11 to 16),
+``tile_views_check_1.rst`` (the tile's views against flat timing),
+``mlse_top_closure_2.rst`` (sign-off's extraction in the views and the ECO,
+runs 17 to 20) and ``release_1_0.rst`` (the release run), with the
 whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
 and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
-Sign-off rows give the command's own figures.
+Sign-off rows give the command's own figures. The rows of runs 17 to 20
+give sign-off's timing from runs of its timing checks alone, and their DRC
+column is the router's own check.
 
 The top's placed rows give the trial global route without adjustment, where
 "short" counts gcell edges over the full capacity. Its area is the cell area
