@@ -43,7 +43,7 @@ sign-off extracts its own, and one file serves every corner, because ASAP7
 has one rule set. Each SDC inlines the repository's constraint files. It
 still sources the installed sign-off's ``sdc.tcl``, whose ``at_mean_arrival``
 counts the port budgets from the mean clock arrival at the port registers.
-A chip run without that helper must refer the budgets to the same arrival,
+A chip run without those procedures must refer the budgets to the same arrival,
 which the section Port budgets and clock insertion gives.
 
 Outline
