@@ -62,10 +62,13 @@ was 37.5 ps early, so it got two pads at the guessed 24 ps each, but on
 sign-off's extraction they were worth 37 ps each and took it 36 ps late. A
 branch that had got a pad in the ECO could never lose one, so only sizing
 brought it back part of the way. In run 20 a branch loses ECO pads once its
-step has been measured, since the window of 0.3 of a step early to 0.7 late
-then always holds one count. The branch went from 4 to 6, 5, 4 and 5 pads
-and was sized to 7.0 ps late, and the tiles' clock pins lie from 435.0 to
-444.1 ps at SS::
+step has been measured. That does not make one count certain, because the
+pads on a branch are not worth the same: on ``u_tile_0`` the fifth pad was
+worth 57 ps and the sixth 16 ps. The branch went from 4 to 6, 5, 4 and 5
+pads, and stopped there only because the last measured step (57 ps) put 5
+pads inside its window. Sizing then took it to 7.0 ps late, and the tiles'
+clock pins lie from 435.0 to 444.1 ps at SS. The pad rounds stop after
+eight in any case::
 
     boundary-skew: PASS func SS worst skew -21.1 ps at u_tile_0/cfg_tag[3] (top minus tile, limit 30)
     boundary-skew: PASS func FF worst skew -21.5 ps at u_tile_0/adp_tag[3] (top minus tile, limit 30)
