@@ -46,7 +46,7 @@ def inline(path, trail):
             lines.append(line)
             continue
         target = resolve(match.group(1), path, directories)
-        # Installed helpers stay sourced: they are not ours to hand over.
+        # Installed procedures stay sourced: they are not ours to hand over.
         if not os.path.abspath(target).startswith(os.getcwd() + os.sep):
             lines.append(line)
             continue
