@@ -147,6 +147,25 @@ tile-views-check:
 	done; \
 	exit $$failed
 
+# The top's Liberty models against flat timing, in the functional mode: the
+# worst path at each port of the top, timed by the model in a wrapper and
+# flat, setup at SS and hold at FF, with every port delay from its clock port.
+CHECKS_TOP_VIEWS ?= $(CHECKS_TOP_OUT)
+CHECKS_TOP_VIEWS_RUN = CHECK_OUT=$$views/model CHECK_TOP_LIB=$$lib $(CHECKS_PNR) -exit scripts/top_views_check.tcl \
+    && CHECK_OUT=$$views/flat $(CHECKS_PNR) -exit scripts/top_views_check.tcl \
+    && tclsh scripts/top_views_compare.tcl $$corner $$views/model/ports.tsv $$views/flat/ports.tsv $$views/ports.rpt
+
+.PHONY: top-views-check
+
+top-views-check:
+	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
+	failed=0; \
+	for corner in SS FF; do \
+	    views=$(CHECKS_DIR)/top_views/$$corner; lib=$(CHECKS_TOP_VIEWS)/mlse_top_$$corner.lib; need $$lib; \
+	    $(CHECKS_FLAT_ENV) CHECK_CORNER=$$corner check $$views/run.log bash -c "$(CHECKS_TOP_VIEWS_RUN)" || failed=1; \
+	done; \
+	exit $$failed
+
 # Each check on a bad input of its own, made from the current layouts. The
 # target passes when every check fails, for the reason that the input
 # carries. The flat cases take sign-off's SPEF files at SS.
@@ -199,4 +218,9 @@ own-checks-bad:
 	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)"; \
 	}; \
 	expect "the tile's FF view read at SS" "FAIL SS setup [0-9]* pins over" views_check; \
+	need $(CHECKS_TOP_VIEWS)/mlse_top_FF.lib; views=$(CHECKS_BAD)/top_views; lib=$(CHECKS_TOP_VIEWS)/mlse_top_FF.lib; \
+	top_views_check() { \
+	    name=top-views-check $(CHECKS_FLAT_ENV) CHECK_CORNER=SS check $$views/run.log bash -c "$(CHECKS_TOP_VIEWS_RUN)"; \
+	}; \
+	expect "the top's FF model read at SS" "FAIL SS setup [0-9]* ports over" top_views_check; \
 	exit $$failed
