@@ -91,11 +91,8 @@ $(TOP_OUT)/7_eco.gds: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/stream_gds.py
 	$(PYTHON_EXE) $(TOP_FLOW)/stream_gds.py $(TOP_OUT)/7_eco.def $(TILE_OUT)/6_final.gds $@ \
 	    > $(TOP_OUT)/logs/7_gds.log 2>&1
 
-# Parasitics for the hand-off, the tiles by their abstract
-$(TOP_OUT)/mlse_top.spef: $(TOP_OUT)/7_eco.odb flow/lib/extract.tcl
-	EXTRACT_DEF=$(TOP_OUT)/7_eco.def EXTRACT_BLOCK_LEFS=$(TOP_TILE_LEF) EXTRACT_SPEF=$@ \
-	    openroad -no_splash -threads 1 -exit flow/lib/extract.tcl > $(TOP_OUT)/logs/7_eco_spef.log 2>&1 \
-	    || (rm -f $@; exit 1)
+# The ECO's last extraction is the hand-off SPEF, the tiles by their abstract.
+$(TOP_OUT)/mlse_top.spef: $(TOP_OUT)/7_eco.odb
 
 $(TOP_OUT)/mlse_top.png: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_OUT)/7_eco.def PICTURE=$@ TILE_LEF=$(TOP_TILE_LEF) \

@@ -310,9 +310,10 @@ detailed_route -check_only -output_drc $::env(FLOW_OUT)/reports/7_eco.drc.rpt
 extract_routed
 slack_figures 7_eco
 
+# The last extraction is the hand-off SPEF.
 save_stage 7_eco
 write_verilog $::env(FLOW_OUT)/7_eco.v
-write_spef $::env(FLOW_OUT)/7_eco.spef
+file copy -force $::env(EXTRACT_SPEF) $::env(FLOW_OUT)/mlse_top.spef
 report_stage 7_eco
 report_tile_pins 7_eco
 report_clock_pins 7_eco
