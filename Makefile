@@ -25,7 +25,7 @@ VIEWS_TILE ?= $(TILE_OUT)
 VIEWS_TOP ?= $(TOP_OUT)
 VIEWS_STA ?= sta
 
-views: tile-final top-eco
+views: tile-final top-eco top-views
 	$(MAKE) --no-print-directory views-collect
 
 # Each view as file:stage:writer:source. Both SPEF files are extracted from
@@ -39,6 +39,10 @@ VIEWS_FILES = \
     mlse_tile.gds:tile-final:flow/lib/stream_gds.py:$(VIEWS_TILE)/6_final.gds \
     mlse_tile.v:tile-final:flow/mlse_tile/finish.tcl:$(VIEWS_TILE)/6_final.v \
     mlse_tile.spef:tile-final:flow/lib/extract.tcl:$(VIEWS_TILE)/6_final.spef \
+    mlse_top.lef:top-views:flow/mlse_top/abstract.tcl:$(VIEWS_TOP)/mlse_top.lef \
+    mlse_top_SS.lib:top-views:flow/mlse_top/views.tcl:$(VIEWS_TOP)/mlse_top_SS.lib \
+    mlse_top_TT.lib:top-views:flow/mlse_top/views.tcl:$(VIEWS_TOP)/mlse_top_TT.lib \
+    mlse_top_FF.lib:top-views:flow/mlse_top/views.tcl:$(VIEWS_TOP)/mlse_top_FF.lib \
     mlse_top.gds:top-eco:flow/mlse_top/stream_gds.py:$(VIEWS_TOP)/7_eco.gds \
     mlse_top.v:top-eco:flow/mlse_top/eco.tcl:$(VIEWS_TOP)/7_eco.v \
     mlse_top.spef:top-eco:flow/lib/extract.tcl:$(VIEWS_TOP)/mlse_top.spef \
@@ -60,10 +64,17 @@ views-collect:
 	cp $(VIEWS_TOP)/7_eco.gds $(VIEWS_DIR)/mlse_top.gds
 	cp $(VIEWS_TOP)/7_eco.v $(VIEWS_DIR)/mlse_top.v
 	cp $(VIEWS_TOP)/mlse_top.spef $(VIEWS_DIR)/mlse_top.spef
+	cp $(VIEWS_TOP)/mlse_top.lef $(VIEWS_TOP)/mlse_top_SS.lib $(VIEWS_TOP)/mlse_top_TT.lib \
+	    $(VIEWS_TOP)/mlse_top_FF.lib $(VIEWS_DIR)/
 	cat $(VIEWS_DIR)/mlse_tile.v $(VIEWS_DIR)/mlse_top.v > $(VIEWS_DIR)/mlse_top_with_tiles.v
 	python3 scripts/inline_sdc.py constraints/mlse_top_func.sdc > $(VIEWS_DIR)/mlse_top_func.sdc
 	python3 scripts/inline_sdc.py constraints/mlse_top_shift.sdc > $(VIEWS_DIR)/mlse_top_shift.sdc
 	$(PYTHON_EXE) scripts/views_gds_check.py $(VIEWS_DIR)/mlse_top.gds $(VIEWS_DIR)/mlse_tile.gds
+	CHECK_LEF=$(VIEWS_DIR)/mlse_top.lef CHECK_DEF=$(VIEWS_TOP)/7_eco.def CHECK_BLOCK_LEFS=$(VIEWS_DIR)/mlse_tile.lef \
+	    CHECK_OUT=$(VIEWS_CHECKS) openroad -no_splash -threads 1 -exit scripts/top_lef_check.tcl \
+	    > $(VIEWS_CHECKS)/top_lef.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/top_lef.log; \
+	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/top_lef.log \
+	    && ! grep -q '^CHECK FAIL' $(VIEWS_CHECKS)/top_lef.log
 	VIEWS_NETLIST=$(VIEWS_DIR)/mlse_top_with_tiles.v $(VIEWS_STA) -no_init -exit scripts/views_read_check.tcl \
 	    > $(VIEWS_CHECKS)/netlist.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/netlist.log; \
 	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/netlist.log
@@ -89,7 +100,8 @@ signoff-tile: tile-final
 signoff-top: top-eco signoff-tile
 	signoff run $(SIGNOFF_FLAGS) signoff/mlse_top.toml
 
-signoff: signoff-tile signoff-top own-checks tile-views-check tile-check top-check bench-latency
+signoff: signoff-tile signoff-top own-checks tile-views-check top-views top-views-check tile-check top-check \
+    bench-latency
 
 # Bump feed points for the top's sign-off, written by its floorplan
 top-power-sources: top-floorplan

@@ -13,7 +13,8 @@ TOP_TILE_FF ?= $(TILE_OUT)/mlse_tile_FF.lib
 TOP_ENV = FLOW_OUT=$(TOP_OUT) FLOW_NETLIST=$(TOP_OUT)/synth.v FLOW_SDC=$(TOP_SDC) FLOW_THREADS=$(FLOW_THREADS) \
     TILE_LEF=$(TOP_TILE_LEF) TILE_LIBS="ss $(TOP_TILE_SS) ff $(TOP_TILE_FF)"
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-picture top-check top-early top-ir
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-views top-picture top-check top-early \
+    top-ir
 
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
@@ -22,6 +23,7 @@ top-cts: $(TOP_OUT)/4_cts.odb
 top-route: $(TOP_OUT)/5_route.odb
 top-final: $(TOP_OUT)/6_final.gds $(TOP_OUT)/6_final.v
 top-eco: $(TOP_OUT)/7_eco.gds $(TOP_OUT)/7_eco.v $(TOP_OUT)/mlse_top.spef
+top-views: $(TOP_OUT)/mlse_top.lef $(TOP_OUT)/mlse_top_SS.lib $(TOP_OUT)/mlse_top_TT.lib $(TOP_OUT)/mlse_top_FF.lib
 top-picture: $(TOP_OUT)/mlse_top.png
 
 # Input sets
@@ -33,6 +35,8 @@ top_cts_inputs = $(TOP_OUT)/3_place.odb $(TOP_COMMON) $(TOP_FLOW)/clock.tcl
 top_route_inputs = $(TOP_OUT)/4_cts.odb $(TOP_COMMON) $(TOP_FLOW)/route.tcl
 top_final_inputs = $(TOP_OUT)/5_route.odb $(TOP_COMMON) $(TOP_FLOW)/finish.tcl
 top_eco_inputs = $(TOP_OUT)/6_final.odb $(TOP_COMMON) $(TOP_FLOW)/eco.tcl flow/lib/extract.tcl
+top_views_inputs = $(TOP_OUT)/7_eco.odb $(TOP_OUT)/mlse_top.spef $(TOP_COMMON) $(TOP_FLOW)/views.tcl \
+    $(TILE_OUT)/mlse_tile_SS.lib $(TILE_OUT)/mlse_tile_TT.lib $(TILE_OUT)/mlse_tile_FF.lib
 
 $(TOP_OUT)/%.sum: flow-force
 	@mkdir -p $(@D)/logs
@@ -47,6 +51,7 @@ $(TOP_OUT)/cts.sum: $(TOP_OUT)/3_place.odb
 $(TOP_OUT)/route.sum: $(TOP_OUT)/4_cts.odb
 $(TOP_OUT)/final.sum: $(TOP_OUT)/5_route.odb
 $(TOP_OUT)/eco.sum: $(TOP_OUT)/6_final.odb
+$(TOP_OUT)/views.sum: $(TOP_OUT)/mlse_top.spef
 
 # The tiles stay black boxes in synthesis. 1_synth.v is the netlist under the
 # name that the early sign-off check reads.
@@ -93,6 +98,18 @@ $(TOP_OUT)/7_eco.gds: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/stream_gds.py
 
 # The ECO's last extraction is the hand-off SPEF, the tiles by their abstract.
 $(TOP_OUT)/mlse_top.spef: $(TOP_OUT)/7_eco.odb
+
+# Abstract for chip integration, from the final layout
+$(TOP_OUT)/mlse_top.lef: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/abstract.tcl $(TOP_TILE_LEF)
+	ABSTRACT_DEF=$(TOP_OUT)/7_eco.def ABSTRACT_BLOCK_LEFS=$(TOP_TILE_LEF) ABSTRACT_LEF=$@ \
+	    openroad -no_splash -threads 1 -exit $(TOP_FLOW)/abstract.tcl > $(TOP_OUT)/logs/7_abstract.log 2>&1 \
+	    || (rm -f $@; exit 1)
+	@grep '^abstract:' $(TOP_OUT)/logs/7_abstract.log
+
+# Timing models, one corner a session, the tiles by their views of that corner
+$(TOP_OUT)/mlse_top_%.lib: $(TOP_OUT)/views.sum
+	FLOW_CORNER=$* TILE_VIEW=$(TILE_OUT)/mlse_tile_$*.lib $(TOP_ENV) \
+	    $(call place_and_route,$(TOP_FLOW)/views.tcl,$(TOP_OUT)/logs/views_$*.log)
 
 $(TOP_OUT)/mlse_top.png: $(TOP_OUT)/7_eco.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_OUT)/7_eco.def PICTURE=$@ TILE_LEF=$(TOP_TILE_LEF) \
