@@ -10,11 +10,19 @@ abstract back and compares it with the same DEF.
 
 We ran both on the release layout of release 1.0 (the read-only copies of
 ``7_eco.def`` and ``mlse_tile.lef`` from the release build, whose
-checksums matched before and after the run), with the recipe proposed for
-``make views`` in a make file of our own that points at those copies. No
-flow stage ran, and the DEF and netlists were only read. The writer took 73
-s and the check 92 s. Two runs of the writer gave byte-identical files
-(4,065 lines, sha256 ``b55c485f...``).
+checksums matched before and after the run), with the recipe of ``make
+views`` in a make file of our own that points at those copies. No flow
+stage ran, and the DEF and netlists were only read.
+
+The first version of the abstract left M8 and M9 without obstruction, so a
+chip router could have run signals in the gaps between our straps. The
+hand-off asks for an obstruction on every layer that the block uses, except
+where a pin must be reached, so the writer now closes M8 and M9 as well
+(see Layers and supply pins). The figures below are from the rerun with
+that change. The writer took 74 s and the check 91 s. Two runs of the writer
+gave byte-identical files (4,330 lines, sha256 ``96c1d503...``). Against
+the first version (4,065 lines), they only add the M8 and M9 obstructions,
+so the pins and every other layer are unchanged.
 
 Outline
 -------
@@ -39,10 +47,31 @@ Layers and supply pins
 
 A layer counts as used when a cell, the tile, a wire, a strap, a via or a
 pin of the layout has a shape on it. The release layout uses LVTN, LVTP,
-SLVTN, SLVTP and M1 to M9 with V1 to V8. On M8 and M9 the only shapes are
-the grid's straps, so those two layers carry the supply pins and no
-obstruction. Every other used layer, the cut layers V7 and V8 included, is
-obstructed.
+SLVTN, SLVTP and M1 to M9 with V1 to V8, and every one of them is
+obstructed over the L. On M8 and M9 the only shapes are the grid's straps,
+so those two layers carry the supply pins, and their obstruction is the L
+less the straps. The obstruction abuts the straps and overlaps none of them.
+It also covers the ends of the L that the straps stop short of: the M8
+straps in the left arm end at x 237.172 (``VDD``) and 239.872 (``VSS``),
+before the notch's edge at 242.028, and the M9 straps in the bottom arm end
+at y 239.400 and 236.400, before 241.380.
+
+===== ========== ========== ================== ===============
+layer VDD straps VSS straps obstruction before obstruction now
+===== ========== ========== ================== ===============
+M8    78         79         none               238 rectangles
+M9    9          9          none               25 rectangles
+===== ========== ========== ================== ===============
+
+The writer takes the straps by query and assumes one form for them: each is
+a rectangle in its layer's direction that lies in the L, starts on an
+outline edge and runs to the edge that it faces, or stops short of it by
+less than its net's strap pitch on that layer (6 um on M8, 50 um on M9).
+It stops with an error on any other strap. On an edited copy of the DEF,
+with the ``VDD`` M9 strap at x 54.6 um cut to end at y 300 um, the writer
+stopped with::
+
+    abstract: VDD strap 53.600 0.000 55.600 300.000 on M9 does not run across the L from an outline edge
 
 ``VDD`` (87 shapes) and ``VSS`` (88 shapes) are every M8 and M9 strap in
 full, not only their ends at the die's edge. The drop figures assume that
@@ -53,9 +82,10 @@ of VDD, 132 of VSS) lie on these shapes. Its edge pins on M6 and M7 (262 and
 M6 or M7 and a supply brought in there would bypass the mesh that the drop
 was measured on.
 
-The chip may route over the block on M9 between our straps and on the
-layers above M9. M1 to M7 and V1 to V8 are closed over the whole L, and M8
-has no room between straps.
+The chip may not route over the block on any of M1 to M9 or V1 to V8. It
+reaches the grid only on the M8 and M9 straps, which are pins. The block
+leaves V9 and Pad unused, so they are not obstructed, and the bumps can
+reach the M9 straps through them.
 
 Signal pins and openings
 ------------------------
@@ -107,13 +137,14 @@ Check results
         M5, V5, V6, V7, V8 reads back as one polygon 0.000 0.000 484.110 0.000 484.110 241.380
         242.028 241.380 242.028 483.030 0.000 483.030, equal to the die's 6 corners; the notch
         {242.028 241.380 484.110 241.380 484.110 483.030 242.028 483.030} is free on every layer;
-        M6 and M7 are obstructed over the outline but within the pins' openings, and every pin is
-        open to the outline
+        M6 and M7 are obstructed over the outline but within the signal pins' openings, and every
+        signal pin is open to the outline; M8 and M9 are obstructed over the outline except on the
+        supply pins, which no obstruction overlaps
     CHECK PASS openings: 3736 layout shapes within 1.000 um of the outline on M6 and M7 (of them
         patches read from the DEF: 28) held against the open parts, none of another net inside one
     CHECK PASS layers: the layout uses LVTN LVTP SLVTN SLVTP M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
-        V7 M8 V8 M9; obstructed LVTN LVTP SLVTN SLVTP M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 V8
-        (layout: all but the supply's own M8 M9); supply pins on M8 M9
+        V7 M8 V8 M9; obstructed LVTN LVTP SLVTN SLVTP M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8
+        M9; supply pins on M8 M9 (layout: the supply's own M8 M9)
     CHECK PASS pins: 432 signal pins equal the layout's in name, direction, use, layer and shape
         (118 on M6, 314 on M7)
     CHECK PASS supply: pins equal the layout's straps on M8 M9: VDD 87 straps, 130 edge pins on
@@ -126,7 +157,9 @@ and runs OpenROAD's pin access, which stops with an error on a pin that it
 cannot reach.
 
 Each edited copy of the abstract below failed the check with exit status 1,
-as did a run with the DEF missing (``CHECK FAIL layout: missing ...``):
+as did a run with the DEF missing (``CHECK FAIL layout: missing ...``).
+The first eight copies were made again from the new abstract and checked
+again with the new check. The last three test the closing of M8 and M9.
 
 ================== ===================================== =========================================
 copy               edit                                  failing items
@@ -137,26 +170,39 @@ notch filled       M1 obstruction over the notch         outline (M1 covers the 
 OVERLAP outline    outline as an OVERLAP polygon         read (ODB-0176 warning)
 direction          ``llr_valid`` as an input             pins
 strap dropped      one VDD M8 strap left out             supply (strap missing, two edge pins off
-                                                         their straps)
+                                                         their straps); outline (M8 open beyond its
+                                                         pins)
 bridge closed      M7 obstruction over the gap between   outline; placement (no access point for
                    ``smp_data[0]`` and the notch's edge  ``smp_data[0]``)
 wire uncovered     the obstruction over a wire of        openings (``apb_prdata[23]`` in an
                    another net beside ``apb_pwdata[6]``  opening)
                    opened
+gap opened         the M9 obstruction between the straps outline (M9 open beyond its pins at x
+                   at x 254.6 and 279.6 um left out      255.600 to 278.600)
+strap covered      the first VDD M8 strap (y 9.400 to    outline (M8 obstructs a pin)
+                   11.400) added to the M8 obstruction
+first version      the abstract of the first run, with   outline (M8 and M9 hold pins but are not
+                   M8 and M9 unobstructed                obstructed); layers
 ================== ===================================== =========================================
 
 What was not checked
 --------------------
 
-- The check places the block at R0 only. By hand, pin access also found
-  every pin at MX, MY and R180 (1,701, 1,610 and 1,465 access points),
-  with the origin moved off the 2.88 um grid to bring the mirrored pins onto
-  the kit's tracks: y by 0.010 um for MX, x by 0.018 um for MY, both for
-  R180. The bounding box is not a whole number of M6 or M7 pitches, so a
+- The check places the block at R0 only. By hand, on the first version
+  (its signal pins and M6 and M7 obstructions are unchanged), pin access
+  also found every pin at MX, MY and R180 (1,701, 1,610 and 1,465 access
+  points), with the origin moved off the 2.88 um grid to bring the mirrored
+  pins onto the kit's tracks: y by 0.010 um for MX, x by 0.018 um for MY,
+  both for R180. The bounding box is not a whole number of M6 or M7 pitches, so a
   mirrored placement on the grid puts the pins off their tracks, and pin
   access then fails.
-- KLayout read the abstract with the kit's technology LEF and showed the
-  same shape counts. No other chip tool read it.
+- KLayout read the new abstract with the kit's technology LEF and showed
+  the same shape counts (M8 157 pin and 238 obstruction shapes, M9 18 and
+  25). No other chip tool read it.
+- The check runs pin access on the signal pins only, because OpenROAD's pin
+  access does not take supply pins. No router was run to join a chip strap
+  to ours at the outline, where the obstruction beside our strap meets the
+  chip's strap at a corner.
 - The abstract carries no antenna figures, so a chip antenna check cannot
   see the gates behind the pins.
 - No chip-level routing was run against the abstract, only pin access.

@@ -263,6 +263,19 @@ foreach box [$master getObstructions] {
 set layer_order [lmap layer [$tech getLayers] {$layer getName}]
 set obstructed [lmap name $layer_order {expr {[dict exists $obstructions $name] ? $name : [continue]}}]
 
+# Supply pin shapes of the abstract by layer
+set supply_pins {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            dict lappend supply_pins [[$box getTechLayer] getName] [rect_list $box]
+        }
+    }
+}
+
+# A layer may be open only within its signal pins' openings and on its
+# supply pins. The bridges and the supply pins must be open in full.
 set outline_faults [lmap pin $pins_off_outline {format "pin %s lies along no outline edge" $pin}]
 set full_layers {}
 set corners_read ""
@@ -271,7 +284,9 @@ foreach name $obstructed {
     set cover [set_of [dict get $obstructions $name]]
     if {![is_empty [odb::subtractSet $cover $outline]]} {
         lappend outline_faults "$name covers the notch or lies outside the outline"
-    } elseif {![dict exists $openings $name]} {
+        continue
+    }
+    if {![dict exists $openings $name] && ![dict exists $supply_pins $name]} {
         if {[same_set $cover $outline]} {
             lappend full_layers $name
             set corners_read [polygon_corners $cover]
@@ -279,36 +294,50 @@ foreach name $obstructed {
             lappend outline_faults "$name leaves [llength [odb::getPolygons [odb::subtractSet $outline $cover]]]\
                 pieces of the outline open but holds no pin"
         }
-    } else {
-        dict set open $name [odb::subtractSet $outline $cover]
-        set beyond [odb::subtractSet [dict get $open $name] [dict get $openings $name]]
-        set blocked [odb::andSet $cover [set_of [dict get $bridges $name]]]
-        if {![is_empty $beyond]} {
-            lappend outline_faults "$name is open beyond the pins' openings at\
-                [lindex [polygon_corners $beyond] 0]"
-        }
-        if {![is_empty $blocked]} {
-            lappend outline_faults "$name obstructs a pin or its way to the outline at\
-                [lindex [polygon_corners $blocked] 0]"
-        }
+        continue
+    }
+    set allowed [odb::newSetFromRect 0 0 0 0]
+    set needed [odb::newSetFromRect 0 0 0 0]
+    if {[dict exists $openings $name]} {
+        set allowed [dict get $openings $name]
+        set needed [set_of [dict get $bridges $name]]
+    }
+    if {[dict exists $supply_pins $name]} {
+        set straps [set_of [dict get $supply_pins $name]]
+        set allowed [odb::orSet $allowed $straps]
+        set needed [odb::orSet $needed $straps]
+    }
+    dict set open $name [odb::subtractSet $outline $cover]
+    set beyond [odb::subtractSet [dict get $open $name] $allowed]
+    set blocked [odb::andSet $cover $needed]
+    if {![is_empty $beyond]} {
+        lappend outline_faults "$name is open beyond its pins and their openings at\
+            [lindex [polygon_corners $beyond] 0]"
+    }
+    if {![is_empty $blocked]} {
+        lappend outline_faults "$name obstructs a pin or its way to the outline at\
+            [lindex [polygon_corners $blocked] 0]"
     }
 }
 if {[llength $full_layers] == 0} {
     lappend outline_faults "no layer is obstructed over the whole outline"
 }
-foreach name [dict keys $openings] {
+foreach name [lsort -unique [concat [dict keys $openings] [dict keys $supply_pins]]] {
     if {![dict exists $open $name]} {
         lappend outline_faults "$name holds pins but is not obstructed"
     }
 }
+set signal_open [lmap name [dict keys $open] {expr {[dict exists $openings $name] ? $name : [continue]}}]
+set supply_open [lmap name [dict keys $open] {expr {[dict exists $supply_pins $name] ? $name : [continue]}}]
 if {[llength $outline_faults] > 0} {
     report 0 outline [join [lrange $outline_faults 0 3] {; }]
 } else {
     report 1 outline "the obstruction of [join $full_layers {, }] reads back as one polygon\
         [join [lindex $corners_read 0]], equal to the die's [llength $outline_points] corners; the notch\
         [lmap polygon [polygon_corners $notch] {join $polygon}] is free on every layer;\
-        [join [dict keys $open] { and }] are obstructed over the outline but within the pins' openings,\
-        and every pin is open to the outline"
+        [join $signal_open { and }] are obstructed over the outline but within the signal pins' openings,\
+        and every signal pin is open to the outline; [join $supply_open { and }] are obstructed over the\
+        outline except on the supply pins, which no obstruction overlaps"
 }
 
 # Layout shapes
@@ -499,22 +528,10 @@ set supply_layers [lmap name $layer_order {
           && [[$tech findLayer $name] getType] eq "ROUTING" ? $name : [continue]}
 }]
 set used [lmap name $layer_order {expr {[dict exists $users $name] ? $name : [continue]}}]
-set expected_obstructed [lmap name $used {expr {$name in $supply_layers ? [continue] : $name}}]
-set abstract_supply_layers {}
-foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {POWER GROUND}} continue
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            dict set abstract_supply_layers [[$box getTechLayer] getName] 1
-        }
-    }
-}
-set abstract_supply_layers [lmap name $layer_order {
-    expr {[dict exists $abstract_supply_layers $name] ? $name : [continue]}
-}]
-report [expr {$obstructed eq $expected_obstructed && $abstract_supply_layers eq $supply_layers}] layers \
-    "the layout uses [join $used { }]; obstructed [join $obstructed { }] (layout: all but the supply's own\
-     [join $supply_layers { }]); supply pins on [join $abstract_supply_layers { }]"
+set abstract_supply_layers [lmap name $layer_order {expr {[dict exists $supply_pins $name] ? $name : [continue]}}]
+report [expr {$obstructed eq $used && $abstract_supply_layers eq $supply_layers}] layers \
+    "the layout uses [join $used { }]; obstructed [join $obstructed { }]; supply pins on\
+     [join $abstract_supply_layers { }] (layout: the supply's own [join $supply_layers { }])"
 
 # Signal pins
 proc master_shapes {mterm} {

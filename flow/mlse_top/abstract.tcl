@@ -26,6 +26,10 @@ proc rect_text {box} {
     join [lmap value [rect_list $box] {microns $value}]
 }
 
+proc is_empty {shapes} {
+    expr {[llength [odb::getPolygons $shapes]] == 0}
+}
+
 # Outline
 # The die polygon is cut into horizontal slabs, one rectangle for each pair
 # of vertical edges that a slab crosses.
@@ -122,10 +126,10 @@ set pins [lsort -dictionary -index 0 $pins]
 # Layers in use
 # Each layer collects its users: cells (the cells' and tile's own shapes),
 # signal (routing and signal pins) and supply (the grid's straps, vias and
-# edge pins). A routing layer used by the supply alone is described in full
-# by the supply pins and needs no obstruction. Cut layers are obstructed
-# whoever uses them. On the pins' layers, every shape that reaches into an
-# opening is kept as well.
+# edge pins). Every used layer is obstructed. A routing layer used by the
+# supply alone carries the supply pins, and its obstruction leaves them out.
+# On the signal pins' layers, every shape that reaches into an opening is
+# kept as well.
 set users {}
 set intruders {}
 set edges [lmap from $outline_points to [concat [lrange $outline_points 1 end] [lrange $outline_points 0 0]] {
@@ -260,10 +264,9 @@ set supply_layers {}
 foreach layer [$tech getLayers] {
     set name [$layer getName]
     if {![dict exists $users $name]} continue
+    lappend obstructed $name
     if {[dict keys [dict get $users $name]] eq "supply" && [$layer getType] eq "ROUTING"} {
         lappend supply_layers $name
-    } else {
-        lappend obstructed $name
     }
 }
 if {[llength $supply_layers] == 0} {
@@ -288,8 +291,9 @@ foreach intruder $intruders {
 # Supply pins
 # Every strap of a supply layer is a pin shape, so that the chip's bumps can
 # land on the M9 straps anywhere and its own straps can meet ours at the
-# outline.
+# outline. The rest of the L is obstructed on that layer.
 set supplies {}
+set straps {}
 foreach net [$block getNets] {
     set use [$net getSigType]
     if {$use ni {POWER GROUND}} continue
@@ -300,10 +304,76 @@ foreach net [$block getNets] {
             set name [[$box getTechLayer] getName]
             if {$name in $supply_layers} {
                 lappend shapes [list $name [rect_text $box]]
+                dict lappend straps $name [list [$net getName] {*}[rect_list $box]]
             }
         }
     }
     lappend supplies [list [$net getName] $use $shapes]
+}
+
+# Strap form
+# The gaps are only closed as intended if every strap runs straight across
+# the L in its layer's direction, from an outline edge to the edge that it
+# faces or to within one of its net's strap pitches of it. The writer stops
+# on any other form rather than guess where the chip may connect.
+set strap_cover {}
+foreach name $supply_layers {
+    if {![dict exists $straps $name]} {
+        error "abstract: $name is a supply layer without straps"
+    }
+    set horizontal [expr {[[$tech findLayer $name] getDirection] eq "HORIZONTAL"}]
+    set positions {}
+    foreach strap [dict get $straps $name] {
+        lassign $strap net x0 y0 x1 y1
+        dict lappend positions $net [expr {$horizontal ? $y0 : $x0}]
+    }
+    set steps {}
+    dict for {net places} $positions {
+        set places [lsort -integer -unique $places]
+        foreach low [lrange $places 0 end-1] high [lrange $places 1 end] {
+            lappend steps [expr {$high - $low}]
+        }
+    }
+    if {[llength $steps] == 0} {
+        error "abstract: the straps on $name do not repeat"
+    }
+    set pitch [tcl::mathfunc::min {*}$steps]
+
+    set cover [odb::newSetFromRect 0 0 0 0]
+    foreach strap [dict get $straps $name] {
+        lassign $strap net x0 y0 x1 y1
+        if {$horizontal} {
+            lassign [list $x0 $x1 [expr {$y0 + $y1}] [expr {$y1 - $y0}]] low high middle width
+        } else {
+            lassign [list $y0 $y1 [expr {$x0 + $x1}] [expr {$x1 - $x0}]] low high middle width
+        }
+        set crossings [lsort -integer [lmap edge $edges {
+            lassign $edge ex0 ey0 ex1 ey1
+            if {$horizontal && $ex0 == $ex1 && $middle > 2 * min($ey0, $ey1) && $middle < 2 * max($ey0, $ey1)} {
+                set ex0
+            } elseif {!$horizontal && $ey0 == $ey1 && $middle > 2 * min($ex0, $ex1) && $middle < 2 * max($ex0, $ex1)} {
+                set ey0
+            } else {
+                continue
+            }
+        }]]
+        set span {}
+        foreach {start end} $crossings {
+            if {$start <= $low && $high <= $end} {
+                set span [list $start $end]
+            }
+        }
+        set box [odb::newSetFromRect $x0 $y0 $x1 $y1]
+        lassign $span start end
+        if {$span eq "" || $high - $low <= $width || ($low != $start && $high != $end)
+            || $low - $start >= $pitch || $end - $high >= $pitch
+            || ![is_empty [odb::subtractSet $box $outline]]} {
+            error "abstract: $net strap [microns $x0] [microns $y0] [microns $x1] [microns $y1] on $name does not\
+                run across the L from an outline edge"
+        }
+        set cover [odb::orSet $cover $box]
+    }
+    dict set strap_cover $name $cover
 }
 
 # LEF
@@ -351,6 +421,9 @@ foreach name $obstructed {
     set cover $outline
     if {[dict exists $openings $name]} {
         set cover [odb::subtractSet $cover [dict get $openings $name]]
+    }
+    if {[dict exists $strap_cover $name]} {
+        set cover [odb::subtractSet $cover [dict get $strap_cover $name]]
     }
     puts $lef "    LAYER $name ;"
     foreach box [odb::getRectangles $cover] {
