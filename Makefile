@@ -24,6 +24,8 @@ VIEWS_CHECKS ?= $(VIEWS_DIR)-checks
 VIEWS_TILE ?= $(TILE_OUT)
 VIEWS_TOP ?= $(TOP_OUT)
 VIEWS_STA ?= sta
+VIEWS_HANDOFF_ENV = HANDOFF_THREADS=4 HANDOFF_DEF=$(VIEWS_TOP)/7_eco.def \
+    HANDOFF_SPEF=$(VIEWS_DIR)/mlse_top.spef HANDOFF_TILE_LEF=$(VIEWS_DIR)/mlse_tile.lef HANDOFF_TILE_LIBS=$(VIEWS_DIR)
 
 views: tile-final top-eco top-views
 	$(MAKE) --no-print-directory views-collect
@@ -47,12 +49,16 @@ VIEWS_FILES = \
     mlse_top.v:top-eco:flow/mlse_top/eco.tcl:$(VIEWS_TOP)/7_eco.v \
     mlse_top.spef:top-eco:flow/lib/extract.tcl:$(VIEWS_TOP)/mlse_top.spef \
     mlse_top_with_tiles.v:views-collect:cat \
-    mlse_top_func.sdc:views-collect:scripts/inline_sdc.py \
-    mlse_top_shift.sdc:views-collect:scripts/inline_sdc.py
+    mlse_top_func.sdc:views-collect:scripts/handoff_sdc.tcl \
+    mlse_top_shift.sdc:views-collect:scripts/handoff_sdc.tcl
 
-# Copies, then checks that the top's GDS holds the tile's layout, that the
-# netlist with both module sets links, and that OpenSTA reads each SDC against
-# the top's netlist with no warning. The manifest is written last.
+# Copies, then writes each mode's SDC as plain SDC, with the port budgets'
+# reference registers that at_mean_arrival picks on the final layout at SS,
+# TT and FF. Checks that the top's GDS holds the tile's layout, that the
+# abstract matches the final DEF, that the netlist with both module sets
+# links, that OpenSTA reads each SDC alone with no warning, and that each
+# port group's worst slack by the plain SDC is within 0.5 ps of the
+# repository's constraints. The manifest is written last.
 views-collect:
 	rm -rf $(VIEWS_DIR) $(VIEWS_CHECKS)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_CHECKS)
@@ -67,8 +73,14 @@ views-collect:
 	cp $(VIEWS_TOP)/mlse_top.lef $(VIEWS_TOP)/mlse_top_SS.lib $(VIEWS_TOP)/mlse_top_TT.lib \
 	    $(VIEWS_TOP)/mlse_top_FF.lib $(VIEWS_DIR)/
 	cat $(VIEWS_DIR)/mlse_tile.v $(VIEWS_DIR)/mlse_top.v > $(VIEWS_DIR)/mlse_top_with_tiles.v
-	python3 scripts/inline_sdc.py constraints/mlse_top_func.sdc > $(VIEWS_DIR)/mlse_top_func.sdc
-	python3 scripts/inline_sdc.py constraints/mlse_top_shift.sdc > $(VIEWS_DIR)/mlse_top_shift.sdc
+	for mode in func shift; do \
+	    $(VIEWS_HANDOFF_ENV) HANDOFF_CORNERS="SS TT FF" HANDOFF_SDC=constraints/mlse_top_$$mode.sdc \
+	        HANDOFF_OUT=$(VIEWS_CHECKS)/references_$$mode.tsv openroad -no_splash -threads 4 -exit scripts/handoff_sdc_resolve.tcl \
+	        > $(VIEWS_CHECKS)/references_$$mode.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/references_$$mode.log; \
+	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/references_$$mode.log || exit 1; \
+	    tclsh scripts/handoff_sdc.tcl constraints/mlse_top_$$mode.sdc $(VIEWS_CHECKS)/references_$$mode.tsv \
+	        > $(VIEWS_DIR)/mlse_top_$$mode.sdc || exit 1; \
+	done
 	$(PYTHON_EXE) scripts/views_gds_check.py $(VIEWS_DIR)/mlse_top.gds $(VIEWS_DIR)/mlse_tile.gds
 	CHECK_LEF=$(VIEWS_DIR)/mlse_top.lef CHECK_DEF=$(VIEWS_TOP)/7_eco.def CHECK_BLOCK_LEFS=$(VIEWS_DIR)/mlse_tile.lef \
 	    CHECK_OUT=$(VIEWS_CHECKS) openroad -no_splash -threads 1 -exit scripts/top_lef_check.tcl \
@@ -84,6 +96,17 @@ views-collect:
 	        > $(VIEWS_CHECKS)/sdc_$$mode.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/sdc_$$mode.log; \
 	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/sdc_$$mode.log || exit 1; \
 	done
+	for mode in func shift; do for corner in SS TT FF; do \
+	    for pair in repository:constraints handoff:$(VIEWS_DIR); do \
+	        kind=$${pair%%:*}; mkdir -p $(VIEWS_CHECKS)/sdc_slack/$$kind; \
+	        $(VIEWS_HANDOFF_ENV) HANDOFF_CORNERS=$$corner HANDOFF_SDC=$${pair#*:}/mlse_top_$$mode.sdc \
+	            HANDOFF_OUT=$(VIEWS_CHECKS)/sdc_slack/$$kind/$$mode.$$corner.tsv \
+	            openroad -no_splash -threads 4 -exit scripts/handoff_sdc_slack.tcl \
+	            > $(VIEWS_CHECKS)/sdc_slack/$$kind/$$mode.$$corner.log 2>&1 \
+	            || { grep '^CHECK' $(VIEWS_CHECKS)/sdc_slack/$$kind/$$mode.$$corner.log; exit 1; }; \
+	    done; \
+	done; done
+	tclsh scripts/handoff_sdc_compare.tcl $(VIEWS_CHECKS)/sdc_slack $(VIEWS_CHECKS)/sdc_slack.rpt
 	python3 scripts/views_manifest.py $(VIEWS_DIR) $(VIEWS_FILES)
 
 # Landing checks (the README's test command)
