@@ -6,8 +6,9 @@ placements of the hardened tile ``mlse_tile``. Chip integration places only
 the top. The tile's views come with it, because the top's netlist and GDS
 refer to the tile and because a flat timing run needs them.
 
-Figures in these notes come from the recorded sign-off of the release
-(``runs/release_1_0.rst``), unless a section names another run.
+Figures in these notes come from the release run of release 1.0.1
+(``runs/release_1_0_1.rst``), unless a section names another run. The
+layout of release 1.0.1 is that of release 1.0, byte for byte.
 
 Hand-off views
 --------------
@@ -30,21 +31,46 @@ file                      level     view
 ``mlse_tile.gds``         mlse_tile routed and filled layout
 ``mlse_tile.v``           mlse_tile routed netlist
 ``mlse_tile.spef``        mlse_tile parasitics
+``mlse_top.lef``          mlse_top  abstract, the L outline as obstructions
+``mlse_top_SS.lib``       mlse_top  timing model at SS, ``func`` mode, both clocks
+``mlse_top_TT.lib``       mlse_top  timing model at TT, likewise
+``mlse_top_FF.lib``       mlse_top  timing model at FF, likewise
 ``mlse_top.gds``          mlse_top  layout with the tile's GDS merged in
 ``mlse_top.v``            mlse_top  routed netlist, the tiles as instances
 ``mlse_top_with_tiles.v`` mlse_top  routed netlist with the tile's netlist
 ``mlse_top.spef``         mlse_top  parasitics, the tiles by their abstract
-``mlse_top_func.sdc``     mlse_top  constraints of the ``func`` mode
-``mlse_top_shift.sdc``    mlse_top  constraints of the ``shift`` mode
+``mlse_top_func.sdc``     mlse_top  constraints of the ``func`` mode, plain SDC
+``mlse_top_shift.sdc``    mlse_top  constraints of the ``shift`` mode, plain SDC
 ========================= ========= ==================================================
 
 Both SPEF files are extracted with the kit's rules and via resistances, as
 sign-off extracts its own, and one file serves every corner, because ASAP7
-has one rule set. Each SDC inlines the repository's constraint files. It
-still sources the installed sign-off's ``sdc.tcl``, whose ``at_mean_arrival``
-counts the port budgets from the mean clock arrival at the port registers.
-A chip run without those procedures must refer the budgets to the same arrival,
-which the section Port budgets and clock insertion gives.
+has one rule set. The top's SPEF is the last extraction of its ECO stage.
+
+The two SDC files hold SDC commands only, with the repository's comments
+that give the reasons for the crossings, the resets and the case analysis.
+They are generated from the repository's constraint files, whose port
+budgets count from the mean clock arrival at the registers through a
+procedure of the sign-off tool. In the hand-off files that reference is
+written out as ``-reference_pin`` on the clock pin of one register for each
+clock, the register that the procedure picks on the final layout with SS, TT
+and FF loaded together:
+
+============== ==============================================
+clock          reference pin
+============== ==============================================
+``clk``        ``u_cfg_cdc.status_hold[47]$_DFFE_PP_/CLK``
+``apb_pclk``   ``u_cfg_cdc.status[69]$_DFFE_PP_/CLK``
+============== ==============================================
+
+On the release layout every port group's worst slack under the hand-off
+SDC is within 0.28 ps of that under the repository's constraints, in both
+modes, at SS, TT and FF (``runs/handoff_sdc_1.rst``). ``make views`` checks
+this again on every build and fails beyond 0.5 ps. The reference pins exist
+only in the routed netlist, so the files serve the top's netlist with its
+SPEF, not its timing models. The files carry no ``set_units``: times are in
+ps and loads in fF, as in the kit's Liberty files. Only OpenSTA has read
+them.
 
 Outline
 -------
@@ -73,13 +99,16 @@ notch holds all top-level logic.
 
 The block draws signals on M1 to M7 and supplies up to M9. Nothing of the
 block is drawn on M8 and M9 but the power mesh, so the chip's own grid can
-join it there.
+join it there. The section Abstract gives how ``mlse_top.lef`` describes the
+outline and the layers.
 
 Pins
 ----
 
-Every signal pin is a 0.032 um wide rectangle that reaches 0.070 um into
-the die from its edge. Pins on the left edge are on M6, and pins on the
+Every signal pin is a 0.032 um wide rectangle, 0.070 um long. Pins on the
+left and bottom edges start at the edge. The sample pins stand 0.080 um
+inside the notch's horizontal edge (y 241.230 to 241.300), and the abstract
+leaves an opening on M7 from each to the edge. Pins on the left edge are on M6, and pins on the
 horizontal edges are on M7. Positions are
 pin centres, in um.
 
@@ -108,8 +137,42 @@ interface            layer edge             position
 ==================== ===== ================ ====================
 
 Pins on the left edge lie on every other M6 track between the M6 supply
-straps. The supply pins ``VDD`` and ``VSS`` are the M6 to M9 straps where
-they reach the die edge.
+straps. The supply pins ``VDD`` and ``VSS`` are the M8 and M9 straps of the
+power mesh, in full.
+
+Abstract
+--------
+
+``mlse_top.lef`` is written from the final DEF by
+``flow/mlse_top/abstract.tcl``, which finds the outline, pins, straps and
+layers by query. It is a ``CLASS BLOCK`` macro with ``SIZE`` 484.110 by
+483.030 um, the bounding box, and ``SYMMETRY X Y``.
+
+LEF can give an L outline directly only as an obstruction on a layer of type
+``OVERLAP``. The kit's technology LEF defines no such layer, and OpenROAD
+drops the obstruction with only a warning, so a chip team that reads the
+kit as it is would lose the outline without noticing. The abstract gives
+the L as obstructions instead. Every layer that the block uses (LVTN, LVTP,
+SLVTN, SLVTP, M1 to M9 and V1 to V8) is obstructed over the L alone, so the
+notch is free on every layer. A placer that reads only ``SIZE`` counts the
+notch as taken, so the clock-recovery and FFE block is placed there as a
+fixed instance.
+
+M1 to M7 are closed over the whole L, except for an opening at each signal
+pin on the pin's own layer, through which a chip wire reaches the pin from
+outside on the pin's track. On M8 and M9 the open parts are the straps,
+which are the pins ``VDD`` and ``VSS``. The chip may therefore route over
+the block on none of M1 to M9. The chip's bumps reach the M9 straps from
+above, and the chip's own M8 and M9 straps can join ours where they meet at
+the outline. V9 and the pad layer are not used by the block.
+
+At R0 the block's origin must lie on a 2.88 um grid to put its pins on the
+kit's tracks. A mirrored placement needs the origin moved by 0.010 um in y
+for MX, 0.018 um in x for MY, or both for R180. ``make views`` checks the
+abstract against the final DEF (outline, pins, layers, supply pins) and
+places it with OpenROAD, whose pin access finds every signal pin
+(``runs/top_abstract_1.rst``). The abstract carries no antenna figures, and
+``clk`` and ``apb_pclk`` are ``USE SIGNAL`` pins, as in the DEF.
 
 Port budgets and clock insertion
 --------------------------------
@@ -232,11 +295,40 @@ router's own extraction had missed by 10.4 ps, which is why the views now
 read parasitics extracted as sign-off extracts them
 (``runs/mlse_top_closure_2.rst``).
 
+Timing models of the top
+------------------------
+
+A chip run that does not read the top's netlist times the block by
+``mlse_top_SS.lib``, ``mlse_top_TT.lib`` and ``mlse_top_FF.lib``. They are
+written by ``flow/mlse_top/views.tcl`` from the routed top, one corner a
+session, with the tiles by their own views of that corner and the top's
+SPEF. They cover the ``func`` mode with both clocks: setup, hold and
+clock-to-output arcs against ``clk`` and ``apb_pclk``, and the
+combinational arcs from ``apb_paddr`` and ``apb_pwdata`` to ``apb_prdata``
+and ``apb_pslverr``. The constraints are read without their driving cell,
+which the model would otherwise count into every arc, so the chip's own
+driver comes on top. Every arc includes the block's clock insertion, so
+the chip's clock reaches the pins early by the insertion of the section
+Port budgets and clock insertion.
+
+The top views check (``make top-views-check``, part of ``make signoff``)
+times every port once by the model in a wrapper and once flat, with both
+levels' netlists and parasitics, and fails on a difference over 10 ps
+either way. Both runs count the port delays from the clock ports, because
+a model has no register pin to refer to. On the release layout 414 ports
+paired for setup at SS within +4.3 ps and 412 for hold at FF within
+-2.8 ps (``runs/top_views_check_1.rst``).
+
 What the views leave out
 ------------------------
 
 - The Liberty views hold timing arcs and pin capacitance only, at three
   corners. They carry no power or crosstalk figures.
+- The top's models leave out the ``shift`` mode (``scan_en`` has no arc),
+  the crossings between ``clk`` and ``apb_pclk`` inside the block with
+  their bounds, the one-period bound on the reset ports, which sign-off met,
+  and the 10 ns bound on ``scan_out`` in the ``func`` mode.
+  They carry the tiles' views, so the views' own error is already in them.
 - The SPEF files come from OpenROAD's extraction with the kit's rules at
   one corner. Sign-off extracts its own parasitics for each corner.
 - Power (253.5 mW) was simulated at TT only, on the testbench's sustained
