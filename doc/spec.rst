@@ -450,3 +450,9 @@ those of commit 9056628, on which the release run was made (run record
 and records. The RTL freeze commit is db245f7. The one RTL change since then,
 db4df27, added the tile's assertion on the spacing of block starts and left
 the synthesized netlist unchanged.
+
+Release 1.0.1 is tagged ``release-1.0.1``. It adds the top's abstract, the
+top's timing models and plain hand-off SDC, and its ECO stage extracts the
+final layout once. Its release run was made on commit 1462e0c (run record
+"Release 1.0.1"), and gave layouts and netlists byte-identical to those of
+release 1.0. The RTL is that of release 1.0.

@@ -41,6 +41,8 @@ top run 19 + ECO     ECO        +20.3     0        +12.2    59        0      see
 top run 20 + ECO     ECO        +20.2     0        +12.2    59        0      12.5% of 44,662 um2 rows
 tile release 1.0     final      +59.2     0        +10.3    n/a       0      66.3% of 84.5 um core
 top release 1.0      final      +20.2     0        +12.2    59        0      12.5% of 44,662 um2 rows
+tile release 1.0.1   final      +59.2     0        +10.3    n/a       0      66.3% of 84.5 um core
+top release 1.0.1    final      +20.2     0        +12.2    59        0      12.5% of 44,662 um2 rows
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -54,7 +56,11 @@ top), ``mlse_top_clock_route.rst`` (the top's first trees and routes),
 ``mlse_top_closure_1.rst`` (the clock at the tile boundary, runs 11 to 16),
 ``tile_views_check_1.rst`` (the tile's views against flat timing),
 ``mlse_top_closure_2.rst`` (sign-off's extraction in the views and the ECO,
-runs 17 to 20) and ``release_1_0.rst`` (the release run), with the
+runs 17 to 20), ``release_1_0.rst`` (the release run),
+``top_abstract_1.rst`` (the top's abstract and its check),
+``top_views_check_1.rst`` (the top's timing models against flat timing),
+``handoff_sdc_1.rst`` (the hand-off SDC as plain SDC) and
+``release_1_0_1.rst`` (the release run of 1.0.1, on the same layouts), with the
 whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
 and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
 Sign-off rows give the command's own figures. The rows of runs 17 to 20
