@@ -18,8 +18,10 @@ every view into ``build/views/``, with a manifest (``MANIFEST``) that gives
 each file, the make stage that wrote it, its size and its sha256. The
 manifest is generated and not committed. Before it writes the manifest, the
 target checks that the top's GDS holds the tile's layout in every placement,
-that the netlist with both module sets links, and that each SDC reads
-against the top's netlist without a warning.
+that the top's abstract matches the final DEF, that the netlist with both
+module sets links, that each SDC holds SDC commands only and reads alone
+against the top's netlist without a warning, and that each SDC gives the
+port groups the slack that the repository's constraints give.
 
 ========================= ========= ==================================================
 file                      level     view
