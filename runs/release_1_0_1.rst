@@ -178,7 +178,11 @@ abstract's check on edited copies of the abstract, the top views check on
 the FF model read at SS (a case of ``make own-checks-bad``), the read check
 on release 1.0's SDC, which sources the installed procedures, and the
 comparison on SDC files with the registers picked at SS and FF only. The
-records of the three views give those cases.
+records of the three views give those cases. After the run, ``make own-checks-bad``
+on the release build saw every own check fail on its bad input, the new
+case among them::
+
+    own-checks-bad: seen to fail, the top's FF model read at SS: top-views-check: FAIL SS setup 414 ports over 10.0 ps, first scan_out[4]
 
 Not run
 -------
