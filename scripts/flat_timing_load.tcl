@@ -1,7 +1,7 @@
 # mlse_top flat, every tile by its routed netlist and parasitics, or by the
 # Liberty view that CHECK_TILE_LIB names
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] kit_liberty.tcl]
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set out $::env(CHECK_OUT)
@@ -14,15 +14,7 @@ proc verdict {result text} {
 }
 
 # Kit views of the corner
-foreach flavour {LVT SLVT RVT} {
-    foreach {group date} {SEQ 220123 INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120} {
-        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib*]
-        if {[llength $files] != 1} {
-            verdict FAIL "no single Liberty file for $group $flavour $corner"
-        }
-        read_liberty [lindex $files 0]
-    }
-}
+read_kit_liberty $corner
 
 # Netlists, tile first, or the tile's view
 set by_view [expr {[info exists ::env(CHECK_TILE_LIB)] && $::env(CHECK_TILE_LIB) ne ""}]

@@ -1,7 +1,7 @@
 # Worst slack at each port of mlse_top, timed flat or by the top's Liberty
 # model that CHECK_TOP_LIB names, for the top views check
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] kit_liberty.tcl]
 set corner $::env(CHECK_CORNER)
 set out $::env(CHECK_OUT)
 set_thread_count $::env(CHECK_THREADS)
@@ -31,15 +31,7 @@ foreach name $inputs {
 }
 
 # Kit views of the corner
-foreach flavour {LVT SLVT RVT} {
-    foreach {group date} {SEQ 220123 INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120} {
-        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib*]
-        if {[llength $files] != 1} {
-            verdict FAIL "no single Liberty file for $group $flavour $corner"
-        }
-        read_liberty [lindex $files 0]
-    }
-}
+read_kit_liberty $corner
 
 # The top's ports, as its routed netlist declares them
 set ports {}
@@ -128,7 +120,7 @@ if {!$by_model} {
 # the clock's latency, which a Liberty model can't carry, because its checks
 # count from its clock pin. Both runs bound them with the latency, so that
 # the two compare like for like.
-set_max_delay $core_period -from $reset_ports
+set_max_delay [get_property [get_clocks clk] period] -from [get_ports {rst_n apb_presetn}]
 
 # Worst slack at each data port
 set clock_ports [lsort -unique [concat {*}[lmap clock [all_clocks] {

@@ -1,6 +1,6 @@
 # Hand-off netlists and SDC files, as OpenSTA reads them
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source [file join [file dirname [info script]] kit_liberty.tcl]
 set netlist $::env(VIEWS_NETLIST)
 
 # With an SDC named, the top's netlist and the tile's view are read for it.
@@ -79,15 +79,7 @@ if {$sdc ne ""} {
 }
 
 # Kit views, slow corner
-foreach flavour {LVT SLVT RVT} {
-    foreach {group date} {SEQ 220123 INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120} {
-        set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_${date}.lib*]
-        if {[llength $files] != 1} {
-            verdict FAIL "no single Liberty file for $group $flavour SS"
-        }
-        read_liberty [lindex $files 0]
-    }
-}
+read_kit_liberty SS
 set inputs [expr {$sdc ne "" ? [list $netlist $sdc $tile_lib] : [list $netlist]}]
 foreach file $inputs {
     if {![file exists $file]} {
