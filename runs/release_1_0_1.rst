@@ -194,3 +194,13 @@ the ``func`` mode only, setup at SS and hold at FF, so the TT model is not
 checked. Leakage at SS, dynamic drop and electromigration were not
 computed. The latency bench measures block phase 0 only, because every
 block starts at lane 0 at L = 192.
+
+After the release
+-----------------
+
+Commit c34a2bc, after the tag, gives the own checks one proc for the kit's
+Liberty of a corner and lets the top views check name the core period and
+reset ports itself. Rerun on the release build, flat timing, boundary skew
+and the tile and top views checks gave the same verdicts and byte-identical
+pin and port tables, the views read checks the same lines, and every case
+of ``make own-checks-bad`` failed as before.
