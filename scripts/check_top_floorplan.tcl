@@ -175,6 +175,7 @@ proc between {x y tiles limit} {
     expr {("west" in $sides && "east" in $sides) || ("south" in $sides && "north" in $sides)
           || ([llength [lsort -unique [lsearch -all -inline -glob $sides *_*]]] == 4)}
 }
+set first_row_middle [expr {[tcl::mathfunc::min {*}[lmap inst $tiles {microns [[$inst getBBox] yMin]}]] + $tile / 2}]
 set in_channel {}
 set repeaters 0
 set cell_area 0.0
@@ -184,7 +185,7 @@ foreach inst $cells {
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {$y > $tile / 2 && [between $x $y $tiles $channel_limit]} {
+    if {$y > $first_row_middle && [between $x $y $tiles $channel_limit]} {
         if {[regexp {^(BUF|INV|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} {
             incr repeaters
         } else {

@@ -51,20 +51,35 @@ foreach iterm [concat $tile_pins $output_pins $spine_pins] {
     $iterm disconnect
 }
 
+# Evenly spaced points from start to end, both included, at most step apart
+proc trunk_points {start end step} {
+    set count [expr {max(1, int(ceil(abs($end - $start) / $step)))}]
+    set points {}
+    for {set index 0} {$index <= $count} {incr index} {
+        lappend points [expr {$start + ($end - $start) * $index / $count}]
+    }
+    return $points
+}
+
 # Feed and hub
 # The clk pin stands in the channel that leads to the foot of the vertical
-# arm. Repeaters stand about 45 um apart on the way.
+# arm. The feed's repeaters stand evenly between the pin and the hub, at most
+# 60 um apart, so their count follows the die.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set trunk_step 60.0
 set clock_y [expr {[lindex [[[$block findBTerm clk] getBBox] yCenter]] / double($units)}]
 set hub_x [expr {[[lindex [[$block findRegion vertical_arm] getBoundaries] 0] xMin] / double($units) + 5.0}]
+set feed_x [lrange [trunk_points 6.0 $hub_x $trunk_step] 0 end-1]
 set net $clock_net
 set index 0
-foreach x [list 6.0 50.0 95.0 140.0] {
+foreach x $feed_x {
     set net [clock_buffer clock_feed_$index BUFx12f_ASAP7_75t_L $x $clock_y $net]
     incr index
 }
 set hub [clock_buffer clock_hub BUFx16f_ASAP7_75t_L $hub_x $clock_y $net]
+puts [format "clock: feed of %d repeaters at x {%s}, hub at (%.1f, %.1f)" [llength $feed_x] \
+    [join [lmap x $feed_x {format %.1f $x}]] $hub_x $clock_y]
 
 # apb_pclk takes the same way in, beside the clk feed. Driven from its pin
 # alone, the wire over the channel left 0.32 ns of slew at the tree's root.
@@ -75,7 +90,7 @@ foreach iterm $apb_loads {
 }
 set apb_y [expr {[lindex [[[$block findBTerm apb_pclk] getBBox] yCenter]] / double($units)}]
 set apb_net $apb_port_net
-foreach x [list 6.0 50.0 95.0 140.0] {
+foreach x $feed_x {
     set apb_net [clock_buffer clock_apb_feed_[incr index] BUFx12f_ASAP7_75t_L $x $apb_y $apb_net]
 }
 foreach iterm $apb_loads {
@@ -120,12 +135,13 @@ puts [format "clock: %d tile chains of %d repeaters, longest %.0f um" [llength $
 
 # Output stage
 # The LLR output registers hang on their own branch down the channel below
-# the hub. It is padded later to the input stage's arrival, because the port
-# budgets count from the mean arrival at both stages.
+# the hub, with its last repeater 10 um above the output stage's middle. It
+# is padded later to the input stage's arrival, because the port budgets
+# count from the mean arrival at both stages.
 set output_box [lindex [[$block findRegion output] getBoundaries] 0]
 set output_y [expr {([$output_box yMin] + [$output_box yMax]) / 2.0 / $units}]
 set net $hub
-foreach y [list [expr {$clock_y - 60.0}] [expr {$clock_y - 120.0}] [expr {$output_y + 10.0}]] {
+foreach y [lrange [trunk_points $clock_y [expr {$output_y + 10.0}] $trunk_step] 1 end] {
     set net [clock_buffer clock_output_[incr index] BUFx12f_ASAP7_75t_L $hub_x $y $net]
 }
 set output_tap $net

@@ -269,6 +269,10 @@ foreach path $group_order {
         set y [expr {$core_bottom + $row * $pitch_y}]
         set orient [slot_orient $column $row]
         set y [expr {$y + [track_shift $y $orient]}]
+        # A tile that the raise would push past the core's top goes down a track
+        if {round(($y + $tile_height) * $units) > round($core_top * $units)} {
+            set y [expr {$y - $track_step / double($units)}]
+        }
         place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
         [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
     }
@@ -610,6 +614,9 @@ set adapt_width [expr {$notch_x - $adapt_left}]
 set apb_top [expr {$notch_y + max(10.0, [region_extent apb $adapt_width])}]
 stage_region apb [list $adapt_left $notch_y $notch_x $apb_top]
 set adapt_height [expr {max(120.0, [scan_area [dict get $stage_members adaptation]] / $region_density / $adapt_width)}]
+if {$apb_top + $adapt_height > $core_top} {
+    error [format "floorplan: the adaptation's fence reaches %.2f um, past the arm's top at %.2f" [expr {$apb_top + $adapt_height}] $core_top]
+}
 stage_region adaptation [list $adapt_left $apb_top $notch_x [expr {$apb_top + $adapt_height}]]
 stage_region output [list $output_left $core_bottom $output_right $output_top]
 
