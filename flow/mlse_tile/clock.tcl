@@ -15,7 +15,9 @@ report_clock_skew -digits 1
 
 # Repair
 repair_timing -setup -setup_margin 5
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

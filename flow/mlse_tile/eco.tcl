@@ -51,7 +51,9 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0
+    unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
 
     # Only new and resized cells move.
     set held {}

@@ -9,7 +9,9 @@ global_route -congestion_report_file $::env(FLOW_OUT)/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_global_route
 repair_timing -setup -setup_margin 3
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 global_route
 

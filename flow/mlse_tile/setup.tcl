@@ -23,6 +23,12 @@ set clock_layers M3-M5
 set hold_target 10
 set hold_margin 12
 
+# Hold cells
+# Four of five hold buffers sit on scan links, whose setup has the whole shift
+# period. The kit's delay cells, which the platform keeps out, give that hold
+# in less area than buffers, so hold repair alone may use them.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Fill
 # Each threshold gets its own fill, which keeps its implant layers joined.
 set fill_cells {DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_SL FILLER*_ASAP7_75t_SL}
