@@ -10,6 +10,7 @@ include tools/sim.mk
 include tools/checks.mk
 include flow/flow.mk
 include flow/top.mk
+include tests/capture_compare/capture_compare.mk
 
 .PHONY: all check signoff signoff-tile signoff-top views views-collect top-power-sources readme-picture
 

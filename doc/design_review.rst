@@ -6,7 +6,8 @@ requirements and the plan, and a second set of cases came from a later
 reading of the plan and the requirements. Each row gives the failing case
 that was shown, its severity, the fix now in the specification, and the test
 or run that covers it. Rows R1 to R10 come from the first review and S1 to S4
-from the second.
+from the second. Rows C1 to C4 come from the review of the sample store's
+rotated write in release 1.1, read before it was committed.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +139,42 @@ from the second.
        and sent again for the same numbers after a restart, and a tuple is
        released only at the first send of its block number.
      - top bench run gap_busy with adaptation on, bit-exact
+   * - C1
+     - none
+     - A write that passes the ring's end: with 32 ring octets and
+       ``word_octet`` = 31, word octets 1 and 2 go to ring octets 0 and 1,
+       which must take the rotated word's octet (q + 32) mod 3, not q mod 3.
+     - None needed. Only ring octets 0 and 1 can take such a write, and
+       ``word_octet > q`` tells it apart exactly, because an unturned write
+       to them has ``word_octet`` at most q and a turned one at least 30.
+       All 546 pairs of ring size (20 to 32 octets), ``word_octet`` and
+       word octet were compared with the old mapping during the review.
+     - ``make capture-compare`` at L = 112, 128 and 192, every ring octet
+       against release 1.0.1's store, fails on the wrong turn select
+   * - C2
+     - low
+     - The first comparison bench held reset for 5 cycles, so the module's
+       own checks never armed, ran only at L = 192, restarted no dropped
+       block early and did not count which writes it reached.
+     - The bench holds reset for 12 cycles, restarts one block in six right
+       after dropping it, runs at L = 112, 128 and 192 (ring sizes 22, 24
+       and 32, each remainder mod 3), and fails unless every ring octet
+       took every word octet.
+     - ``make capture-compare``
+   * - C3
+     - low
+     - With ``scan_en`` high in the RTL, an octet that is not written now
+       loads word data where it loaded zero, so a four-state RTL run in
+       shift mode shows x in unwritten octets.
+     - None. The clock gate holds such an octet in functional mode, and in
+       the netlist every stored bit is a scan flop that shifts its scan
+       input, so the value is never used.
+     - tile and top benches, and the equivalence check with ``scan_en`` at 0
+   * - C4
+     - low
+     - The rotation matches the old writes only while ``word_octet`` is
+       below the ring size. At 20 ring octets a ``word_octet`` of 20 would
+       send word octet 0 to ring octet 2.
+     - None. ``write_octet`` is always loaded modulo the ring size, so such
+       a state cannot be reached.
+     - ``make capture-compare``; equivalence of every netlist with the RTL

@@ -126,6 +126,24 @@ module tile_capture
     end
   end
 
+  // Word octets in ring order
+  // Ring octet q takes word octet q - word_octet, so the word rotated by
+  // word_octet mod 3 gives each ring octet one fixed source, ring_octets[q mod 3].
+  // Only the first two ring octets can take a write that passed the ring's end,
+  // which shifts their source by RING_OCTETS mod 3.
+  logic [1:0]                 word_phase;
+  logic [2:0][OCTET_BITS-1:0] ring_octets;
+
+  assign word_phase = 2'(int'(word_octet) % 3);
+
+  always_comb begin
+    case (word_phase)
+      2'd1: ring_octets = {word_octets[1], word_octets[0], word_octets[2]};
+      2'd2: ring_octets = {word_octets[0], word_octets[2], word_octets[1]};
+      default: ring_octets = word_octets;
+    endcase
+  end
+
   // sample store
   logic [RING_OCTETS-1:0][OCTET_BITS-1:0] octet;
   logic [RING_OCTETS-1:0]                 octet_write;
@@ -149,12 +167,17 @@ module tile_capture
       .gated_clk   (octet_clock)
     );
 
+    logic [OCTET_BITS-1:0] written;
     logic [OCTET_BITS-1:0] stored;
 
+    if (q < 2) begin : g_turn
+      assign written = int'(word_octet) > q ? ring_octets[(q + RING_OCTETS) % 3] : ring_octets[q % 3];
+    end else begin : g_plain
+      assign written = ring_octets[q % 3];
+    end
+
     always_ff @(posedge octet_clock) begin
-      stored <= ({OCTET_BITS{source[0]}} & word_octets[0])
-              | ({OCTET_BITS{source[1]}} & word_octets[1])
-              | ({OCTET_BITS{source[2]}} & word_octets[2]);
+      stored <= written;
     end
 
     assign octet[q] = stored;
