@@ -49,16 +49,6 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
         read_rtl -blackbox $module
     }
 }
-# Tile units kept in place
-# Each unit of the tile is built where it stands, with the tile's timing, and
-# no logic is merged or copied across a unit's border. On the tile of release
-# 1.0.1 that mapped the logic in 5% less area at the same estimated slack,
-# most of it in the sample store's read ports. The netlist is still written
-# flat, with the register names of a flat build.
-set keep_units [expr {$top eq "mlse_tile"}]
-if {$keep_units} {
-    set_keep_hierarchy -all -in_place
-}
 read_rtl -top $top {*}$sources
 
 # Registers as written
@@ -71,17 +61,16 @@ set_design_rules -same_polarity
 set ::scan_en_free 1
 read_sdc -read_dir /opt/signoff $sdc
 # Mapping effort
-# The tile takes the longest search on the sized cells, which saved another
-# 0.6% of its logic area.
-if {$keep_units} {
+# The tile takes the longest search on the sized cells, which mapped its logic
+# in 0.9% less area than high effort at the same estimated slack.
+if {$top eq "mlse_tile"} {
     synthesize -effort max -stages $out_dir/stages
-    write_netlist -flat $out_dir/synth.v
-    write_register_record -flat $out_dir/registers.tsv
 } else {
     synthesize -effort high -stages $out_dir/stages
-    write_netlist $out_dir/synth.v
-    write_register_record $out_dir/registers.tsv
 }
+
+write_netlist $out_dir/synth.v
+write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
