@@ -6,8 +6,9 @@ requirements and the plan, and a second set of cases came from a later
 reading of the plan and the requirements. Each row gives the failing case
 that was shown, its severity, the fix now in the specification, and the test
 or run that covers it. Rows R1 to R10 come from the first review and S1 to S4
-from the second. Rows C1 to C4 come from the review of the sample store's
-rotated write in release 1.1, read before it was committed.
+from the second. Rows C1 to C6 come from the reviews of the sample store's
+rotated write and kept read level in release 1.1, each read before it was
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +179,24 @@ rotated write in release 1.1, read before it was committed.
      - None. ``write_octet`` is always loaded modulo the ring size, so such
        a state cannot be reached.
      - ``make capture-compare``; equivalence of every netlist with the RTL
+   * - C5
+     - none
+     - The ``keep`` attribute on the shared first level of the descending
+       read could change the function or stop the layout's repair on the
+       read path.
+     - None needed. The register records of the builds with and without it
+       are identical, synthesis writes no attribute into the netlist, and
+       the tile's layout puts no ``dont_touch`` on these nets, so repair can
+       still buffer and size them. The read path keeps 161 ps of slack at
+       synthesis.
+     - ``make capture-compare``; equivalence of the synthesized netlist with
+       the RTL
+   * - C6
+     - low
+     - The first comment said that a flat synthesis merged both read levels
+       into one choice per reader. Without the attribute the level was
+       already shared, only mapped into smaller gates at 200.8 um2 where the
+       kept level takes 133.7 um2.
+     - The comment now gives that reason.
+     - cell count of the fan-in cones of the acquisition and backward read
+       registers in both netlists

@@ -185,12 +185,13 @@ module tile_capture
 
   // Pair c of ring window r is pair c mod 4 of octet 2r + c / 4.
   logic [RING_WINDOWS-1:0][7:0][1:0][SMP_BITS-1:0] window_pairs;
-  logic [RING_WINDOWS-1:0][1:0][SMP_BITS-1:0]      descending;
+  (* keep *) logic [RING_WINDOWS-1:0][1:0][SMP_BITS-1:0] descending;
 
   assign window_pairs = octet;
 
   // Acquisition and backward recursion step through the same pair of their
-  // windows, so they share the first mux level.
+  // windows, so they share the first mux level. The level is kept as a net,
+  // because a flat synthesis otherwise mapped it in half as much area again.
   always_comb begin
     for (int r = 0; r < RING_WINDOWS; r++) begin
       descending[r] = window_pairs[r][read.descending_pair];
