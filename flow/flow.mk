@@ -12,7 +12,7 @@ TILE_COMMON := $(TILE_FLOW)/setup.tcl flow/lib/platform.tcl flow/lib/scan.tcl $(
 TILE_ENV = FLOW_OUT=$(TILE_OUT) FLOW_NETLIST=$(TILE_OUT)/synth.v FLOW_SDC=$(TILE_SDC) FLOW_THREADS=$(FLOW_THREADS)
 
 .PHONY: tile-synth-trial top-synth-trial tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-check tile-early \
-    tile-eco tile-equivalence tile-picture flow-force
+    tile-eco tile-equivalence tile-picture tile-area tile-recursion-depth flow-force
 
 tile-synth: $(TILE_OUT)/synth.v
 tile-floorplan: $(TILE_OUT)/2_floorplan.odb
@@ -119,6 +119,19 @@ top-synth-trial:
 tile-check: $(TILE_OUT)/3_place.odb
 	@FLOW_OUT=$(TILE_OUT) $(call place_and_route,scripts/check_floorplan.tcl,$(TILE_OUT)/logs/check_floorplan.log); \
 	    status=$$?; grep -E '^(check|CHECK)' $(TILE_OUT)/logs/check_floorplan.log; exit $$status
+
+# Cell area by class and unit at synthesis, floorplan and final, and the depth
+# of the recursions' worst paths at placement. Both read the stages that
+# TILE_OUT holds and build nothing, so they also serve an older build.
+tile-area:
+	AREA_NETLIST=$(TILE_OUT)/synth.v AREA_DEFS="$(TILE_OUT)/2_floorplan.def $(TILE_OUT)/6_final.def" \
+	    AREA_OUT=$(TILE_OUT)/reports/tile_area.txt \
+	    openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/tile_area.tcl
+
+tile-recursion-depth:
+	FLOW_THREADS=$(FLOW_THREADS) DEPTH_DEF=$(TILE_OUT)/3_place.def DEPTH_SDC=$(TILE_SDC) \
+	    DEPTH_OUT=$(TILE_OUT)/reports/recursion_depth.txt \
+	    openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/recursion_depth.tcl
 
 # Constraints and taps of the placed tile in every mode and corner
 tile-early: $(TILE_OUT)/3_place.odb
