@@ -29,10 +29,9 @@ set m7_strap_offset 2.0
 
 # Clock
 # A tile's port registers see their clock this long after its clk pin, late
-# at SS. The tile alone reads 205 to 217 ps, mean 212.8, over its 434 port
-# registers. Flat timing inside the top read the tile of release 1.0.1 4 ps
-# earlier than the tile alone (210 against 214.2).
-set tile_clock_insertion 209.0
+# at SS. Flat timing of the routed tile inside the top reads 180 to 194 ps,
+# mean 187.1, over its 434 port registers, where the tile alone reads 212.8.
+set tile_clock_insertion 187.0
 
 # Spine stages that meet the tiles' pins, each group on a clock tap of its
 # own. The other registers of clk form the group spine, apart from the
