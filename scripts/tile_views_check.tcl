@@ -7,6 +7,15 @@ if {[llength $missing] > 0} {
     verdict FAIL [join $missing {, }]
 }
 
+# The constraints bound the crossings between clk and apb_pclk without the
+# clocks' latency. A tile's view holds its own clock tree inside its arcs, so
+# a crossing that meets a tile pin (a tile's scan output into a scan flop of
+# apb_pclk) reads the tile's insertion more by the view than flat. Both runs
+# bound the crossings with the latency, so that the two compare like for like.
+set core_period [get_property [get_clocks clk] period]
+set_max_delay $core_period -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $core_period -from [get_clocks apb_pclk] -to [get_clocks clk]
+
 # Setup at SS, hold at FF
 if {![dict exists {SS max FF min} $corner]} {
     verdict FAIL "no delay type for corner $corner"
