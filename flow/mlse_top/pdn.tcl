@@ -20,7 +20,12 @@ add_pdn_stripe -grid top -layer M6 -width $m6_strap_width -spacing [expr {$m6_pa
     -pitch $m6_strap_pitch -offset $m6_strap_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] \
     -pitch $m7_strap_pitch -offset $m7_strap_offset -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
+# A strap that ends under the notch's horizontal edge closer than M8's 1.0 um
+# spacing is cut short of the die's right edge. The straps therefore step
+# from the notch: one centre stands 0.5 um above its edge, and the strap
+# below it keeps 1.5 um.
+set m8_offset [expr {fmod($notch_y + 0.5 - $core_bottom, 3.0)}]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 24.2 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
