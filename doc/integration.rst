@@ -6,9 +6,12 @@ placements of the hardened tile ``mlse_tile``. Chip integration places only
 the top. The tile's views come with it, because the top's netlist and GDS
 refer to the tile and because a flat timing run needs them.
 
-Figures in these notes come from the release run of release 1.0.1
-(``runs/release_1_0_1.rst``), unless a section names another run. The
-layout of release 1.0.1 is that of release 1.0, byte for byte.
+The outline, the tile's size, the pin positions, the power straps, the
+bumps and the abstract's size are those of release 1.1's layout, read from
+its final DEF and the tile's abstract. The other figures in these notes come
+from the release run of release 1.0.1 (``runs/release_1_0_1.rst``), unless a
+section names another run, and so were measured on release 1.0.1's layout,
+which is that of release 1.0, byte for byte.
 
 Hand-off views
 --------------
@@ -77,7 +80,7 @@ them.
 Outline
 -------
 
-The top is an L. Its bounding box is 484.11 x 483.03 um (233,840 um2), and
+The top is an L. Its bounding box is 464.13 x 462.78 um (214,790 um2), and
 the upper-right quarter is left to the clock-recovery and FFE block. The
 outline's corners, in um from the lower-left corner:
 
@@ -85,19 +88,20 @@ outline's corners, in um from the lower-left corner:
 corner   x         y
 ======== ========= =========
 1        0         0
-2        0         483.030
-3        242.028   483.030
-4        242.028   241.380
-5        484.110   241.380
-6        484.110   0
+2        0         462.780
+3        232.038   462.780
+4        232.038   231.390
+5        464.130   231.390
+6        464.130   0
 ======== ========= =========
 
-So the notch is x 242.028 to 484.110 and y 241.380 to 483.030, and its
-inner corner is at (242.028, 241.380). The block's own area, without the
-notch, is 175,341 um2. The tiles are 86.67 um squares: ten in the left arm
+So the notch is x 232.038 to 464.130 and y 231.390 to 462.780, and its
+inner corner is at (232.038, 231.390). The block's own area, without the
+notch, is 161,086 um2. The tiles are 82.674 x 82.620 um: ten in the left arm
 (two columns, five rows) and six in the bottom arm (three columns, two rows),
-with 9.99 um channels between them. The spine between the tiles and the
-notch holds all top-level logic.
+with channels of 9.990 um between the columns and 9.684 to 9.732 um between
+the rows. The spine between the tiles and the notch holds all top-level
+logic.
 
 The block draws signals on M1 to M7 and supplies up to M9. Nothing of the
 block is drawn on M8 and M9 but the power mesh, so the chip's own grid can
@@ -109,7 +113,7 @@ Pins
 
 Every signal pin is a 0.032 um wide rectangle, 0.070 um long. Pins on the
 left and bottom edges start at the edge. The sample pins stand 0.080 um
-inside the notch's horizontal edge (y 241.230 to 241.300), and the abstract
+inside the notch's horizontal edge (y 231.240 to 231.310), and the abstract
 leaves an opening on M7 from each to the edge. Pins on the left edge are on M6, and pins on the
 horizontal edges are on M7. Positions are
 pin centres, in um.
@@ -117,25 +121,25 @@ pin centres, in um.
 ==================== ===== ================ ====================
 interface            layer edge             position
 ==================== ===== ================ ====================
-``smp_data[167:0]``  M7    notch, y 241.380 x 244.048 to 314.384
-``smp_valid``        M7    notch, y 241.380 x 315.792
-``llr_data[143:0]``  M7    bottom, y 0      x 171.472 to 232.336
-``llr_valid``        M7    bottom, y 0      x 232.592
-``scan_en``          M6    left, x 0        y 169.616
-``scan_in[15:0]``    M6    left, x 0        y 169.744 to 171.664
-``scan_out[15:0]``   M6    left, x 0        y 171.792 to 175.248
-``clk``              M6    left, x 0        y 193.424
-``rst_n``            M6    left, x 0        y 194.448
-``apb_pclk``         M6    left, x 0        y 194.576
-``apb_presetn``      M6    left, x 0        y 194.704
-``apb_psel``         M6    left, x 0        y 198.544
-``apb_penable``      M6    left, x 0        y 198.672
-``apb_pwrite``       M6    left, x 0        y 198.800
-``apb_paddr[11:0]``  M6    left, x 0        y 198.928 to 200.336
-``apb_prdata[31:0]`` M6    left, x 0        y 202.000 to 207.504
-``apb_pwdata[31:0]`` M6    left, x 0        y 207.632 to 213.136
-``apb_pready``       M6    left, x 0        y 213.264
-``apb_pslverr``      M6    left, x 0        y 213.392
+``smp_data[167:0]``  M7    notch, y 231.390 x 234.832 to 305.488
+``smp_valid``        M7    notch, y 231.390 x 305.744
+``llr_data[143:0]``  M7    bottom, y 0      x 164.624 to 224.784
+``llr_valid``        M7    bottom, y 0      x 225.040
+``scan_en``          M6    left, x 0        y 160.784
+``scan_in[15:0]``    M6    left, x 0        y 160.912 to 164.368
+``scan_out[15:0]``   M6    left, x 0        y 164.496 to 166.416
+``clk``              M6    left, x 0        y 185.744
+``rst_n``            M6    left, x 0        y 186.768
+``apb_pclk``         M6    left, x 0        y 186.896
+``apb_presetn``      M6    left, x 0        y 187.024
+``apb_psel``         M6    left, x 0        y 191.120
+``apb_penable``      M6    left, x 0        y 191.248
+``apb_pwrite``       M6    left, x 0        y 191.376
+``apb_paddr[11:0]``  M6    left, x 0        y 191.504 to 192.912
+``apb_prdata[31:0]`` M6    left, x 0        y 193.040 to 198.672
+``apb_pwdata[31:0]`` M6    left, x 0        y 198.800 to 204.304
+``apb_pready``       M6    left, x 0        y 204.432
+``apb_pslverr``      M6    left, x 0        y 204.560
 ==================== ===== ================ ====================
 
 Pins on the left edge lie on every other M6 track between the M6 supply
@@ -147,8 +151,8 @@ Abstract
 
 ``mlse_top.lef`` is written from the final DEF by
 ``flow/mlse_top/abstract.tcl``, which finds the outline, pins, straps and
-layers by query. It is a ``CLASS BLOCK`` macro with ``SIZE`` 484.110 by
-483.030 um, the bounding box, and ``SYMMETRY X Y``.
+layers by query. It is a ``CLASS BLOCK`` macro with ``SIZE`` 464.130 by
+462.780 um, the bounding box, and ``SYMMETRY X Y``.
 
 LEF can give an L outline directly only as an obstruction on a layer of type
 ``OVERLAP``. The kit's technology LEF defines no such layer, and OpenROAD
@@ -169,10 +173,11 @@ above, and the chip's own M8 and M9 straps can join ours where they meet at
 the outline. V9 and the pad layer are not used by the block.
 
 At R0 the block's origin must lie on a 2.88 um grid to put its pins on the
-kit's tracks. A mirrored placement needs the origin moved by 0.010 um in y
-for MX, 0.018 um in x for MY, or both for R180. ``make views`` checks the
-abstract against the final DEF (outline, pins, layers, supply pins) and
-places it with OpenROAD, whose pin access finds every signal pin
+kit's tracks. A mirrored placement needs the origin moved by 0.036 um up in
+y for MX (or 0.028 um down), 0.030 um right in x for MY (or 0.034 um left),
+or both for R180. ``make views`` checks the abstract against the final DEF
+(outline, pins, layers, supply pins) and places it with OpenROAD, whose pin
+access finds every signal pin
 (``runs/top_abstract_1.rst``). The abstract carries no antenna figures, and
 ``clk`` and ``apb_pclk`` are ``USE SIGNAL`` pins, as in the DEF.
 
@@ -228,16 +233,17 @@ M9      2.0 um, 50 um pitch    mesh, vertical, one strap under each bump
 The drop figures assume bumps on a 50 um grid for each rail, with the VSS
 grid offset by 25 um in both directions, so every bump column lies over an
 M9 strap of its rail. A bump is kept where its 16 um pad lies wholly inside
-the block's outline: 65 for VDD and 61 for VSS. Each bump feeds its strap at
+the block's outline, 56 for each rail. Each bump feeds its strap at
 five points 4 um apart under the pad. The points are listed in
 ``signoff/mlse_top_power.toml``, which the floorplan writes. A chip grid
 with fewer or farther bumps will see more drop than the figures below.
 
 The specification's 3% of static drop per rail is shared between the two
 levels, because their drops add. The top takes 2% from the bumps to the tile
-pins and the tile 1% inside itself. Measured at TT on the workload's power
-(253.5 mW for the block), the top dropped 0.98% on VDD and 0.84% on VSS, and
-the tile 0.26% and 0.31%.
+pins and the tile 1% inside itself. Measured on release 1.0.1's layout, with
+65 bumps for VDD and 61 for VSS, at TT on the workload's power (253.5 mW for
+the block), the top dropped 0.98% on VDD and 0.84% on VSS, and the tile 0.26%
+and 0.31%.
 
 Resets
 ------

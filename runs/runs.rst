@@ -43,6 +43,15 @@ tile release 1.0     final      +59.2     0        +10.3    n/a       0      66.
 top release 1.0      final      +20.2     0        +12.2    59        0      12.5% of 44,662 um2 rows
 tile release 1.0.1   final      +59.2     0        +10.3    n/a       0      66.3% of 84.5 um core
 top release 1.0.1    final      +20.2     0        +12.2    59        0      12.5% of 44,662 um2 rows
+tile 1.1 units kept  placed     +71.2     0        -0.0     n/a       n/a    60.5% of 83.5 um core
+tile 1.1 rotated     placed     +64.0     0        -0.2     n/a       n/a    59.7% of 82.1 um core
+tile 1.1 rot., kept  placed     +74.7     0        -0.1     n/a       n/a    59.8% of 81.0 um core
+tile 1.1 rot., kept  routed     +33.4     0        +10.5    n/a       0      65.8% of 81.0 um core
+tile 1.1 HB hold     routed     +45.3     0        +10.1    n/a       0      64.6% of 81.0 um core
+tile 1.1 netlist     placed     +65.8     0        -0.3     n/a       n/a    60.2% of 80.5 um core
+tile 1.1 netlist     routed     +37.5     0        +10.2    3         0      64.5% of 80.5 um core
+top 1.1, 209 ps      ECO        +45.7     0        +12.0    n/a       0      13.1% of the rows
+top 1.1, 187 ps      ECO        +64.0     0        +11.9    55        0      13.1% of the rows
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -60,7 +69,9 @@ runs 17 to 20), ``release_1_0.rst`` (the release run),
 ``top_abstract_1.rst`` (the top's abstract and its check),
 ``top_views_check_1.rst`` (the top's timing models against flat timing),
 ``handoff_sdc_1.rst`` (the hand-off SDC as plain SDC) and
-``release_1_0_1.rst`` (the release run of 1.0.1, on the same layouts), with the
+``release_1_0_1.rst`` (the release run of 1.0.1, on the same layouts),
+``tile_area_baseline.rst`` and ``tile_area_recovery.rst`` (the tile's area
+and its recovery for release 1.1), with the
 whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
 and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
 Sign-off rows give the command's own figures. The rows of runs 17 to 20
@@ -71,3 +82,11 @@ The top's placed rows give the trial global route without adjustment, where
 "short" counts gcell edges over the full capacity. Its area is the cell area
 of the top's own cells, tiles left out, over the rows of the spine and the
 channels, at placement.
+
+The release 1.1 rows name the tile's netlist: units kept in place (release
+1.0.1's RTL), the rotated write built flat, the rotated write with units
+kept, then that netlist with the kit's delay cells for hold, and release
+1.1's netlist (rotated write, kept read level, flat). The two top rows differ
+in the tiles' port-register insertion that the clock stage and the ECO aim
+at. The first failed boundary skew (+36.0 ps at SS against 30), and its
+overflow was not counted.
