@@ -52,6 +52,10 @@ tile 1.1 netlist     placed     +65.8     0        -0.3     n/a       n/a    60.
 tile 1.1 netlist     routed     +37.5     0        +10.2    3         0      64.5% of 80.5 um core
 top 1.1, 209 ps      ECO        +45.7     0        +12.0    n/a       0      13.1% of the rows
 top 1.1, 187 ps      ECO        +64.0     0        +11.9    55        0      13.1% of the rows
+top 1.1, M8 stepped  ECO        +50.2     0        +12.0    51        0      13.8% of the rows
+tile 1.1 record      final      +46.2     0        +10.4    n/a       0      64.5% of 80.5 um core
+top 1.1 record       final      +50.3     0        +11.9    51        0      see record
+top 1.1, held rep.   placed     +42.1     0        -1.8     n/a       n/a    12.8% of the rows
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -89,4 +93,9 @@ kept, then that netlist with the kit's delay cells for hold, and release
 1.1's netlist (rotated write, kept read level, flat). The two top rows differ
 in the tiles' port-register insertion that the clock stage and the ECO aim
 at. The first failed boundary skew (+36.0 ps at SS against 30), and its
-overflow was not counted.
+overflow was not counted. The third has the M8 straps stepped from the
+notch's edge, which the top's abstract needed, and it is the layout of the
+record rows, whose figures are sign-off's own (``runs/signoff.csv``). The
+last row held the tile pin repeaters after a first legalizing: it passed
+the tile pin reach at placement with 42,540 placed cells and 22.5% SLVT, and
+was not kept (``signoff/pending``).

@@ -178,3 +178,15 @@ stepped from the notch's edge), and both levels ended SIGNOFF PASS in the
 record run of commit 4ba0837. The top floorplan check's tile pin reach
 failed on one tile input (42.0 um against 40) and stands in
 ``signoff/pending``.
+
+Lines of that run (``make signoff SIGNOFF_FLAGS=--record``)::
+
+    SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat-timing: PASS func SS setup 44.9 ps (into tiles 101.1, out of tiles 620.3), hold 26.7 ps
+    flat-timing: PASS func FF setup 313.6 ps (into tiles 455.3, out of tiles 750.0), hold 10.4 ps
+    boundary-skew: PASS func SS worst skew +10.2 ps at u_tile_3/llr_data[127] (top minus tile, limit 30)
+    boundary-skew: PASS func FF worst skew -10.6 ps at u_tile_9/smp_data[96] (top minus tile, limit 30)
+    tile-views-check: PASS SS setup 6608 pins paired, largest difference -4.4 ps at u_tile_13/scan_in[0]
+    top-views-check: PASS SS setup 414 ports paired, largest difference +5.4 ps at apb_pwdata[2]
+    check tile_pin_reach         FAIL  6720 connected tile pins, 1 with no cell within 40.0 um {u_tile_14/smp_data[151] 42.0 um}
