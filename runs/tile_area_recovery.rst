@@ -34,7 +34,7 @@ release 1.0.1, ``-effort high``                 1,946.2        met, 1 ps   basel
 ``-effort max``                                 1,936.4        met, 0 ps   longer search on the sized cells: 0.5% smaller
 ``-goal area``                                  1,954.0        met         pays less for a missed clock, but the clock is met
 ``-tries 4``                                    1,946.2        met         other draws of the gate order; the first stood
-``-rebuild adders``, ``choices``, ``all``       1,955 to 2,055 met         hand-built sums and choices rebuilt: larger
+``-rebuild adders``, ``choices``, ``all``       1,955-2,055    met         hand-built sums and choices rebuilt: larger
 ``-tradeoff 3``, period held at 931 ps          2,024.9        931 ps      free period with a floor: larger
 ``aim`` 1.04 of the period                      1,962.7        -37 ps      aims past the clock: no gain, and a miss
 units kept in place, ``-effort max``            1,837.8        met, 0 ps   no logic merged across units: 5.6% smaller
@@ -126,21 +126,21 @@ interim netlist (rotated write, units in place), with the flow of release
 Result
 ------
 
-========================================  ================  ================
-Tile                                      release 1.0.1     release 1.1
-========================================  ================  ================
-logic at synthesis                        1,946.2 um2       1,557.7 um2 (-20.0%)
-synthesized cells                         22,801            19,736
-cell area at synthesis (scan twins)       4,141.8 um2       3,753.2 um2
-added by the layout                       555.4 um2         397.0 um2
-hold repair                               3,451 / 271.2 um2 3,094 / 187.9 um2
-placed cells                              28,592            24,541
-die                                       86.67 x 86.67 um  82.67 x 82.62 um
-routed utilization                        66.3%             64.5%
-setup at SS, placement / sign-off         +65.3 / +59.2 ps  +65.8 / +46.2 ps
-hold at FF, sign-off                      +10.3 ps          +10.4 ps
-power at TT on the workload               14.32 mW          12.62 mW
-========================================  ================  ================
+===================================  =================  ====================
+Tile                                 release 1.0.1      release 1.1
+===================================  =================  ====================
+logic at synthesis                   1,946.2 um2        1,557.7 um2 (-20.0%)
+synthesized cells                    22,801             19,736
+cell area at synthesis (scan twins)  4,141.8 um2        3,753.2 um2
+added by the layout                  555.4 um2          397.0 um2
+hold repair                          3,451 / 271.2 um2  3,094 / 187.9 um2
+placed cells                         28,592             24,541
+die                                  86.67 x 86.67 um   82.67 x 82.62 um
+routed utilization                   66.3%              64.5%
+setup at SS, placement / sign-off    +65.3 / +59.2 ps   +65.8 / +46.2 ps
+hold at FF, sign-off                 +10.3 ps           +10.4 ps
+power at TT on the workload          14.32 mW           12.62 mW
+===================================  =================  ====================
 
 Sign-off figures are those of the whole sign-off run of each release. The
 tile's setup stays above the +30 ps that this work had to keep at placement
@@ -151,14 +151,15 @@ The recursions keep their depth. At SS after placement the worst 100 paths
 into each recursion's state run:
 
 ====================  ====================  ====================  ===============  ===============
-Recursion             Levels, 1.0.1         Levels, 1.1           Worst slack 1.0.1 Worst slack 1.1
+Recursion             Levels, 1.0.1         Levels, 1.1           Slack, 1.0.1     Slack, 1.1
 ====================  ====================  ====================  ===============  ===============
 forward               15 / 17 / 22          14 / 19 / 22          +113.6 ps        +103.7 ps
 backward acquisition  15 / 18 / 23          14 / 18 / 21          +116.4 ps        +105.6 ps
 backward              15 / 21 / 23          15 / 20 / 23          +95.4 ps         +103.3 ps
 ====================  ====================  ====================  ===============  ===============
 
-Levels are the minimum, median and maximum over the 100 paths. The deepest
+Levels are the minimum, median and maximum over the 100 paths, and slack
+is the worst of them. The deepest
 path of each recursion is at or below release 1.0.1's, but the forward
 recursion's median rose from 17 to 19 levels.
 
