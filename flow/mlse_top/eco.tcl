@@ -260,8 +260,18 @@ read_spef $::env(FLOW_OUT)/reports/7_eco_extract.spef
 # (9,317 buffers), and the global route then overflowed. Timing is then
 # repaired without threshold swaps, so that the top's SLVT share stays where
 # routing left it.
+# Where the halfway point lies over a tile, no repeater can stand there, and
+# legalizing puts it beside the load. A net 91 um long, from a tile pin
+# repeater of u_tile_1 across u_tile_0 to the next channel, then still led a
+# 354 ps edge to that repeater at SS, over the 320 ps of the kit's Liberty.
+# Such a net's driver, if it is a BUFx4f, becomes a BUFx12f instead.
 start_round
 set units [$block getDbUnitsPerMicron]
+set tile_boxes [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getBBox
+}]
+set stronger_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set slow {}
 foreach pin [get_pins -hierarchical -filter "direction == input" *] {
     if {[get_property $pin is_clock] || [get_property $pin slew_max] <= $eco_slew_limit} continue
@@ -278,11 +288,29 @@ foreach pin $slow {
         set driver_x [$box xCenter]
         set driver_y [$box yCenter]
     }
+    set half_x [expr {($x + $driver_x) / 2}]
+    set half_y [expr {($y + $driver_y) / 2}]
+    set over_tile 0
+    foreach box $tile_boxes {
+        if {$half_x > [$box xMin] && $half_x < [$box xMax] && $half_y > [$box yMin] && $half_y < [$box yMax]} {
+            set over_tile 1
+        }
+    }
+    if {$over_tile && $driver ne "NULL" && [string match BUFx4f_* [[[$driver getInst] getMaster] getName]]} {
+        set driver_inst [$driver getInst]
+        set held [$driver_inst isDoNotTouch]
+        $driver_inst setDoNotTouch 0
+        $driver_inst swapMaster $stronger_buffer
+        $driver_inst setDoNotTouch $held
+        puts [format "eco: %s sized up to drive %s over a tile (%.1f ps)" [$driver_inst getName] \
+            [get_full_name $pin] [get_property $pin slew_max]]
+        continue
+    }
     set load [$iterm getInst]
     set held [$load isDoNotTouch]
     $load setDoNotTouch 0
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin \
-        -location [list [expr {($x + $driver_x) / 2.0 / $units}] [expr {($y + $driver_y) / 2.0 / $units}]] \
+        -location [list [expr {$half_x / double($units)}] [expr {$half_y / double($units)}]] \
         -buffer_name slew_repeater -net_name slew_net
     $load setDoNotTouch $held
     puts [format "eco: repeater halfway to %s (%.1f ps)" [get_full_name $pin] [get_property $pin slew_max]]

@@ -161,7 +161,21 @@ repair_timing -setup -setup_margin 10
 repeat_far_tile_pins
 join_regions
 detailed_placement
+# The repeaters are held while the placement is improved for wire length:
+# left free, it drew u_tile_14/smp_data[151]'s repeater 34 um along the
+# channel towards the repair buffer that drives it, 42 um from its pin in
+# all, where the channel beside the pin was under a fifth full.
+set held_repeaters {}
+foreach inst [$block getInsts] {
+    if {[string match tile_pin_repeater* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held_repeaters $inst
+    }
+}
 improve_placement
+foreach inst $held_repeaters {
+    $inst setPlacementStatus PLACED
+}
 repeat_far_tile_pins
 join_regions
 detailed_placement
