@@ -12,16 +12,16 @@ mlse_tile,synth_cells,19736
 mlse_tile,timed_endpoints,24302
 mlse_tile,wire_length_um,126408
 mlse_top,bench_llrs_per_cycle,24
-mlse_top,cell_area_um2,5461.92
+mlse_top,cell_area_um2,5472.18
 mlse_top,core_area_um2,204896
 mlse_top,die_area_um2,214790
 mlse_top,excepted_endpoints,2132
 mlse_top,exceptions,10
-mlse_top,hold_slack_ns,0.011935
+mlse_top,hold_slack_ns,0.011988
 mlse_top,max_delays_ns,10.931
 mlse_top,period_ns,0.931
-mlse_top,power_mw,226.665
-mlse_top,setup_slack_ns,0.050275
+mlse_top,power_mw,226.679
+mlse_top,setup_slack_ns,0.038883
 mlse_top,synth_cells,11070
 mlse_top,timed_endpoints,21336
-mlse_top,wire_length_um,1.37281e+06
+mlse_top,wire_length_um,1.37446e+06
