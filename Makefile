@@ -54,8 +54,10 @@ VIEWS_FILES = \
     mlse_top_shift.sdc:views-collect:scripts/handoff_sdc.tcl
 
 # Copies, then writes each mode's SDC as plain SDC, with the port budgets'
-# reference registers that at_mean_arrival picks on the final layout at SS,
-# TT and FF. Checks that the top's GDS holds the tile's layout, that the
+# reference registers: for each clock, the register whose late and early
+# arrivals come nearest those of the register that at_mean_arrival picks on
+# the final layout at SS, at TT and at FF, each corner in a session of its
+# own. Checks that the top's GDS holds the tile's layout, that the
 # abstract matches the final DEF, that the netlist with both module sets
 # links, that OpenSTA reads each SDC alone with no warning, and that each
 # port group's worst slack by the plain SDC is within 0.5 ps of the
@@ -75,10 +77,21 @@ views-collect:
 	    $(VIEWS_TOP)/mlse_top_FF.lib $(VIEWS_DIR)/
 	cat $(VIEWS_DIR)/mlse_tile.v $(VIEWS_DIR)/mlse_top.v > $(VIEWS_DIR)/mlse_top_with_tiles.v
 	for mode in func shift; do \
-	    $(VIEWS_HANDOFF_ENV) HANDOFF_CORNERS="SS TT FF" HANDOFF_SDC=constraints/mlse_top_$$mode.sdc \
-	        HANDOFF_OUT=$(VIEWS_CHECKS)/references_$$mode.tsv openroad -no_splash -threads 4 -exit scripts/handoff_sdc_resolve.tcl \
-	        > $(VIEWS_CHECKS)/references_$$mode.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/references_$$mode.log; \
-	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/references_$$mode.log || exit 1; \
+	    pids=; for corner in SS TT FF; do \
+	        $(VIEWS_HANDOFF_ENV) HANDOFF_CORNERS=$$corner HANDOFF_SDC=constraints/mlse_top_$$mode.sdc \
+	            HANDOFF_OUT=$(VIEWS_CHECKS)/arrivals_$$mode.$$corner.txt \
+	            openroad -no_splash -threads 4 -exit scripts/handoff_sdc_resolve.tcl \
+	            > $(VIEWS_CHECKS)/arrivals_$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	    for corner in SS TT FF; do \
+	        grep '^CHECK' $(VIEWS_CHECKS)/arrivals_$$mode.$$corner.log; \
+	        grep -q '^CHECK PASS' $(VIEWS_CHECKS)/arrivals_$$mode.$$corner.log || status=1; \
+	    done; \
+	    [ $$status -eq 0 ] || exit 1; \
+	    tclsh scripts/handoff_sdc_pick.tcl $(VIEWS_CHECKS)/references_$$mode.tsv \
+	        $(VIEWS_CHECKS)/arrivals_$$mode.SS.txt $(VIEWS_CHECKS)/arrivals_$$mode.TT.txt \
+	        $(VIEWS_CHECKS)/arrivals_$$mode.FF.txt || exit 1; \
 	    tclsh scripts/handoff_sdc.tcl constraints/mlse_top_$$mode.sdc $(VIEWS_CHECKS)/references_$$mode.tsv \
 	        > $(VIEWS_DIR)/mlse_top_$$mode.sdc || exit 1; \
 	done

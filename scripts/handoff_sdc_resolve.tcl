@@ -1,38 +1,45 @@
-# Reference pins that at_mean_arrival gives on mlse_top's final layout, for
-# the hand-off SDC
+# Sign-off's reference register on mlse_top's final layout at one corner,
+# and the early and late clock arrival of every register of each clock, for
+# the hand-off SDC. One corner a session, as sign-off reads its corners.
 
 source [file join [file dirname [info script]] handoff_layout.tcl]
 set sdc $::env(HANDOFF_SDC)
 set clocks {clk apb_pclk}
+if {[llength $corners] != 1} {
+    verdict FAIL "one corner a session, not '$corners'"
+}
 
 # The repository's constraints as sign-off reads them, behind the built
 # tree, then the same procedure again for each clock
 set ::clock_tree_built 1
 read_sdc $sdc
-set rows {}
-foreach clock $clocks {
-    set words [at_mean_arrival $clock]
-    if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
-        verdict FAIL "at_mean_arrival $clock gives '$words', no reference pin"
-    }
-    set pin [lindex $words 3]
-    set means [lmap corner $corners {
-        format "%s %.2f" $corner [mean_clock_arrival $clock $corner]
-    }]
-    lappend rows [list $clock [get_full_name $pin] [join $means {, }]]
-}
-
 set channel [open $::env(HANDOFF_OUT) w]
-puts $channel "# at_mean_arrival with the corners $corners loaded together"
+puts $channel "# corner $corners"
 puts $channel "# layout $::env(HANDOFF_DEF)"
 puts $channel "# parasitics $::env(HANDOFF_SPEF)"
 puts $channel "# constraints $sdc"
-puts $channel "clock\tpin\tmean arrival (ps)"
-foreach row $rows {
-    puts $channel [join $row \t]
+set chosen {}
+foreach clock $clocks {
+    set words [at_mean_arrival $clock]
+    if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+        close $channel
+        verdict FAIL "at_mean_arrival $clock gives '$words', no reference pin"
+    }
+    set pin [get_full_name [lindex $words 3]]
+    lappend chosen "$clock $pin"
+    puts $channel "chosen\t$clock\t$pin"
+    set count 0
+    foreach register_pin [all_registers -rise_clock $clock -clock_pins] {
+        set late [get_property $register_pin arrival_max_rise]
+        set early [get_property $register_pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} continue
+        puts $channel [format "arrival\t%s\t%s\t%.3f\t%.3f" $clock [get_full_name $register_pin] $late $early]
+        incr count
+    }
+    if {$count == 0} {
+        close $channel
+        verdict FAIL "no register of $clock has a clock arrival at $corners"
+    }
 }
 close $channel
-foreach row $rows {
-    puts "reference [join $row { }]"
-}
-verdict PASS "[join $corners +] [file tail $sdc]: [join [lmap row $rows {lrange $row 0 1}] {, }]"
+verdict PASS "$corners [file tail $sdc]: [join $chosen {, }]"
