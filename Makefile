@@ -50,18 +50,21 @@ VIEWS_FILES = \
     mlse_top.v:top-eco:flow/mlse_top/eco.tcl:$(VIEWS_TOP)/7_eco.v \
     mlse_top.spef:top-eco:flow/lib/extract.tcl:$(VIEWS_TOP)/mlse_top.spef \
     mlse_top_with_tiles.v:views-collect:cat \
-    mlse_top_func.sdc:views-collect:scripts/handoff_sdc.tcl \
-    mlse_top_shift.sdc:views-collect:scripts/handoff_sdc.tcl
+    mlse_top_func_SS.sdc:views-collect:scripts/handoff_sdc.tcl \
+    mlse_top_func_TT.sdc:views-collect:scripts/handoff_sdc.tcl \
+    mlse_top_func_FF.sdc:views-collect:scripts/handoff_sdc.tcl \
+    mlse_top_shift_SS.sdc:views-collect:scripts/handoff_sdc.tcl \
+    mlse_top_shift_TT.sdc:views-collect:scripts/handoff_sdc.tcl \
+    mlse_top_shift_FF.sdc:views-collect:scripts/handoff_sdc.tcl
 
-# Copies, then writes each mode's SDC as plain SDC, with the port budgets'
-# reference registers: for each clock, the register whose late and early
-# arrivals come nearest those of the register that at_mean_arrival picks on
-# the final layout at SS, at TT and at FF, each corner in a session of its
-# own. Checks that the top's GDS holds the tile's layout, that the
-# abstract matches the final DEF, that the netlist with both module sets
-# links, that OpenSTA reads each SDC alone with no warning, and that each
-# port group's worst slack by the plain SDC is within 0.5 ps of the
-# repository's constraints. The manifest is written last.
+# Copies, then writes the SDC of each mode and corner as plain SDC, with the
+# port budgets' reference registers that at_mean_arrival picks on the final
+# layout at that corner, each corner in a session of its own. Checks that
+# the top's GDS holds the tile's layout, that the abstract matches the final
+# DEF, that the netlist with both module sets links, that OpenSTA reads each
+# SDC alone with no warning, and that each port group's worst slack by the
+# plain SDC is within 0.5 ps of the repository's constraints. The manifest
+# is written last.
 views-collect:
 	rm -rf $(VIEWS_DIR) $(VIEWS_CHECKS)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_CHECKS)
@@ -79,21 +82,20 @@ views-collect:
 	for mode in func shift; do \
 	    pids=; for corner in SS TT FF; do \
 	        $(VIEWS_HANDOFF_ENV) HANDOFF_CORNERS=$$corner HANDOFF_SDC=constraints/mlse_top_$$mode.sdc \
-	            HANDOFF_OUT=$(VIEWS_CHECKS)/arrivals_$$mode.$$corner.txt \
+	            HANDOFF_OUT=$(VIEWS_CHECKS)/references_$$mode.$$corner.tsv \
 	            openroad -no_splash -threads 4 -exit scripts/handoff_sdc_resolve.tcl \
-	            > $(VIEWS_CHECKS)/arrivals_$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	            > $(VIEWS_CHECKS)/references_$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
 	    done; \
 	    status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	    for corner in SS TT FF; do \
-	        grep '^CHECK' $(VIEWS_CHECKS)/arrivals_$$mode.$$corner.log; \
-	        grep -q '^CHECK PASS' $(VIEWS_CHECKS)/arrivals_$$mode.$$corner.log || status=1; \
+	        grep '^CHECK' $(VIEWS_CHECKS)/references_$$mode.$$corner.log; \
+	        grep -q '^CHECK PASS' $(VIEWS_CHECKS)/references_$$mode.$$corner.log || status=1; \
 	    done; \
 	    [ $$status -eq 0 ] || exit 1; \
-	    tclsh scripts/handoff_sdc_pick.tcl $(VIEWS_CHECKS)/references_$$mode.tsv \
-	        $(VIEWS_CHECKS)/arrivals_$$mode.SS.txt $(VIEWS_CHECKS)/arrivals_$$mode.TT.txt \
-	        $(VIEWS_CHECKS)/arrivals_$$mode.FF.txt || exit 1; \
-	    tclsh scripts/handoff_sdc.tcl constraints/mlse_top_$$mode.sdc $(VIEWS_CHECKS)/references_$$mode.tsv \
-	        > $(VIEWS_DIR)/mlse_top_$$mode.sdc || exit 1; \
+	    for corner in SS TT FF; do \
+	        tclsh scripts/handoff_sdc.tcl constraints/mlse_top_$$mode.sdc $(VIEWS_CHECKS)/references_$$mode.$$corner.tsv \
+	            > $(VIEWS_DIR)/mlse_top_$${mode}_$$corner.sdc || exit 1; \
+	    done; \
 	done
 	$(PYTHON_EXE) scripts/views_gds_check.py $(VIEWS_DIR)/mlse_top.gds $(VIEWS_DIR)/mlse_tile.gds
 	CHECK_LEF=$(VIEWS_DIR)/mlse_top.lef CHECK_DEF=$(VIEWS_TOP)/7_eco.def CHECK_BLOCK_LEFS=$(VIEWS_DIR)/mlse_tile.lef \
@@ -104,16 +106,16 @@ views-collect:
 	VIEWS_NETLIST=$(VIEWS_DIR)/mlse_top_with_tiles.v $(VIEWS_STA) -no_init -exit scripts/views_read_check.tcl \
 	    > $(VIEWS_CHECKS)/netlist.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/netlist.log; \
 	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/netlist.log
-	for mode in func shift; do \
-	    VIEWS_SDC=$(VIEWS_DIR)/mlse_top_$$mode.sdc VIEWS_NETLIST=$(VIEWS_DIR)/mlse_top.v \
-	        VIEWS_TILE_LIB=$(VIEWS_DIR)/mlse_tile_SS.lib $(VIEWS_STA) -no_init -exit scripts/views_read_check.tcl \
-	        > $(VIEWS_CHECKS)/sdc_$$mode.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/sdc_$$mode.log; \
-	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/sdc_$$mode.log || exit 1; \
-	done
 	for mode in func shift; do for corner in SS TT FF; do \
-	    for pair in repository:constraints handoff:$(VIEWS_DIR); do \
+	    VIEWS_SDC=$(VIEWS_DIR)/mlse_top_$${mode}_$$corner.sdc VIEWS_NETLIST=$(VIEWS_DIR)/mlse_top.v \
+	        VIEWS_TILE_LIB=$(VIEWS_DIR)/mlse_tile_$$corner.lib $(VIEWS_STA) -no_init -exit scripts/views_read_check.tcl \
+	        > $(VIEWS_CHECKS)/sdc_$$mode.$$corner.log 2>&1; status=$$?; grep '^CHECK' $(VIEWS_CHECKS)/sdc_$$mode.$$corner.log; \
+	    [ $$status -eq 0 ] && grep -q '^CHECK PASS' $(VIEWS_CHECKS)/sdc_$$mode.$$corner.log || exit 1; \
+	done; done
+	for mode in func shift; do for corner in SS TT FF; do \
+	    for pair in repository:constraints/mlse_top_$$mode.sdc handoff:$(VIEWS_DIR)/mlse_top_$${mode}_$$corner.sdc; do \
 	        kind=$${pair%%:*}; mkdir -p $(VIEWS_CHECKS)/sdc_slack/$$kind; \
-	        $(VIEWS_HANDOFF_ENV) HANDOFF_CORNERS=$$corner HANDOFF_SDC=$${pair#*:}/mlse_top_$$mode.sdc \
+	        $(VIEWS_HANDOFF_ENV) HANDOFF_CORNERS=$$corner HANDOFF_SDC=$${pair#*:} \
 	            HANDOFF_OUT=$(VIEWS_CHECKS)/sdc_slack/$$kind/$$mode.$$corner.tsv \
 	            openroad -no_splash -threads 4 -exit scripts/handoff_sdc_slack.tcl \
 	            > $(VIEWS_CHECKS)/sdc_slack/$$kind/$$mode.$$corner.log 2>&1 \
