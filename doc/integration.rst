@@ -9,9 +9,8 @@ refer to the tile and because a flat timing run needs them.
 The outline, the tile's size, the pin positions, the power straps, the
 bumps and the abstract's size are those of release 1.1's layout, read from
 its final DEF and the tile's abstract. The other figures in these notes come
-from the release run of release 1.0.1 (``runs/release_1_0_1.rst``), unless a
-section names another run, and so were measured on release 1.0.1's layout,
-which is that of release 1.0, byte for byte.
+from the release run of release 1.1 (``runs/release_1_1.rst``), unless a
+section names another run.
 
 Hand-off views
 --------------
@@ -44,38 +43,49 @@ file                      level     view
 ``mlse_top.v``            mlse_top  routed netlist, the tiles as instances
 ``mlse_top_with_tiles.v`` mlse_top  routed netlist with the tile's netlist
 ``mlse_top.spef``         mlse_top  parasitics, the tiles by their abstract
-``mlse_top_func.sdc``     mlse_top  constraints of the ``func`` mode, plain SDC
-``mlse_top_shift.sdc``    mlse_top  constraints of the ``shift`` mode, plain SDC
+``mlse_top_func_SS.sdc``  mlse_top  constraints of the ``func`` mode at SS, plain SDC
+``mlse_top_func_TT.sdc``  mlse_top  likewise at TT
+``mlse_top_func_FF.sdc``  mlse_top  likewise at FF
+``mlse_top_shift_SS.sdc`` mlse_top  constraints of the ``shift`` mode at SS, plain SDC
+``mlse_top_shift_TT.sdc`` mlse_top  likewise at TT
+``mlse_top_shift_FF.sdc`` mlse_top  likewise at FF
 ========================= ========= ==================================================
 
 Both SPEF files are extracted with the kit's rules and via resistances, as
 sign-off extracts its own, and one file serves every corner, because ASAP7
 has one rule set. The top's SPEF is the last extraction of its ECO stage.
 
-The two SDC files hold SDC commands only, with the repository's comments
-that give the reasons for the crossings, the resets and the case analysis.
-They are generated from the repository's constraint files, whose port
-budgets count from the mean clock arrival at the registers through a
-procedure of the sign-off tool. In the hand-off files that reference is
-written out as ``-reference_pin`` on the clock pin of one register for each
-clock, the register that the procedure picks on the final layout with SS, TT
-and FF loaded together:
+The six SDC files, one for each mode and corner, hold SDC commands only,
+with the repository's comments that give the reasons for the crossings, the
+resets and the case analysis. They are generated from the repository's
+constraint files, whose port budgets count from the mean clock arrival at
+the registers through a procedure of the sign-off tool. In the hand-off
+files that reference is written out as ``-reference_pin`` on the clock pin
+of one register for each clock, the register that the procedure picks on
+the final layout with that corner loaded alone, as sign-off reads it. A
+budget counts from the pin's late arrival for setup and its early arrival
+for hold, and on release 1.1's layout no single register came within 0.5 ps
+of the procedure's own in both at all three corners (1.51 ps at SS at the
+best), so each corner has its file. A chip run that times several corners
+gives each its own file. The two modes' files of one corner name the same
+registers:
 
-============== ==============================================
-clock          reference pin
-============== ==============================================
-``clk``        ``u_cfg_cdc.status_hold[47]$_DFFE_PP_/CLK``
-``apb_pclk``   ``u_cfg_cdc.status[69]$_DFFE_PP_/CLK``
-============== ==============================================
+======= ============================================== ==============================================
+corner  reference pin of ``clk``                       reference pin of ``apb_pclk``
+======= ============================================== ==============================================
+SS      ``u_dist.u_vertical.feed[70]$_DFF_P_/CLK``     ``u_cfg_cdc.status[27]$_DFFE_PP_/CLK``
+TT      ``u_adapt.held[40]$_DFFE_PP_/CLK``             ``u_cfg_cdc.status[65]$_DFFE_PP_/CLK``
+FF      ``u_adapt.queue_smp[25][5]$_DFFE_PP_/CLK``     ``u_cfg_cdc.status[65]$_DFFE_PP_/CLK``
+======= ============================================== ==============================================
 
-On the release layout every port group's worst slack under the hand-off
-SDC is within 0.28 ps of that under the repository's constraints, in both
-modes, at SS, TT and FF (``runs/handoff_sdc_1.rst``). ``make views`` checks
-this again on every build and fails beyond 0.5 ps. The reference pins exist
-only in the routed netlist, so the files serve the top's netlist with its
-SPEF, not its timing models. The files carry no ``set_units``: times are in
-ps and loads in fF, as in the kit's Liberty files. Only OpenSTA has read
-them.
+On release 1.1's layout every port group's worst slack under each hand-off
+file, timed at its corner, equals that under the repository's constraints
+(largest difference 0.00 ps over 84 slacks, both modes, SS, TT and FF, in
+the release run's ``make views``). ``make views`` checks this again on
+every build and fails beyond 0.5 ps. The reference pins exist only in the
+routed netlist, so the files serve the top's netlist with its SPEF, not its
+timing models. The files carry no ``set_units``: times are in ps and loads
+in fF, as in the kit's Liberty files. Only OpenSTA has read them.
 
 Outline
 -------
@@ -203,13 +213,13 @@ APB                4.5 ns in    ``apb_pclk``
 ============== ================== ================== ================
 clock          insertion at SS    insertion at FF    port skew at SS
 ============== ================== ================== ================
-``clk``        604 ps             354 ps             2.4 ps
-``apb_pclk``   229 ps             143 ps             5.3 ps
+``clk``        562 ps             330 ps             2.4 ps
+``apb_pclk``   195 ps             122 ps             7.2 ps
 ============== ================== ================== ================
 
 The LLR output registers stand beside the ``llr_*`` pins and are clocked at
 the sample input registers' arrival. Inside a tile, the mean clock arrival
-at its port registers is 198 ps after its ``clk`` pin at SS and 118 ps at
+at its port registers is 181 ps after its ``clk`` pin at SS and 108 ps at
 FF. The top's tree pads every tile's ``clk`` pin to one arrival.
 
 Power grid
@@ -240,10 +250,10 @@ with fewer or farther bumps will see more drop than the figures below.
 
 The specification's 3% of static drop per rail is shared between the two
 levels, because their drops add. The top takes 2% from the bumps to the tile
-pins and the tile 1% inside itself. Measured on release 1.0.1's layout, with
-65 bumps for VDD and 61 for VSS, at TT on the workload's power (253.5 mW for
-the block), the top dropped 0.98% on VDD and 0.84% on VSS, and the tile 0.26%
-and 0.31%.
+pins and the tile 1% inside itself. Measured on release 1.1's layout, with
+56 bumps for each rail, at TT on the workload's power (226.7 mW for the
+block), the top dropped 0.93% on VDD and 0.75% on VSS, and the tile 0.45%
+on each.
 
 Resets
 ------
@@ -296,9 +306,9 @@ The top is timed with the tiles by their Liberty views, written from the
 routed tile one corner at a time. A flat run with both netlists and both
 levels' parasitics is the reference. For the worst paths across the tile
 boundary, the slack by the Liberty view must agree with the flat slack
-within 10 ps, both ways, for setup at SS and hold at FF. On the release
-layouts the largest difference over the 6,608 paired tile pins was +1.9 ps
-at SS and +4.7 ps at FF (``runs/release_1_0.rst``). Views written from the
+within 10 ps, both ways, for setup at SS and hold at FF. On release 1.1's
+layouts the largest difference was -4.1 ps over 6,608 paired tile pins at
+SS and +3.4 ps over 6,607 at FF. Views written from the
 router's own extraction had missed by 10.4 ps, which is why the views now
 read parasitics extracted as sign-off extracts them
 (``runs/mlse_top_closure_2.rst``).
@@ -323,9 +333,9 @@ The top views check (``make top-views-check``, part of ``make signoff``)
 times every port once by the model in a wrapper and once flat, with both
 levels' netlists and parasitics, and fails on a difference over 10 ps
 either way. Both runs count the port delays from the clock ports, because
-a model has no register pin to refer to. On the release layout 414 ports
-paired for setup at SS within +4.3 ps and 412 for hold at FF within
--2.8 ps (``runs/top_views_check_1.rst``).
+a model has no register pin to refer to. On release 1.1's layout 414 ports
+paired for setup at SS within +8.5 ps and 412 for hold at FF within
+-4.5 ps.
 
 What the views leave out
 ------------------------
@@ -339,7 +349,7 @@ What the views leave out
   They carry the tiles' views, so the views' own error is already in them.
 - The SPEF files come from OpenROAD's extraction with the kit's rules at
   one corner. Sign-off extracts its own parasitics for each corner.
-- Power (253.5 mW) was simulated at TT only, on the testbench's sustained
+- Power (226.7 mW) was simulated at TT only, on the testbench's sustained
   workload in the ``func`` mode. Leakage at SS is several times that at TT
   and was not measured.
 - IR drop is static only. The kit's LEF has no current-density limits, so

@@ -456,3 +456,14 @@ top's timing models and plain hand-off SDC, and its ECO stage extracts the
 final layout once. Its release run was made on commit 1462e0c (run record
 "Release 1.0.1"), and gave layouts and netlists byte-identical to those of
 release 1.0. The RTL is that of release 1.0.
+
+Release 1.1 is tagged ``release-1.1``. It trims the tile: two changes to
+the sample store's RTL, 7ed1d03 (the broadcast word rotated once by its
+ring position mod 3, which replaces a three-way choice on the 1,792 stored
+bits) and 9897d22 (the shared first level of the descending read kept as a
+net), each with its reason in the
+run record "Tile area recovery for release 1.1" and its rows C1 to C6 in
+the design review, keep the function bit-exact and the latency. The tile's
+logic at synthesis is 20.0% smaller, and the tile and top outlines follow
+from it. Its release run was made on commit 9e6b150 (run record
+"Release 1.1").

@@ -56,6 +56,11 @@ top 1.1, M8 stepped  ECO        +50.2     0        +12.0    51        0      13.
 tile 1.1 record      final      +46.2     0        +10.4    n/a       0      64.5% of 80.5 um core
 top 1.1 record       final      +50.3     0        +11.9    51        0      see record
 top 1.1, held rep.   placed     +42.1     0        -1.8     n/a       n/a    12.8% of the rows
+top 1.1, held impr.  ECO        +38.9     0        +12.0    57        0      13.9% of the rows
+top 1.1, x12 driver  ECO        +38.6     0        +12.0    57        0      13.9% of the rows
+top 1.1 record 2     final      +38.9     0        +12.0    57        0      see record
+tile release 1.1     final      +46.2     0        +10.4    n/a       0      64.5% of 80.5 um core
+top release 1.1      final      +38.9     0        +12.0    57        0      13.9% of the rows
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -75,7 +80,8 @@ runs 17 to 20), ``release_1_0.rst`` (the release run),
 ``handoff_sdc_1.rst`` (the hand-off SDC as plain SDC) and
 ``release_1_0_1.rst`` (the release run of 1.0.1, on the same layouts),
 ``tile_area_baseline.rst`` and ``tile_area_recovery.rst`` (the tile's area
-and its recovery for release 1.1), with the
+and its recovery for release 1.1), ``release_1_1.rst`` (the release run of
+1.1), with the
 whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
 and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
 Sign-off rows give the command's own figures. The rows of runs 17 to 20
@@ -98,4 +104,13 @@ notch's edge, which the top's abstract needed, and it is the layout of the
 record rows, whose figures are sign-off's own (``runs/signoff.csv``). The
 last row held the tile pin repeaters after a first legalizing: it passed
 the tile pin reach at placement with 42,540 placed cells and 22.5% SLVT, and
-was not kept (``signoff/pending``).
+was not kept. The next row held them only while the placement improved wire
+length, which had drawn the far repeater along its channel: every tile pin
+then had a cell within 40 um, but sign-off's slew check failed on one pin
+(354 ps at SS against 320) behind a net that crosses a tile. The row after
+sizes that net's driver up in the ECO, and its layout is that of the second
+record run (commit 457d925, ``runs/signoff.csv``), where both levels signed
+off and every own check passed. The tile's layout is the same in both
+record runs.
+The release 1.1 rows are the release run's, on a clean checkout of
+9e6b150, whose layouts equal those of the second record run byte for byte.

@@ -191,3 +191,30 @@ Lines of that run (``make signoff SIGNOFF_FLAGS=--record``)::
     tile-views-check: PASS SS setup 6608 pins paired, largest difference -4.4 ps at u_tile_13/scan_in[0]
     top-views-check: PASS SS setup 414 ports paired, largest difference +5.4 ps at apb_pwdata[2]
     check tile_pin_reach         FAIL  6720 connected tile pins, 1 with no cell within 40.0 um {u_tile_14/smp_data[151] 42.0 um}
+
+The tile pin reach was then closed in the top's placement
+(commit 457d925). The placement's wire-length pass (improve_placement) had
+drawn the repeater of ``u_tile_14/smp_data[151]`` 34 um along its channel
+towards the repair buffer that drives it, where the channel beside the pin
+was under a fifth full. The repeaters are now held for that pass only. On
+the new placement one net of 91 um, from a tile pin repeater of
+``u_tile_1`` across ``u_tile_0``, led a 354 ps edge at SS to the ECO's
+halfway repeater, which legalizing had put beside the load since no cell
+can stand over a tile; sign-off's slew check failed on it (limit 320 ps).
+The ECO now sizes such a net's driver from BUFx4f to BUFx12f instead.
+
+Lines of the second record run (``make signoff SIGNOFF_FLAGS=--record`` on
+the working build of 457d925, the tile's layout unchanged)::
+
+    SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat-timing: PASS func SS setup 38.6 ps (into tiles 135.1, out of tiles 638.6), hold 18.5 ps
+    flat-timing: PASS func FF setup 316.3 ps (into tiles 458.2, out of tiles 765.4), hold 10.4 ps
+    boundary-skew: PASS func SS worst skew +14.3 ps at u_tile_1/llr_data[36] (top minus tile, limit 30)
+    boundary-skew: PASS func FF worst skew -14.1 ps at u_tile_9/smp_data[127] (top minus tile, limit 30)
+    tile-views-check: PASS SS setup 6608 pins paired, largest difference -4.1 ps at u_tile_3/scan_in[0]
+    top-views-check: PASS SS setup 414 ports paired, largest difference +8.5 ps at apb_pslverr
+    check tile_pin_reach         pass  6720 connected tile pins, 0 with no cell within 40.0 um
+
+Sign-off's top setup slack fell from +50.3 ps to +38.9 ps, with 342 more
+placed top cells (36,937) and an SLVT share of 18.27% (was 18.23%).
