@@ -81,7 +81,7 @@ FF      ``u_adapt.queue_smp[25][5]$_DFFE_PP_/CLK``     ``u_cfg_cdc.status[65]$_D
 On release 1.1's layout every port group's worst slack under each hand-off
 file, timed at its corner, equals that under the repository's constraints
 (largest difference 0.00 ps over 84 slacks, both modes, SS, TT and FF, in
-the release run's ``make views``). ``make views`` checks this again on
+the release's second ``make views``, on f353a9c). ``make views`` checks this again on
 every build and fails beyond 0.5 ps. The reference pins exist only in the
 routed netlist, so the files serve the top's netlist with its SPEF, not its
 timing models. The files carry no ``set_units``: times are in ps and loads

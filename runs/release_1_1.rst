@@ -16,8 +16,10 @@ the hand-off SDC's port group slacks differed from the repository's
 constraints by up to 1.61 ps on 23 of 84 slacks, against 0.5 ps. The
 hand-off SDC then came as one file for each mode and corner (3c69565 tried
 a better single register first and still missed by 1.51 ps; f353a9c).
-Those two commits change ``Makefile`` and ``scripts/handoff_sdc_resolve.tcl``
-only, which no layout stage reads. The same checkout was moved to f353a9c
+Those two commits change only the views recipe in ``Makefile`` and the
+hand-off scripts (``scripts/handoff_sdc_resolve.tcl``, and
+``scripts/handoff_sdc_pick.tcl``, which the first added and the second
+removed), which no layout stage reads. The same checkout was moved to f353a9c
 and ``make views`` run again on the same build: it rebuilt no layout and
 ended with status 0 after 16 minutes.
 
