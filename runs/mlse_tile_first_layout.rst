@@ -5,9 +5,9 @@ The tile went from synthesis to GDS with the flow as committed at d5b8028
 (constraints ``mlse_tile_func.sdc``, six threads), first at BLOCK_LEN 128 on
 the tile RTL of dc5a0f3, then at 192 with the package set to that length and
 tile_ctrl of 2296689. Each run took about a minute from synthesis to the
-timing views. Timing is at SS with 5% derates and 28 ps setup and 8 ps hold
-uncertainty, hold also at FF, by the flow's estimates up to the tree and by
-extraction after routing.
+timing views. Timing is at SS with 5% derates and with 28 ps setup and 8 ps
+hold uncertainty, and hold is also timed at FF. The flow's estimates are used
+up to the tree, and extraction after routing.
 
 Results
 -------
@@ -30,21 +30,21 @@ Final SLVT share           0.8%            3.1%
 Final utilization          63.9%           64.4%
 =========================  ==============  ==============
 
-Sign-off's own timing and layout checks were run on the L = 128 final layout
+Sign-off's timing and layout checks were run on the L = 128 final layout
 (``--only timing,layout,structure,equiv,size``) from a configuration outside
-the repository. All passed (setup slack 38.5 ps, hold 5.6 ps) but power and
-ir, which need the bench entry of the design file, which it did not yet have.
-At L = 192 the same run with drc and lvs added passed every check but power
-and ir, for the same reason (setup slack 64.4 ps, hold 5.2 ps, cell area
-4,540 um2 in a core of 7,101 um2). DRC ran on 36 of the die's 81 windows, as
-the command draws them, and LVS traced metal and vias to the cells' pins,
-since the kit has no LVS deck. Its early run on the placed L = 192 DEF passed
-lock, placement (taps), sdc, constrained and exceptions.
+the repository. All passed except power and ir (setup slack 38.5 ps, hold
+5.6 ps). Those two need the bench entry of the design file, which was not
+there yet. At L = 192 the same run with drc and lvs added passed all checks
+except power and ir, for the same reason (setup slack 64.4 ps, hold 5.2 ps,
+cell area 4,540 um2 in a core of 7,101 um2). DRC ran on 36 of the die's 81
+windows, as the command draws them, and LVS traced metal and vias to the
+cells' pins, since the kit has no LVS deck. Sign-off's early run on the placed
+L = 192 DEF passed lock, placement (taps), sdc, constrained and exceptions.
 
 Worst paths
 -----------
 
-The worst setup path at every stage runs from a level register of the slot
+The worst setup path at each stage runs from a level register of the slot
 schedule into a branch metric register of a backward unit, not through a
 recursion::
 
@@ -55,13 +55,13 @@ recursion::
 The three recursion loops (``reports/6_final.recursion.rpt``) close with room
 at L = 192:
 
-==============  ===============  ======================
-Unit            Worst into state  State to state
-==============  ===============  ======================
-u_forward       +89.5 ps         (above)
-u_acquisition   +96.9 ps         (above)
-u_backward      +60.8 ps         +139.5 ps
-==============  ===============  ======================
+==============  =================  ======================
+Unit            Worst into state   State to state
+==============  =================  ======================
+u_forward       +89.5 ps           (above)
+u_acquisition   +96.9 ps           (above)
+u_backward      +60.8 ps           +139.5 ps
+==============  =================  ======================
 
 The backward loop takes 715 ps from clock to its next register, in LVT but for
 its first gate::
@@ -73,11 +73,11 @@ its first gate::
     AND3x1, AO22x1, AO221x1 (L)           112.1   one-hot select
     u_backward.state[12]/D setup           23.9
 
-Synthesis did not keep the Kogge-Stone form of ``modulo_sum``: it met the
-clock with a ripple of full adders, which its area trade allows while the loop
-has slack. The loop therefore needs no SLVT, against the plan's 2,000 SLVT
-cells a tile. If a later RTL change tightens it, the ripple adder is where time
-goes first.
+Synthesis did not keep the Kogge-Stone form of ``modulo_sum``. It met the
+clock with a ripple of full adders, which its area trade-off allows while the
+loop has slack. The loop therefore needs no SLVT, although 2,000 SLVT cells a
+tile had been allowed for. If a later RTL change tightens it, the ripple adder
+is where time goes first.
 
 Rebuild on the RTL of 5d8d4ce
 -----------------------------
@@ -99,15 +99,16 @@ Final utilization     64.7%
 Recursion, worst      +76.9 ps (into u_backward.state), +97.6 ps state to state
 ====================  ===========
 
-Sign-off, run on it from a configuration outside the repository with
-``--only timing,layout,structure,equiv,size,rtl,crossings,drc,lvs``, passed
+Sign-off was run on it from a configuration outside the repository with
+``--only timing,layout,structure,equiv,size,rtl,crossings,drc,lvs``. It passed
 all 18 of those checks but power and ir (setup slack 58.3 ps, hold 6.3 ps,
 cell area 4,588 um2 in a core of 7,142 um2).
 
 What was not run
 ----------------
 
-DRC and LVS at L = 128, and the function group (bench, gate simulation,
-coverage, mutants), power and IR at either length, which need the tile's
-sign-off configuration with its bench. The hold margin of 6 ps that the flow
-aims at came out at 5.6 ps after routing, and sign-off read 5.2 ps.
+DRC and LVS were not run at L = 128. The function group (bench, gate
+simulation, coverage, mutants), power and IR were not run at either length,
+because they need the tile's sign-off configuration with its bench. The hold
+margin of 6 ps that the flow aims at came out at 5.6 ps after routing, and
+sign-off read 5.2 ps.

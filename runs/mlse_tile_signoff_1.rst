@@ -17,7 +17,7 @@ included, and failed two::
 Clock driver
 ------------
 
-The tile constraints drive every input from a BUFx4, which stands for the
+The tile constraints drive each input from a BUFx4, which stands for the
 top's repeater beside the pin, and that includes ``clk``. The configuration's
 port table gave a driver only to the data and scan ports. We tried the other
 way first, on a scratch copy of the constraints that drives only the data
@@ -26,8 +26,8 @@ driving cell too::
 
     fail driver/func: clk: no set_driving_cell for both edges, min and max
 
-So the constraints stay as they are. The configuration now gives ``clk`` the
-same BUFx4 in a port entry of its own, and a scratch copy of the
+The constraints therefore stay as they are. The configuration now gives
+``clk`` the same BUFx4 in a separate port entry, and a scratch copy of the
 configuration with that entry passed ``--only sdc`` with 20 of 20 items.
 
 The record check wants a row in ``runs/signoff.csv``, which only a whole run
@@ -38,11 +38,11 @@ Hold margin
 
 Hold passed sign-off at 6.3 ps, but flat timing across the top reads hold
 inside a tile 4 to 6 ps worse than the tile alone. The tile now keeps 10 ps.
-Repair after the tree and at global route aims at 12 ps: in the first trial
-at 11 ps, detailed routing took hold back to 10.1 ps, and sign-off's
-extraction had read 0.3 ps under the flow's in the run above. At 12 ps the
-routed tile kept 10.7 ps. The worst hold paths are all scan links, a flop's
-QN straight into the next one's SI, at FF and in both modes::
+Repair after the tree and at global route aims at 12 ps. In the first trial
+at 11 ps, detailed routing took hold back to 10.1 ps, and in the run above
+sign-off's extraction had read 0.3 ps under the flow's. At 12 ps the routed
+tile kept 10.7 ps. The worst hold paths are all scan links at FF and in both
+modes, where a flop's QN goes straight into the next one's SI::
 
     Startpoint: u_llr_store.llr_data[74]$_SDFF_PP0_
     Endpoint: u_llr_store.g_entry[90].stored[8]$_DFF_P_
@@ -55,7 +55,7 @@ stayed at +52 ps and no router violation was left.
 Results
 -------
 
-Flow figures are the flow's own at the final stage. Sign-off figures of the
+Flow figures are those of the flow at the final stage. Sign-off figures of the
 rebuilt tile come from ``--only timing,layout,structure,equiv,rtl``, with the
 configuration's ``clk`` entry. All 16 checks of that run passed::
 
@@ -91,16 +91,16 @@ under the 10 ps target::
     eco: 7_eco setup WNS 52.1 ps, hold WNS 12.0 ps, misses setup 0 hold 0 slew 0 capacitance 0
 
 The incremental route ended with no violation and no open. Repaired on
-extracted wires, hold came out at the 12 ps margin itself, where the flow's
-repair at global route loses 1 to 1.4 ps in detailed routing.
+extracted wires, hold came out at the 12 ps margin itself. The flow's repair at
+global route, by contrast, loses 1 to 1.4 ps in detailed routing.
 
 What was not run
 ----------------
 
-No whole sign-off of the rebuilt tile: bench, gate simulation, coverage,
-mutants, size, crossings, DRC, LVS and the record were not run on it. Sign-off
-was not run on the ECO's output of the older layout either. Its GDS was
-written, but only the router's own wiring check looked at it. The port figures
+No whole sign-off of the rebuilt tile was run. Bench, gate simulation,
+coverage, mutants, size, crossings, DRC, LVS and the record were not run on it.
+Sign-off was not run on the ECO's output of the older layout either. Its GDS
+was written, but only the router's wiring check looked at it. The port figures
 in the constraints (105 ps of input setup at 150 ps of slew, 150 ps of output
 slew at 20 fF) come from the flow's timer on the routed tile, not from
 sign-off.

@@ -47,7 +47,7 @@ cell area          4,704 um2
 core area          7,142 um2
 =================  ==========
 
-Three mutants survived within the bars (20, 28 and 29 of the draw); they are
-taken up in the mutant record. DRC ran on 36 of the die's 81 windows, as the
+Three mutants survived within the bars (20, 28 and 29 of the draw), and they
+are taken up in the mutant record. DRC ran on 36 of the die's 81 windows, as the
 command draws them, and LVS traced metal and vias to the cells' pins, since the
 kit has no LVS deck.

@@ -3,11 +3,11 @@ Top: where its cells come from
 
 Synthesis gives the top 11,070 cells of its own (``synth.v``, the 16 tiles
 as black boxes), and the last layout, run 9 with its ECO stage, places
-34,049. We counted every component of the layouts that have a DEF
-(``3_place``, ``5_route``, ``6_final`` and ``7_eco``; the clock tree stage
-keeps only its database) and put each into exactly one class. A cell whose
+34,049. We counted all components of the layouts that have a DEF
+(``3_place``, ``5_route``, ``6_final`` and ``7_eco``, as the clock tree stage
+keeps only its database) and put each into a single class. A cell whose
 instance name stands in the synthesized netlist is synthesized, and it is a
-register when its cell has a clock pin. Every other class is taken from the
+register when its cell has a clock pin. The other classes are taken from the
 name prefixes that the DEFs really contain, and a cell that matches no class
 stops the count with a FAIL line. Two tie cells, added beside the reset
 synchronizers' first flops and named after them, are a class of their own.
@@ -63,7 +63,7 @@ So of the 11,070 synthesized cells 10,255 remain, and 23,794 were added:
 11,597 for slew, 8,309 for setup (7,218 buffers and 1,091 rebuilt gates),
 3,182 for hold, 328 port buffers, 232 clock buffers, 144 for long wires and
 the 2 tie cells. The ECO stage added 78 of them (73 hold buffers and 5
-setup buffers), as its own record "Top ECO on run 9" also counts.
+setup buffers), as its record "Top ECO on run 9" also counts.
 
 Channel repeaters
 -----------------
@@ -82,8 +82,8 @@ others                                  571      568      568    568       0    
 total                                 7,508    7,482    7,482  7,482       6   4,540  7,104     1,118.7
 ==================================  =======  =======  =======  =====  ======  ======  =====  ==========
 
-The hold, served and pins columns are those of ``7_eco``, and pins counts
-the tiles' connected signal pins of each group, clock pins left out. A
+The hold, served and pins columns are those of ``7_eco``. The pins column
+counts the tiles' connected signal pins of each group, without clock pins. A
 tile's ``scan_out`` that feeds another ``scan_in`` of the tile is
 counted with the other tile inputs. Of the 7,482 repeaters, 6,304 are slew
 repair, 1,107 setup repair, 65 long-wire repair and 6 hold buffers.
@@ -108,9 +108,9 @@ no group           37     3,111  1,064      1,752          48  6,012
 What stands out
 ---------------
 
-Slew repair is the largest single share of the top: 11,597 buffers, a
-third of its cells and of its cell area, more than the synthesized logic.
-All of them were placed at the placement stage on the placer's wire
+Slew repair is the largest single share of the top. Its 11,597 buffers are
+a third of the top's cells and of its cell area, more than the synthesized
+logic. All of them were placed at the placement stage on the placer's wire
 estimate, and routing took away only 122. The 7,482 channel repeaters,
 22% of the top's cells, were likewise all there after placement, and 84% of
 them are slew repair. On the tile-input buses they come to about one per
@@ -123,9 +123,9 @@ Hold repair put 2,594 of its 3,182 buffers into the input and output
 stages, 1,735 of them in the output stage alone. A look at their loads
 outside the script found that those 1,735 drive the 145 LLR ports
 (``llr_data`` and ``llr_valid``, about 12 for each port) and that 845 of
-the 859 in the input stage drive the input registers' data pins. So most of the hold buffering answers
-the ports' minimum delays, while the paths from the tiles to the spine took
-6 hold buffers.
+the 859 in the input stage drive the input registers' data pins. Most of the
+hold buffering therefore answers the ports' minimum delays, while the paths
+from the tiles to the spine took 6 hold buffers.
 
 Judged from these numbers only, the buffering that the routed timing and
 slew seem not to need is the per-pin slew repair on the channel buses and
@@ -135,19 +135,19 @@ removed on trial, and the port hold constraints and the 150 ps slew limit
 were not examined. The 568 repeaters in "others" were looked at outside
 the script only and seem to be APB wires from the left edge, scan paths to
 the ``scan_out`` ports and the collector's path into the output stage.
-Clock nets are the nets that the DEF marks as clock nets, a repeater in the
-spine is not a channel repeater, and the clock tree stage has no DEF, so
-its cells first appear at ``5_route``.
+Clock nets are the nets that the DEF marks as clock nets, and a repeater in
+the spine is not a channel repeater. The clock tree stage has no DEF, and its
+cells first appear at ``5_route``.
 
 The signed-off layout
 ---------------------
 
 The same count on the layout of the recorded sign-off run (clean checkout
 of fc46148, ``3_place``, ``5_route`` and ``7_eco``) ended with PASS and gave
-37,433 cells of the top's own. The output stage's clock now sits at the
-input stage's arrival and the ports' hold no longer takes a dozen buffers
-each, while slew repair elsewhere aims at 250 ps and each tile pin has a
-repeater of its own.
+37,433 cells in the top itself. The output stage's clock now sits at the
+input stage's arrival, and the ports' hold no longer takes a dozen buffers
+each. Slew repair elsewhere aims at 250 ps, and each tile pin has a repeater
+of its own.
 
 ====================================  ==============  ===========  ===========
 Class                                 run 9 + ECO     signed off   release 1.0
@@ -166,10 +166,12 @@ top's cells                           34,049          37,433       36,958
 
 The tile pin repeaters took 6,596 cells and the slew target of the other
 nets gave 6,640 back. Hold repair now runs with 12 ps in hand at the ECO
-stage, for flat timing (``runs/mlse_top_closure_1.rst``).
+stage, for flat timing (see "Top: the clock at the tile boundary, runs 11 to
+16", ``runs/mlse_top_closure_1.rst``).
 
 The release column counts the layout of the release run (run 20, whose
 ``7_eco.def`` is byte-identical to that of the rebuild at e3321c6 that was
-counted), with the same command. Its ECO reads the constraints again after
-the clock balance and extracts as sign-off does, so hold repair still took
-4,139 cells (``runs/mlse_top_closure_2.rst``).
+counted), with the same command. Because its ECO reads the constraints
+again after the clock balance and extracts as sign-off does, hold repair
+still took 4,139 cells (see "Top: sign-off's extraction in the views and the
+ECO, runs 17 to 20", ``runs/mlse_top_closure_2.rst``).

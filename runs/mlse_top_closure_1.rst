@@ -2,11 +2,11 @@ Top: the clock at the tile boundary, runs 11 to 16
 ==================================================
 
 Run 9 with its ECO stage left the top at SIGNOFF OPEN on port skew and one
-slew, and the project's flat timing and boundary skew checks failing. This
-record covers the causes that we found, the fixes in the stages that own
-them, and the six runs that decided them. Every run started from synthesis
-(the top's netlist did not change) with the signed-off tile of the same
-RTL. Timing is at SS with 5% OCV and 28 ps setup uncertainty, hold at FF.
+slew, and the project's flat timing and boundary skew checks failing. We
+fixed each cause that we found in the stage that owns it, and six runs
+decided the fixes. Each run started from synthesis (the top's netlist did not
+change) with the signed-off tile of the same RTL. Timing is at SS with 5% OCV
+and 28 ps setup uncertainty, and hold is at FF.
 
 Causes
 ------
@@ -14,8 +14,8 @@ Causes
 **Flat setup, -37.9 ps.** The worst flat path was inside the top, from
 ``u_adapt.highest[8]`` to ``u_adapt.event_late``, which sign-off's
 hierarchical run timed at +14.9 ps. The path and its clocks were the same in
-both. The flat check had extracted the top with the router's own extractor, whose
-long wires carried up to 10% more capacitance than sign-off's::
+both. The flat check had extracted the top with the router's extractor,
+whose long wires carried up to 10% more capacitance than sign-off's::
 
                                       flat (router's SPEF) sign-off
     launch clock at u_adapt.highest[8]     563.5 ps        554.7 ps
@@ -25,19 +25,19 @@ long wires carried up to 10% more capacitance than sign-off's::
     slack                                 -37.9 ps         +14.9 ps
 
 With the same layouts extracted by OpenROAD's extractor the flat run read
-+18.7 ps, and with sign-off's own SPEF files of both levels it reads exactly
-what the hierarchical sign-off reads (run 16 below). The tile's Liberty
-views were not at fault: they are written one corner a session from an SDC
-without a driving cell, and give 202 to 234 ps of insertion
++18.7 ps, and with sign-off's SPEF files of both levels it reads the same
+as the hierarchical sign-off (run 16 below). The tile's Liberty views were
+not at fault. They are written one corner a session from an SDC without a
+driving cell, and they give 202 to 234 ps of insertion
 (``max_clock_tree_path``) where the flat run measured 206 to 214 ps (late,
 mean 210 ps) at the tile's port registers.
 
 **Boundary skew, 85.4 ps.** The tiles' clock pins were 122 ps apart (307 to
 429 ps at SS). Each chain from the hub to a tile had the same number of
-repeaters, but the chains run 150 to 340 um, so the far tiles were late. The
-top's registers sat within 25 ps of each other, and the LLR output
-registers, on their early branch, 200 ps ahead of the rest, which was also
-the port skew miss.
+repeaters, but the chains run 150 to 340 um, which made the far tiles late.
+The top's registers sat within 25 ps of each other. The LLR output
+registers, on their early branch, sat 200 ps ahead of the rest, and this was
+also the port skew miss.
 
 **Slew, 0.3228 ns.** ``apb_pclk`` crossed from the left edge to the root of
 its tree in the corner on one wire.
@@ -65,7 +65,7 @@ floorplan                  Left-edge pins on every other M6 track, 0.3 um clear 
                            (3,368 cells, was 1,036).
 placement                  A repeater beside every tile input and every tile output
                            whose next cell lies beyond 24 um, kept by dont_touch, placed
-                           again after repair and after legalizing; slew repair to
+                           again after repair and after legalizing. Slew repair to
                            250 ps with 20% in hand elsewhere (was 150 ps everywhere).
 clock tree                 ``apb_pclk`` fed by four repeaters beside the clk feed. One tap
                            for each stage group of the spine (vertical, corner,
@@ -78,9 +78,9 @@ routing                    Half the capacity within 1.5 um of the inner corner (
                            from the ECO).
 ECO                        Clock balance on extracted wires: pads added after the last
                            buffer of each branch or taken out, up to eight rounds, then
-                           two rounds of sizing of the pads and the last buffer; a
+                           two rounds of sizing of the pads and the last buffer. A
                            repeater halfway along the few wires that lead an edge slower
-                           than 290 ps; timing repair with 12 ps of hold in hand.
+                           than 290 ps. Timing repair with 12 ps of hold in hand.
 =========================  =============================================================
 
 Runs
@@ -106,37 +106,38 @@ Run      What changed                    GR over    Tile pins   Boundary   Port 
          12 ps of hold in hand
 =======  ==============================  =========  ==========  =========  ===========  =========  =======
 
-Run 11 set the tile pins within 10 ps at the tree, and the arms' registers
+Run 11 set the tile pins within 10 ps at the tree, but the arms' registers
 still ended 30 ps apart after routing (vertical 534 ps, horizontal 567 ps,
-mean of early and late at SS), so run 13 gave each group its own tap. Its
-balance on global-route wires made things worse: the tile pins, 378 to
-391 ps at the tree, came out 399 to 482 ps after detailed routing, so the
+mean of early and late at SS). Run 13 therefore gave each group its own tap.
+Its balance on global-route wires made things worse. The tile pins, at 378 to
+391 ps at the tree, came out at 399 to 482 ps after detailed routing, and the
 global-route estimate is no guide for the trunk. Run 14 moved the balance to
 the ECO on extracted wires. There, pads taken out at the hub's end moved
-other branches by up to 15 ps as the hub's net was routed again, so pads now
+other branches by up to 15 ps as the hub's net was routed again. Pads now
 come and go at the far end of each branch only. A branch whose pad was worth
-more than the window swung between two counts, so no pad leaves a branch
-that has had one put in. Run 14 also showed 81 ps of clock slew at the two
-core reset synchronizer flops, whose leaf buffer had been pulled halfway to
-its driver; leaves are now centred on their loads alone. Run 15's floorplan
-check found 23 tile pins whose repeater legalizing had pushed 32 to 34 um
-away, so run 16 places repeaters once more after legalizing, at three
-fifths of a 40 um reach.
+more than the window swung between two counts, and now no pad leaves a
+branch that has had one put in. Run 14 also showed 81 ps of clock slew at the
+two core reset synchronizer flops, whose leaf buffer had been pulled halfway
+to its driver. Leaves are now centred on their loads alone. Run 15's
+floorplan check found 23 tile pins whose repeater legalizing had pushed 32 to
+34 um away. Run 16 therefore places repeaters once more after legalizing, at
+three fifths of a 40 um reach.
 
 Run 16
 ------
 
-Sign-off's hierarchical timing (tiles by their Liberty) and the flat check,
-both on sign-off's own SPEF files of both levels::
+Sign-off's hierarchical timing (tiles by their Liberty) and the flat check
+both read sign-off's SPEF files of both levels::
 
                               sign-off        flat
     setup, func SS            +9.6 ps         +9.6 ps   u_adapt.kernel[48] to u_dist.u_root.root[14]
     hold, func FF            +11.0 ps        +10.3 ps
 
-The worst setup path crosses from the adaptation's tap to the corner's, whose
-common clock ends at the hub, so about 20 ps of reconvergence credit is all
-that it gets. The flat check on OpenROAD's extraction of its own read +20.2
-ps of setup on the same layout; the check now reads sign-off's SPEF files.
+The worst setup path crosses from the adaptation's tap to the corner's.
+Their common clock ends at the hub, and about 20 ps of reconvergence credit is
+all that the path gets. On its own OpenROAD extraction, the flat check read
++20.2 ps of setup on the same layout. The check now reads sign-off's SPEF
+files.
 
 ======================================  ===============  ===============
 Figure                                  run 9 + ECO      run 16
@@ -167,31 +168,31 @@ Whole sign-off
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of fc46148
 rebuilt both levels from RTL (the top at six threads, where runs 11 to 16
-used eight) and gave the same top as run 16: its ECO stage logged the same
-balance (421.2 to 431.6 ps) and slacks. It ended::
+used eight) and gave the same top as run 16. Its ECO stage logged the same
+balance (421.2 to 431.6 ps) and slacks, and the run ended::
 
     SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's DRC took 1,509 s of the run. The own checks that followed all
+The top's DRC took 1,509 s of the run. The project's checks that followed all
 passed (flat timing at +20.2 ps setup and +10.8 ps hold on OpenROAD's
 extraction, boundary skew 22.7 and 14.9 ps, scan flush, four-state reset,
 SLVT share 9.95%, both floorplan checks, latency 3 and 3 cycles). Run again
-with sign-off's own SPEF files (commit 8d9e36a), flat timing reads +9.6 ps
+with sign-off's SPEF files (commit 8d9e36a), flat timing reads +9.6 ps
 setup at SS and +10.3 ps hold at FF, and boundary skew 18.3 ps at SS and
 16.5 ps at FF. The recorded figures are in ``runs/signoff.csv``.
 
 Open
 ----
 
-* The top's own tree and pads give about 600 ps of insertion at SS. Paths
+* The top's tree and pads give about 600 ps of insertion at SS. Paths
   between two spine groups get reconvergence credit only up to the hub, so
   the worst top-level path has 9.6 ps of setup. Hold repair took 4,142
-  buffers (run 15, with 6 ps in hand: 3,729, of them 1,381 at the sample
+  buffers (run 15, with 6 ps in hand, took 3,729, of them 1,381 at the sample
   input stage).
 * The tile pin repeaters add 6,596 cells, which the slew repair saved back
   in part (4,957 against 11,597). No repeater was tried without dont_touch
   once the reason was known.
 * The ECO's slew splitting and clock balance were judged by the stage's
-  own router check and by the one whole sign-off run; runs 14 to 16 had
+  router check and by the one whole sign-off run. Runs 14 to 16 had
   partial sign-off runs only.

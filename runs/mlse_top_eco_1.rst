@@ -1,13 +1,13 @@
 Top ECO on run 9
 ================
 
-The top's ECO stage (``make top-eco``) takes the final database of run 9
-(see "Top: grid, clock trunk and corner, run 9"), repairs its timing and
-its router violations in place and writes ``7_eco`` (database, DEF,
-netlist, SPEF and the GDS with the tile merged). Only the top's own cells, pins and wires change; the 16 tiles
-stay fixed. It was run with ``TOP_OUT=build/mlse_top_eco`` on a copy of run
-9. Setup is timed at SS with 5% derates and 28 ps uncertainty, hold at FF,
-both on the stage's own extraction.
+The top's ECO stage (``make top-eco``) takes the final database of run 9 (see
+"Top: grid, clock trunk and corner, run 9"), repairs its timing and its router
+violations in place and writes ``7_eco`` (database, DEF, netlist, SPEF and the
+GDS with the tile merged). Only the top's cells, pins and wires change, and the
+16 tiles stay fixed. It was run with ``TOP_OUT=build/mlse_top_eco`` on a copy
+of run 9. Setup is timed at SS with 5% derates and 28 ps uncertainty, hold at
+FF, both on the stage's own extraction.
 
 Router violations
 -----------------
@@ -24,7 +24,7 @@ The floorplan excludes the pairs from the pin placer, but each group of pins
 is placed as one ordered run and so crossed the excluded spans (the VDD strap
 at 212.24 um covers 212.096 to 212.384 um, and ``apb_pwdata[1]`` sat at
 212.112 um). The ECO moves each pin that lies within 0.3 um of a strap to the
-nearest free slot on the pins' own 0.128 um step, 33 pins in all, and routes
+nearest free slot on the pins' 0.128 um step, 33 pins in all, and routes
 their nets again. The straps are not touched.
 
 Two more were metal of ``apb_paddr[11]`` past the die's edge, and four were
@@ -35,13 +35,14 @@ the corner's gcell over its capacity::
     comment: capacity:9 usage:14 congestion:5
     bbox = (241.6800, 241.1100) - (242.2500, 241.6800) on Layer -
 
-Routing only the nets that the check named did not converge: the router
+Routing only the nets that the check named did not converge. The router
 swung between 5 and 22 violations at the corner for nine minutes and was
 stopped. Moving the 85 cells within 2 um of the corner out of it did not
 help either (14 to 40 violations, all at the corner, stopped after three
-minutes), so the wires through the corner were the cause, not its pins. The
-stage now halves the global router's capacity on M2 to M7 within 1.5 um of
-the corner and routes again the 261 nets whose guides cross that square.
+minutes). The wires through the corner were therefore the cause, not its
+pins. The stage now halves the global router's capacity on M2 to M7 within
+1.5 um of the corner and routes again the 261 nets whose guides cross that
+square.
 Detailed routing then reached 0 within a minute, and the router's check on
 the filled layout counts 0.
 
@@ -50,7 +51,7 @@ Setup
 
 The 15 misses of run 9 were in the adaptation. After the first repair
 (44 cells resized, 72 hold buffers) and the new routes, four endpoints still
-missed, the worst being ``u_adapt.kernel[8]`` at -11.0 ps, on a path from
+missed. The worst was ``u_adapt.kernel[8]`` at -11.0 ps, on a path from
 ``u_adapt.kernel[0]`` through a ripple carry of nine ``FAx1`` cells, already
 SLVT, whose last gate drives a long wire::
 
@@ -89,12 +90,12 @@ What is open
 ------------
 
 * Slew: the tiles' pins over 150 ps are the same as in run 9, and
-  298 of the top's pins break its own 150 ps limit (Liberty allows
+  298 of the top's pins break the top's 150 ps limit (Liberty allows
   twice that). The stage repairs timing only, as the routing stage does.
 * The router leaves one violation among cells or fill uncounted
-  (Lef58EolKeepOut on M2), as in run 9; it was not looked at.
+  (Lef58EolKeepOut on M2), as in run 9. It was not looked at.
 * The incremental global route ended with 371 gcell edges over the adjusted
   capacity among the rerouted nets, all with free tracks.
 * Not run on ``7_eco``: sign-off, equivalence of the new netlist (the repair
   inserted buffers and swapped pins), the static drop and any check of the
-  GDS. Timing is the stage's own.
+  GDS. The timing is the stage's own.

@@ -11,7 +11,7 @@ trial global route, whose layer values are those of M2 to M7. Each run of
 scan_en in the core clock
 -------------------------
 
-The first placed run missed by 354 ps, and every failing path started at
+The first placed run missed by 354 ps, and all failing paths started at
 ``scan_en``::
 
     330.0  330.0 v input external delay
@@ -20,8 +20,8 @@ The first placed run missed by 354 ps, and every failing path started at
      63.8  908.6 v u_tile_15/scan_en (mlse_tile)
                 -354.0   slack (VIOLATED)
 
-The flow leaves ``scan_en`` free so that hold repair sees the shift paths,
-and the constraints gave it the sample port's 330 ps in the core clock, so
+The flow leaves ``scan_en`` free so that hold repair sees the shift paths.
+The constraints gave it the sample port's 330 ps in the core clock, and
 repair spent its buffers on a signal that is static in that mode. scan_en
 now keeps the shift mode's 4 ns input budget in the func mode too, and under
 ``::scan_en_free`` its paths are bounded by the 10 ns shift period
@@ -30,15 +30,15 @@ holds it at 0.
 
 The next run showed the same kind of miss on ``scan_in`` into the far tiles
 (-198 ps at ``u_tile_9/scan_in[0]``, 220 um from the left edge) once the
-wires were buffered. The scan data ports carry data only while shifting, so
-they got the same treatment: 4 ns budgets and ``set_max_delay 10000`` from
-``scan_in`` and to ``scan_out``, in the func mode as sign-off reads it.
+wires were buffered. The scan data ports carry data only while shifting and
+got the same treatment. They have 4 ns budgets and ``set_max_delay 10000``
+from ``scan_in`` and to ``scan_out``, in the func mode as sign-off reads it.
 
 Regions and repeater rows
 -------------------------
 
 Legalization displaced 522,000 um in total (19 um on average, 208 um at
-most). Repair buffers join no region, so the exclusive fences pushed every
+most). Repair buffers join no region, and the exclusive fences pushed each
 one that repair had put inside them out to the open spine. Cells that repair
 adds now join the region that they stand in, and rows were added to the
 channels under one exclusive region, ``channels``, which takes the buffers
@@ -50,7 +50,7 @@ failed as it should::
     check channel_cells  FAIL  14271 repeaters and physical cells, 1 other cells
       in a channel {u_adapt.adapt_en$_DFFE_PP_ (SDFHx1_ASAP7_75t_L)}
 
-Every net of the top is held to 150 ps of slew in the flow, so that the
+The flow holds each net of the top to 150 ps of slew, so that the
 spine-to-tile wires are buffered for the tiles' inputs. With that alone the
 APB read path (``apb_paddr`` to ``apb_prdata``, combinational, 972 ps between
 the two 4.5 ns budgets, twice 190 um between the left edge and the spine)
@@ -80,11 +80,11 @@ run with the real tile views before these changes.
 What is open
 ------------
 
-The SLVT share of the top's own cells rose to 54% at placement, where
+The SLVT share of the top's cells rose to 54% at placement, where
 ``repair_timing`` first ran. After the clock tree it falls to 6%, and the
-tiles' 3% dominate the chip's share, but the placement figure is not held to
-any limit. About 30 tile pins stay over 150 ps on the global route's values,
-the worst where a tile's output drives a long channel before its first
-repeater (``u_tile_9``, the farthest tile). The trial global route at
-placement has no layer adjustment, so its "none over capacity" does not say
-that detailed routing will close.
+tiles' 3% dominate the chip's share. The placement figure is not held to any
+limit. About 30 tile pins stay over 150 ps on the global route's values. The
+worst are where a tile's output drives a long channel before its first
+repeater (``u_tile_9``, the farthest tile). Because the trial global route at
+placement has no layer adjustment, its "none over capacity" does not say that
+detailed routing will close.

@@ -2,11 +2,12 @@ Top: first whole sign-off
 =========================
 
 The first whole run of ``signoff run signoff/mlse_top.toml`` judged the routed
-top of run 8 (``runs/mlse_top_clock_route.rst``, flow of e59d89e, RTL db245f7,
-tile views of the signed-off tile), so that every class of violation at the top
-is known. It failed eight checks and passed 22, among them setup and hold in
-both modes at every corner (the tiles timed by their Liberty views), static
-drop, equivalence, the RTL match, gate simulation, coverage and mutants.
+top of run 8 from "Top: first clock trees and routes"
+(``runs/mlse_top_clock_route.rst``), with the flow of e59d89e, RTL db245f7 and
+the tile views of the signed-off tile. It was run to learn each class of
+violation at the top. It failed eight checks and passed 22, among them setup
+and hold in both modes at all corners (the tiles timed by their Liberty views),
+static drop, equivalence, the RTL match, gate simulation, coverage and mutants.
 
 ::
 
@@ -65,17 +66,18 @@ Diagnosis
 The router violations, the DRC markers and the 215 shorts that lvs traces all
 lie in a strip just right of the inner corner's region (x from 237 to 242 um),
 where the sample, level and LLR buses of the 16 tiles meet the corner's stages.
-The clock tree reaches the collector's output stage and the far tiles over long
-unbuffered wire, because the tree builder put no buffer into the channels, so
-the output registers see 314 ps of clock slew and arrive 62 to 76 ps after the
-mean of the port registers. The same long wire from the centre stage to the
-output stage gives the data slews of up to 0.62 ns that electrical reports.
+The tree builder put no buffer into the channels, and the clock tree reaches
+the collector's output stage and the far tiles over long unbuffered wire. The
+output registers therefore see 314 ps of clock slew and arrive 62 to 76 ps
+after the mean of the port registers. The same long wire from the centre stage
+to the output stage gives the data slews of up to 0.62 ns that electrical
+reports.
 
 The structure check failed on the 15 APB write-data bits above the widest
-register field, which the register map ignores, and crossings on entries that
-the configuration did not list yet. Both are now in the configuration with
-their reasons. The record check needs a whole run with ``--record``, which
-waits for a clean top.
+register field, which the register map ignores. The crossings check failed on
+entries that the configuration did not list yet. Both are now in the
+configuration with their reasons. The record check needs a whole run with
+``--record``, which waits for a clean top.
 
-What was not run: nothing was left out; DRC ran on a fifth of the die's 10 um
+Nothing was left out of the run. DRC ran on a fifth of the die's 10 um
 windows, as the command draws them.

@@ -1,9 +1,10 @@
 Top: whole sign-off of run 9 with its ECO stage
 ===============================================
 
-Run 9 of the top (``runs/mlse_top_round3.rst``) cut the router violations
-from 1,330 to 36 and the drop estimate under its share, and the ECO stage
-(``runs/mlse_top_eco_1.rst``) then cleared the last 36 violations and the
+Run 9 of the top ("Top: grid, clock trunk and corner, run 9",
+``runs/mlse_top_round3.rst``) cut the router violations from 1,330 to 36 and
+brought the drop estimate under its share. The ECO stage ("Top ECO on run 9",
+``runs/mlse_top_eco_1.rst``) then cleared the last 36 violations and the
 setup misses in the adaptation on the routed database. The whole run of
 ``signoff run signoff/mlse_top.toml`` on ``7_eco`` (flow of 211322c, RTL
 db245f7, the signed-off tile) gave::
@@ -40,8 +41,8 @@ db245f7, the signed-off tile) gave::
     OPEN  record       0 of 1 items passed, 0 s
     SIGNOFF FAIL mlse_top (not signed off): 24 passed; failed: routing, drc, lvs; open: clocks, electrical, record
 
-The three failures are pending rows of run 8 (routing, DRC and LVS) under
-which nothing failed any more, so the rows were removed. DRC ran on 481 of
+The three failures are pending rows of run 8 (routing, DRC and LVS). Nothing
+failed under them any more, and the rows were removed. DRC ran on 481 of
 the die's 2,401 windows of 10 um, as the command draws them.
 
 ==========================  ===========  ===========  ==========
@@ -98,19 +99,19 @@ What is left
 The clocks check fails on port skew. The LLR output registers hang on an
 early branch of the tree, about 200 ps ahead of the other port registers at
 SS, which was meant to protect the 440 ps output budget. Sign-off counts the
-budget from the mean arrival and wants every port register within 5% of the
-period of it. The output registers already stand beside the LLR pins, so the
+budget from the mean arrival and wants each port register within 5% of the
+period of it. The output registers already stand beside the LLR pins. The
 fix is to put them on a branch at the mean arrival, and the output budget
 then holds on placement alone. That is a change of the clock stage, and it
-was not run in this session.
+was not run here.
 
-The electrical check fails on one pin: the first buffer of the ``apb_pclk``
+The electrical check fails on one pin. The first buffer of the ``apb_pclk``
 tree sees 0.3228 ns of slew at SS against 0.32, because the clock comes in
 from the left edge's pin over the spine with no buffer in between. A buffer
 beside the pin clears it.
 
-Flat timing across the hierarchy, the project's own check, runs on this
-layout and misses setup at SS in the functional mode by 37.9 ps, while the
+Flat timing across the hierarchy is one of the project's checks. On this
+layout it misses setup at SS in the functional mode by 37.9 ps, while the
 top's sign-off with the tiles by their Liberty views passes. The skew between
 the tiles' port registers and the top's registers on the same pins is up to
 85.4 ps at SS, against 30 ps. Both are open in ``signoff/pending``.

@@ -1,12 +1,12 @@
 Tile size against block length
 ===============================
 
-The tile was synthesized at every block length the architecture allows, to
-choose the one nearest the planned 25,000 cells. Each build is the flow's own
+The tile was synthesized at each block length the architecture allows, to
+choose the one nearest the target of 25,000 cells. Each build uses the flow's
 synthesis (SS, LVT, registers kept, same polarity, high effort), run as
 ``make tile-synth-trial BLOCK_LEN=L`` on the tile RTL of commit dc5a0f3, which
-writes the length into a copy of the package. Cells count every mapped cell
-before the scan swap, taps and layout repair.
+writes the length into a copy of the package. The cell count includes all
+mapped cells before the scan swap, taps and layout repair.
 
 =========  ======  =========  ==========  =======================
 BLOCK_LEN  Cells   Registers  Area (um2)  Slack by the estimate
@@ -24,7 +24,7 @@ Registers grow by 208 for every 16 samples of block length, which is the
 sample store (16 x 7 bits) and the LLR store (16 x 6 bits). The logic count
 moves by a few percent from one build to the next (L = 128 comes out below
 L = 96 and 112), since synthesis trades spare time for area differently in
-each build. Every length stays under 25,000 synthesized cells, and 192 is the
+each build. All lengths stay under 25,000 synthesized cells, and 192 is the
 nearest (22,228).
 
 The count after layout is higher. At L = 128 the placed and routed tile has
