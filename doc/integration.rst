@@ -81,9 +81,9 @@ FF      ``u_adapt.queue_smp[25][5]$_DFFE_PP_/CLK``     ``u_cfg_cdc.status[65]$_D
 On release 1.1's layout every port group's worst slack under each hand-off
 file, timed at its corner, equals that under the repository's constraints
 (largest difference 0.00 ps over 84 slacks, both modes, SS, TT and FF, in
-the release's second ``make views``, on f353a9c). ``make views`` checks this again on
-every build and fails beyond 0.5 ps. The reference pins exist only in the
-routed netlist, so the files serve the top's netlist with its SPEF, not its
+the release run's ``make views`` on 708b6b1). ``make views`` checks this
+again on every build and fails beyond 0.5 ps. The reference pins exist
+only in the routed netlist, so the files serve the top's netlist with its SPEF, not its
 timing models. The files carry no ``set_units``: times are in ps and loads
 in fF, as in the kit's Liberty files. Only OpenSTA has read them.
 
@@ -295,9 +295,10 @@ flop. The chain order is written by the top's placement stage
 In the ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is 1. In
 ``func`` it is 0. Sign-off holds ``scan_en`` constant in each mode, so the
 tester must change it at least one shift period (10 ns) before the next
-active clock edge. Its buffer tree reaches the scan enables up to 1.10 ns after
-the pin at SS and 0.65 ns at FF (flat timing on the release layouts, in
-``runs/release_1_0.rst``), and the flow bounds it to one shift period.
+active clock edge. Its buffer tree reaches the scan enables up to 1.07 ns
+after the pin at SS and 0.65 ns at FF (flat timing on release 1.1's
+layouts, in ``runs/release_1_1.rst``), and the flow bounds it to one shift
+period.
 
 Timing views
 ------------

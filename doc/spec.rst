@@ -465,5 +465,5 @@ net), each with its reason in the
 run record "Tile area recovery for release 1.1" and its rows C1 to C6 in
 the design review, keep the function bit-exact and the latency. The tile's
 logic at synthesis is 20.0% smaller, and the tile and top outlines follow
-from it. Its release run was made on commit 9e6b150 (run record
-"Release 1.1").
+from it. Its release run was made on commit 9e6b150 and repeated, with
+the hand-off views, on 708b6b1 (run record "Release 1.1").

@@ -23,6 +23,14 @@ removed), which no layout stage reads. The same checkout was moved to f353a9c
 and ``make views`` run again on the same build: it rebuilt no layout and
 ended with status 0 after 16 minutes.
 
+The whole run was then repeated on a clean checkout of 708b6b1, again with
+an empty build folder. The commits after f353a9c change documents and
+records only. ``make signoff SIGNOFF_FLAGS=--release`` ended with status 0
+after 68 minutes (4,054 s), with the same verdicts and own-check lines as
+the first run, and ``make views`` then ended with status 0 after 17 minutes
+(1,001 s), every check passing. Both levels' layouts and the top's views
+came out byte for byte as in the tables below.
+
 What changed since release 1.0.1
 --------------------------------
 
@@ -49,9 +57,9 @@ What changed since release 1.0.1
 Layouts
 -------
 
-The release run's layouts equal those of the record run on the working
-build of 457d925, whose flow, constraints, RTL and scripts are those of
-9e6b150, by sha256:
+The layouts of both release runs equal those of the record run on the
+working build of 457d925, whose flow, constraints, RTL and scripts are
+those of 9e6b150, by sha256:
 
 =============================  ==================
 file                           sha256 (first 16)
@@ -132,7 +140,8 @@ Hand-off views
 --------------
 
 ``make views`` built every view into ``build/views`` with its manifest.
-The top's views and the hand-off SDC files:
+The top's views and the hand-off SDC files, the same in the second make
+views on f353a9c and in the run on 708b6b1:
 
 ===========================  ============  ==============  ================
 file                         bytes         stage           sha256 (first 16)
@@ -160,7 +169,8 @@ its early 522.23 ps, where the register that sign-off picks at SS alone,
 ``clk``, the nearest to sign-off's own in both at every corner was 1.51 ps
 away at SS. In release 1.0.1 one register had fit, within 0.28 ps.
 
-The checks of ``make views`` on f353a9c, shortened::
+The checks of ``make views`` on 708b6b1, from the empty build folder,
+shortened::
 
     CHECK PASS SS mlse_top_func.sdc: clk u_dist.u_vertical.feed[70]$_DFF_P_/CLK, apb_pclk u_cfg_cdc.status[27]$_DFFE_PP_/CLK
     CHECK PASS TT mlse_top_func.sdc: clk u_adapt.held[40]$_DFFE_PP_/CLK, apb_pclk u_cfg_cdc.status[65]$_DFFE_PP_/CLK
@@ -179,7 +189,9 @@ The shift mode's files name the same registers, and each of the six files
 read with no warning. The comparison was seen to fail on this layout twice
 before, with one file a mode (23 and 30 of 84 slacks over 0.5 ps).
 
-After the run, ``make own-checks-bad`` on the release build saw every own check fail on its bad input, none missed::
+After each release run, ``make own-checks-bad`` on its build saw every
+own check fail on its bad input, none missed. The lines of the run on
+708b6b1, the same as the first run's::
 
     own-checks-bad: seen to fail, two neighbours swapped in the chain order: scan-flush-tile: FAIL 4 errors in 4 chains of 5913 flops
     own-checks-bad: seen to fail, the buffer on rst left unconnected: xreset-netlist-tile: FAIL 441 errors in 220 cycles checked
@@ -188,6 +200,21 @@ After the run, ``make own-checks-bad`` on the release build saw every own check 
     own-checks-bad: seen to fail, a hold buffer as the root of each tile's clock tree: boundary-skew: FAIL func SS worst skew -112.8 ps at u_tile_9/smp_data[142] (top minus tile, limit 30), 7792 register pairs, 384 tile outputs unread
     own-checks-bad: seen to fail, the tile's FF view read at SS: tile-views-check: FAIL SS setup 4190 pins over 10.0 ps, first u_tile_0/scan_out[3]
     own-checks-bad: seen to fail, the top's FF model read at SS: top-views-check: FAIL SS setup 413 ports over 10.0 ps, first scan_out[15]
+
+Scan enable
+-----------
+
+The integration notes give the scan enable's delay from the pin. On the
+layouts of the run on 708b6b1 it was read in a session of the router's
+shell with sign-off's parasitics, the flat loader of the own checks and the
+constraints of the ``func`` mode with ``scan_en`` left free, by
+``report_checks -from [get_ports scan_en]`` over all 100,108 endpoints that
+it reaches. The latest arrival was 1,070 to 1,072 ps after the pin at SS
+(``u_dist.u_horizontal.feed[234]$_DFF_P_/SE``, the rising and falling pin
+arrivals differ by 2.3 ps) and 652.6 ps at FF
+(``u_tile_14/u_ctrl.front_levels[5]$_DFFE_PP_/SE``). Release 1.0's figure
+of 1,100.9 ps came from the worst path by slack of each clock group, not
+from every endpoint. This is a reading, not a check.
 
 Not run
 -------

@@ -114,3 +114,4 @@ off and every own check passed. The tile's layout is the same in both
 record runs.
 The release 1.1 rows are the release run's, on a clean checkout of
 9e6b150, whose layouts equal those of the second record run byte for byte.
+The run repeated on a clean checkout of 708b6b1 gave the same layouts.
