@@ -16,11 +16,13 @@ set core_period [get_property [get_clocks clk] period]
 set_max_delay $core_period -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_max_delay $core_period -from [get_clocks apb_pclk] -to [get_clocks clk]
 
-# Setup at SS, hold at FF
-if {![dict exists {SS max FF min} $corner]} {
-    verdict FAIL "no delay type for corner $corner"
+# Setup at SS and TT, hold at FF and TT
+set analysis [expr {[info exists ::env(CHECK_ANALYSIS)] ? $::env(CHECK_ANALYSIS) : ""}]
+set delays {{SS setup} max {FF hold} min {TT setup} max {TT hold} min}
+if {![dict exists $delays "$corner $analysis"]} {
+    verdict FAIL "no delay type for '$analysis' at corner $corner"
 }
-set delay [dict get {SS max FF min} $corner]
+set delay [dict get $delays "$corner $analysis"]
 
 # Slack of the worst path through a pin. A tile pin is a pin of a leaf cell
 # when the tile is timed by its view. Timed flat, it is a hierarchical pin

@@ -1,9 +1,8 @@
 # Tile pin slack by the tile's Liberty view against flat timing
 #
-# tclsh tile_views_compare.tcl CORNER VIEW.tsv FLAT.tsv REPORT
+# tclsh tile_views_compare.tcl CORNER ANALYSIS VIEW.tsv FLAT.tsv REPORT
 
-lassign $argv corner view_table flat_table report
-set check [dict get {SS setup FF hold} $corner]
+lassign $argv corner check view_table flat_table report
 
 # The integration notes (Timing views) hold the view to flat timing within
 # 10 ps either way.
@@ -13,6 +12,10 @@ set listed 20
 proc verdict {result text} {
     puts "CHECK $result $::corner $::check $text"
     exit [expr {$result eq "PASS" ? 0 : 1}]
+}
+
+if {"$corner $check" ni {{SS setup} {FF hold} {TT setup} {TT hold}}} {
+    verdict FAIL "is not a case of this check"
 }
 
 proc read_table {file} {

@@ -12,11 +12,13 @@ proc verdict {result text} {
     exit [expr {$result eq "PASS" ? 0 : 1}]
 }
 
-# Setup at SS, hold at FF
-if {![dict exists {SS max FF min} $corner]} {
-    verdict FAIL "no delay type for corner $corner"
+# Setup at SS and TT, hold at FF and TT
+set analysis [expr {[info exists ::env(CHECK_ANALYSIS)] ? $::env(CHECK_ANALYSIS) : ""}]
+set delays {{SS setup} max {FF hold} min {TT setup} max {TT hold} min}
+if {![dict exists $delays "$corner $analysis"]} {
+    verdict FAIL "no delay type for '$analysis' at corner $corner"
 }
-set delay [dict get {SS max FF min} $corner]
+set delay [dict get $delays "$corner $analysis"]
 
 set by_model [expr {[info exists ::env(CHECK_TOP_LIB)] && $::env(CHECK_TOP_LIB) ne ""}]
 if {$by_model} {

@@ -1,13 +1,16 @@
 # Port slack of mlse_top by its Liberty model against flat timing
 
-lassign $argv corner model_table flat_table report
-set check [dict get {SS setup FF hold} $corner]
+lassign $argv corner check model_table flat_table report
 set tolerance 10.0
 set listed 10
 
 proc verdict {result text} {
     puts "CHECK $result $::corner $::check $text"
     exit [expr {$result eq "PASS" ? 0 : 1}]
+}
+
+if {"$corner $check" ni {{SS setup} {FF hold} {TT setup} {TT hold}}} {
+    verdict FAIL "is not a case of this check"
 }
 
 # port -> {direction slack}
