@@ -102,7 +102,7 @@ CHECKS_FLAT_ENV = CHECK_THREADS=$(CHECKS_THREADS) CHECK_TILE_NETLIST=$(CHECKS_TI
     CHECK_TOP_SPEF=$(CHECKS_TOP_PARASITICS)/$$corner.spef
 
 CHECKS_FLAT_PREPARE = need $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_DEF) $(CHECKS_TOP_DEF); \
-    for corner in SS FF; do \
+    for corner in SS TT FF; do \
         for pair in $(CHECKS_TILE_PARASITICS):$(CHECKS_TILE_DEF) $(CHECKS_TOP_PARASITICS):$(CHECKS_TOP_DEF); do \
             spef=$${pair%%:*}/$$corner.spef; def=$${pair\#*:}; \
             [ $$spef -nt $$def ] || { echo "$$name: FAIL no sign-off parasitics $$spef newer than $$def"; exit 1; }; \
@@ -127,48 +127,60 @@ boundary-skew:
 	done; \
 	exit $$failed
 
+# Cases of both views checks, as corner:analysis:folder. SS and FF keep
+# the folders they had when each corner had one case, so that older run
+# records still point at their logs.
+CHECKS_VIEWS_CASES = SS:setup:SS FF:hold:FF TT:setup:TT_setup TT:hold:TT_hold
+
 # Tile views against flat timing, in the functional mode: the worst path
 # through each tile pin with the tiles by their Liberty view, as sign-off
-# times the top, and flat, setup at SS and hold at FF.
+# times the top, and flat, for each case above.
 CHECKS_TILE_VIEWS ?= $(CHECKS_TILE_OUT)
 CHECKS_VIEWS_RUN = CHECK_OUT=$$views/view CHECK_TILE_LIB=$$lib $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
     && CHECK_OUT=$$views/flat $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
-    && tclsh scripts/tile_views_compare.tcl $$corner $$views/view/pins.tsv $$views/flat/pins.tsv $$views/pins.rpt
+    && tclsh scripts/tile_views_compare.tcl $$corner $$analysis $$views/view/pins.tsv $$views/flat/pins.tsv \
+        $$views/pins.rpt
 
 .PHONY: tile-views-check
 
 tile-views-check:
 	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
 	failed=0; \
-	for corner in SS FF; do \
-	    views=$(CHECKS_DIR)/views/$$corner; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_$$corner.lib; need $$lib; \
-	    $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner \
+	for case in $(CHECKS_VIEWS_CASES); do \
+	    IFS=: read -r corner analysis folder <<< "$$case"; \
+	    views=$(CHECKS_DIR)/views/$$folder; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_$$corner.lib; need $$lib; \
+	    $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
 	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)" || failed=1; \
 	done; \
 	exit $$failed
 
 # The top's Liberty models against flat timing, in the functional mode: the
 # worst path at each port of the top, timed by the model in a wrapper and
-# flat, setup at SS and hold at FF, with every port delay from its clock port.
+# flat, for each case of the tile's check, with every port delay from its
+# clock port.
 CHECKS_TOP_VIEWS ?= $(CHECKS_TOP_OUT)
 CHECKS_TOP_VIEWS_RUN = CHECK_OUT=$$views/model CHECK_TOP_LIB=$$lib $(CHECKS_PNR) -exit scripts/top_views_check.tcl \
     && CHECK_OUT=$$views/flat $(CHECKS_PNR) -exit scripts/top_views_check.tcl \
-    && tclsh scripts/top_views_compare.tcl $$corner $$views/model/ports.tsv $$views/flat/ports.tsv $$views/ports.rpt
+    && tclsh scripts/top_views_compare.tcl $$corner $$analysis $$views/model/ports.tsv $$views/flat/ports.tsv \
+        $$views/ports.rpt
 
 .PHONY: top-views-check
 
 top-views-check:
 	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
 	failed=0; \
-	for corner in SS FF; do \
-	    views=$(CHECKS_DIR)/top_views/$$corner; lib=$(CHECKS_TOP_VIEWS)/mlse_top_$$corner.lib; need $$lib; \
-	    $(CHECKS_FLAT_ENV) CHECK_CORNER=$$corner check $$views/run.log bash -c "$(CHECKS_TOP_VIEWS_RUN)" || failed=1; \
+	for case in $(CHECKS_VIEWS_CASES); do \
+	    IFS=: read -r corner analysis folder <<< "$$case"; \
+	    views=$(CHECKS_DIR)/top_views/$$folder; lib=$(CHECKS_TOP_VIEWS)/mlse_top_$$corner.lib; need $$lib; \
+	    $(CHECKS_FLAT_ENV) CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
+	        check $$views/run.log bash -c "$(CHECKS_TOP_VIEWS_RUN)" || failed=1; \
 	done; \
 	exit $$failed
 
 # Each check on a bad input of its own, made from the current layouts. The
 # target passes when every check fails, for the reason that the input
-# carries. The flat cases take sign-off's SPEF files at SS.
+# carries. The flat cases take sign-off's SPEF files at SS, and the views
+# cases at the corner they read.
 CHECKS_BAD = $(CHECKS_DIR)/bad
 
 .PHONY: own-checks-bad
@@ -197,7 +209,8 @@ own-checks-bad:
 	sed -E 's/ ((SDFH|INV)x[0-9]+)_ASAP7_75t_L / \1_ASAP7_75t_SL /' $(CHECKS_TILE_DEF) > $(CHECKS_BAD)/slvt.def; \
 	slvt_share() { name=slvt-share check $(CHECKS_BAD)/slvt/tile.log tclsh scripts/slvt_share.tcl mlse_tile $$1; }; \
 	expect "every scan flop and inverter swapped to SLVT" "FAIL mlse_tile SLVT" slvt_share $(CHECKS_BAD)/slvt.def; \
-	need $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_PARASITICS)/SS.spef $(CHECKS_TOP_PARASITICS)/SS.spef; corner=SS; \
+	need $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_PARASITICS)/SS.spef $(CHECKS_TOP_PARASITICS)/SS.spef; \
+	corner=SS; analysis=setup; \
 	flat() { \
 	    name=$$1 $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=SS CHECK_OUT=$(CHECKS_BAD)/$$1 CHECK_TILE_NETLIST=$$2 \
 	        CHECK_TILE_SPEF=$$3 check $(CHECKS_BAD)/$$1/run.log $(CHECKS_PNR) -exit scripts/$${1//-/_}.tcl; \
@@ -214,13 +227,21 @@ own-checks-bad:
 	    flat boundary-skew $(CHECKS_BAD)/slow_clock.v $(CHECKS_TILE_PARASITICS)/SS.spef; \
 	need $(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; views=$(CHECKS_BAD)/views; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; \
 	views_check() { \
-	    name=tile-views-check $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=SS \
+	    name=tile-views-check $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
 	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)"; \
 	}; \
 	expect "the tile's FF view read at SS" "FAIL SS setup [0-9]* pins over" views_check; \
 	need $(CHECKS_TOP_VIEWS)/mlse_top_FF.lib; views=$(CHECKS_BAD)/top_views; lib=$(CHECKS_TOP_VIEWS)/mlse_top_FF.lib; \
 	top_views_check() { \
-	    name=top-views-check $(CHECKS_FLAT_ENV) CHECK_CORNER=SS check $$views/run.log bash -c "$(CHECKS_TOP_VIEWS_RUN)"; \
+	    name=top-views-check $(CHECKS_FLAT_ENV) CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
+	        check $$views/run.log bash -c "$(CHECKS_TOP_VIEWS_RUN)"; \
 	}; \
 	expect "the top's FF model read at SS" "FAIL SS setup [0-9]* ports over" top_views_check; \
+	need $(CHECKS_TILE_PARASITICS)/TT.spef $(CHECKS_TOP_PARASITICS)/TT.spef $(CHECKS_TILE_VIEWS)/mlse_tile_SS.lib \
+	    $(CHECKS_TOP_VIEWS)/mlse_top_SS.lib; \
+	corner=TT; analysis=hold; \
+	views=$(CHECKS_BAD)/views_TT_hold; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_SS.lib; \
+	expect "the tile's SS view read for hold at TT" "FAIL TT hold [0-9]* pins over" views_check; \
+	views=$(CHECKS_BAD)/top_views_TT_hold; lib=$(CHECKS_TOP_VIEWS)/mlse_top_SS.lib; \
+	expect "the top's SS model read for hold at TT" "FAIL TT hold [0-9]* ports over" top_views_check; \
 	exit $$failed
