@@ -307,11 +307,13 @@ The top is timed with the tiles by their Liberty views, written from the
 routed tile one corner at a time. A flat run with both netlists and both
 levels' parasitics is the reference. For the worst paths across the tile
 boundary, the slack by the Liberty view must agree with the flat slack
-within 10 ps, both ways, for setup at SS and hold at FF. On release 1.1's
-layouts the largest difference was -4.1 ps over 6,608 paired tile pins at
-SS and +3.4 ps over 6,607 at FF. Views written from the
-router's own extraction had missed by 10.4 ps, which is why the views now
-read parasitics extracted as sign-off extracts them
+within 10 ps, both ways, for setup at SS and TT and for hold at FF and TT.
+On release 1.1's layouts the largest difference was -4.1 ps over 6,608
+paired tile pins for setup at SS and +3.4 ps over 6,607 for hold at FF.
+The TT view differed by -3.9 ps for setup and +2.6 ps for hold (checked
+after the release run, on the same layouts and views). Views written from
+the router's own extraction had missed by 10.4 ps, which is why the views
+now read parasitics extracted as sign-off extracts them
 (``runs/mlse_top_closure_2.rst``).
 
 Timing models of the top
@@ -336,7 +338,8 @@ levels' netlists and parasitics, and fails on a difference over 10 ps
 either way. Both runs count the port delays from the clock ports, because
 a model has no register pin to refer to. On release 1.1's layout 414 ports
 paired for setup at SS within +8.5 ps and 412 for hold at FF within
--4.5 ps.
+-4.5 ps. The TT model, checked for both after the release run, was within
++6.8 ps for setup and -5.6 ps for hold.
 
 What the views leave out
 ------------------------

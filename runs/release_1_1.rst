@@ -216,12 +216,29 @@ arrivals differ by 2.3 ps) and 652.6 ps at FF
 of 1,100.9 ps came from the worst path by slack of each clock group, not
 from every endpoint. This is a reading, not a check.
 
+TT views, after the release
+---------------------------
+
+Both views checks gained setup and hold at TT after the run (2c33357,
+18349a0). Run alone on the layouts and views of this release (the record
+run's build, whose layouts, views and parasitics equal the release run's
+but for the SPEF date line), the four new cases passed::
+
+    tile-views-check: PASS TT setup 6608 pins paired, largest difference -3.9 ps at u_tile_3/scan_in[0] (view 5615.2, flat 5611.3)
+    tile-views-check: PASS TT hold 6607 pins paired, largest difference +2.6 ps at u_tile_3/scan_in[0] (view 179.4, flat 181.9)
+    top-views-check: PASS TT setup 414 ports paired, largest difference +6.8 ps at apb_pslverr (model 477.1, flat 483.9)
+    top-views-check: PASS TT hold 412 ports paired, largest difference -5.6 ps at apb_pwdata[13] (model 53.9, flat 48.3)
+
+The SS and FF lines were unchanged. With the SS view read for hold at TT,
+``make own-checks-bad`` saw both new cases fail (tile 6,593 pins over
+10 ps, top 399 ports), and its seven older cases failed as before.
+
 Not run
 -------
 
 Only OpenSTA has read the hand-off SDC, and only OpenROAD and KLayout the
 abstract. No chip-level placement or routing was run with the abstract. The
 top views check compares the ``func`` mode only, setup at SS and hold at
-FF, so the TT model is not checked. Leakage at SS, dynamic drop and
+FF, so the TT model was not checked in this run. Leakage at SS, dynamic drop and
 electromigration were not computed. The latency bench measures block phase
 0 only.
