@@ -233,6 +233,15 @@ The SS and FF lines were unchanged. With the SS view read for hold at TT,
 ``make own-checks-bad`` saw both new cases fail (tile 6,593 pins over
 10 ps, top 399 ports), and its seven older cases failed as before.
 
+The whole run was then made once more on a clean checkout of 763e315,
+which holds the new cases, from an empty build folder. ``make signoff
+SIGNOFF_FLAGS=--release`` ended with status 0 after 3,846 s with SIGNOFF
+PASS at both levels and every own check passing, the eight views cases
+with the lines above among them. ``make views`` ended with status 0 after
+926 s, every check passing. The layouts and the top's views were those of
+the tables above, byte for byte, and ``make own-checks-bad`` on that build
+saw all nine cases fail.
+
 Not run
 -------
 
