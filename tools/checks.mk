@@ -101,8 +101,10 @@ CHECKS_FLAT_ENV = CHECK_THREADS=$(CHECKS_THREADS) CHECK_TILE_NETLIST=$(CHECKS_TI
     CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TILE_SPEF=$(CHECKS_TILE_PARASITICS)/$$corner.spef \
     CHECK_TOP_SPEF=$(CHECKS_TOP_PARASITICS)/$$corner.spef
 
+# $(call CHECKS_FLAT_PREPARE,CORNERS): the corners whose parasitics the
+# check reads
 CHECKS_FLAT_PREPARE = need $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_DEF) $(CHECKS_TOP_DEF); \
-    for corner in SS TT FF; do \
+    for corner in $(1); do \
         for pair in $(CHECKS_TILE_PARASITICS):$(CHECKS_TILE_DEF) $(CHECKS_TOP_PARASITICS):$(CHECKS_TOP_DEF); do \
             spef=$${pair%%:*}/$$corner.spef; def=$${pair\#*:}; \
             [ $$spef -nt $$def ] || { echo "$$name: FAIL no sign-off parasitics $$spef newer than $$def"; exit 1; }; \
@@ -110,7 +112,7 @@ CHECKS_FLAT_PREPARE = need $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS
     done
 
 flat-timing:
-	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
+	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS FF); \
 	failed=0; \
 	for mode in func shift; do for corner in SS FF; do \
 	    $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/flat/$$mode.$$corner \
@@ -119,7 +121,7 @@ flat-timing:
 	exit $$failed
 
 boundary-skew:
-	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
+	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS FF); \
 	failed=0; \
 	for corner in SS FF; do \
 	    $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/skew/$$corner \
@@ -144,7 +146,7 @@ CHECKS_VIEWS_RUN = CHECK_OUT=$$views/view CHECK_TILE_LIB=$$lib $(CHECKS_PNR) -ex
 .PHONY: tile-views-check
 
 tile-views-check:
-	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
+	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS TT FF); \
 	failed=0; \
 	for case in $(CHECKS_VIEWS_CASES); do \
 	    IFS=: read -r corner analysis folder <<< "$$case"; \
@@ -167,7 +169,7 @@ CHECKS_TOP_VIEWS_RUN = CHECK_OUT=$$views/model CHECK_TOP_LIB=$$lib $(CHECKS_PNR)
 .PHONY: top-views-check
 
 top-views-check:
-	@$(CHECKS_SHELL); name=$@; $(CHECKS_FLAT_PREPARE); \
+	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS TT FF); \
 	failed=0; \
 	for case in $(CHECKS_VIEWS_CASES); do \
 	    IFS=: read -r corner analysis folder <<< "$$case"; \
