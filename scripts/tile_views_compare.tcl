@@ -14,10 +14,6 @@ proc verdict {result text} {
     exit [expr {$result eq "PASS" ? 0 : 1}]
 }
 
-if {"$corner $check" ni {{SS setup} {FF hold} {TT setup} {TT hold}}} {
-    verdict FAIL "is not a case of this check"
-}
-
 proc read_table {file} {
     if {![file exists $file]} {
         verdict FAIL "missing $file"

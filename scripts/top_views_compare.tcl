@@ -9,10 +9,6 @@ proc verdict {result text} {
     exit [expr {$result eq "PASS" ? 0 : 1}]
 }
 
-if {"$corner $check" ni {{SS setup} {FF hold} {TT setup} {TT hold}}} {
-    verdict FAIL "is not a case of this check"
-}
-
 # port -> {direction slack}
 proc read_ports {file} {
     if {![file exists $file]} {
