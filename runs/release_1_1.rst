@@ -242,12 +242,20 @@ with the lines above among them. ``make views`` ended with status 0 after
 the tables above, byte for byte, and ``make own-checks-bad`` on that build
 saw all nine cases fail.
 
+Two later commits tidy the checks without changing a line they print
+(91f0856, fae1cd0). Flat timing and boundary skew no longer need the TT
+parasitics, which only the views checks read, and the views compare
+scripts no longer repeat the case test of the timing scripts before them.
+On the record run's build the eight views cases and the nine bad-input
+cases gave the same lines.
+
 Not run
 -------
 
 Only OpenSTA has read the hand-off SDC, and only OpenROAD and KLayout the
 abstract. No chip-level placement or routing was run with the abstract. The
-top views check compares the ``func`` mode only, setup at SS and hold at
-FF, so the TT model was not checked in this run. Leakage at SS, dynamic drop and
+top views check compares the ``func`` mode only. In the runs on 9e6b150 and
+708b6b1 it compared setup at SS and hold at FF, so the TT model was
+checked only after them (TT views, after the release). Leakage at SS, dynamic drop and
 electromigration were not computed. The latency bench measures block phase
 0 only.
