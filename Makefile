@@ -11,6 +11,7 @@ include tools/checks.mk
 include flow/flow.mk
 include flow/top.mk
 include tests/capture_compare/capture_compare.mk
+include scripts/clock_record.mk
 
 .PHONY: all check signoff signoff-tile signoff-top views views-collect top-power-sources readme-picture
 

@@ -1,0 +1,182 @@
+# Tile's clock tree at one corner, from the routed database
+
+set ::record clock_record_tile
+source [file join [file dirname [info script]] clock_record_lib.tcl]
+record_settings
+set corner [setting CLOCK_CORNER]
+set database $build/mlse_tile/6_final.odb
+set parasitics $build/mlse_tile/6_final.spef
+need $database $parasitics $repository/constraints/mlse_tile_func.sdc
+file mkdir $out
+set which [corner_arrival $corner]
+
+read_kit_liberty $corner
+read_db $database
+read_sdc $repository/constraints/mlse_tile_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $parasitics
+set block [ord::get_db_block]
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    fail "[$inst getName] drives nothing"
+}
+
+# Tree from the clk port down
+# Levels count the buffers and gates above a cell, the root being level 1.
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL"} {
+    fail "no clk port"
+}
+set levels [dict create]
+set gates {}
+set register_pins {}
+set pending [list [list [$clock_port getNet] 0 ""]]
+while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net level gate
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {[[$iterm getMTerm] getName] ne "CLK"} continue
+            lappend gates [list $inst [expr {$level + 1}]]
+            dict lappend levels [expr {$level + 1}] $inst
+            lappend pending [list [output_net $inst] [expr {$level + 1}] [$inst getName]]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            dict lappend levels [expr {$level + 1}] $inst
+            lappend pending [list [output_net $inst] [expr {$level + 1}] $gate]
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend register_pins [list $iterm $level $gate]
+        } else {
+            fail "[$inst getName] ($master) on the clock tree is no buffer, gate or register"
+        }
+    }
+}
+if {[llength $register_pins] == 0} {
+    fail "clk reaches no register"
+}
+set root [lindex [dict get $levels 1] 0]
+
+# Port registers: the registers behind the data pins
+proc register_clocks {pins} {
+    set clocks {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        if {[get_property $pin is_register_clock]} {
+            lappend clocks [get_full_name $pin]
+            continue
+        }
+        set clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"]
+        if {[llength $clock] != 1} {
+            fail "no single clock pin beside [get_full_name $pin]"
+        }
+        lappend clocks [get_full_name $clock]
+    }
+    return $clocks
+}
+set port_registers [dict create]
+set data_ports 0
+foreach port [get_ports *] {
+    if {![regexp {^(smp|lvl|cfg|llr|adp)_} [get_full_name $port]]} continue
+    incr data_ports
+    if {[get_property $port direction] eq "input"} {
+        set clocks [register_clocks [get_fanout -from $port -endpoints_only -flat]]
+    } else {
+        set clocks [register_clocks [get_fanin -to $port -startpoints_only -flat]]
+    }
+    foreach clock $clocks {
+        dict set port_registers $clock 1
+    }
+}
+if {$data_ports == 0 || [dict size $port_registers] == 0} {
+    fail "no port registers behind $data_ports data ports"
+}
+
+# Tree table
+set channel [open $out/tile_tree.$corner.tsv w]
+table_line $channel {level buffers gates masters wire_um layers_um arrival_at_inputs_mean_ps}
+set total_lengths {}
+foreach level [lsort -integer [dict keys $levels]] {
+    set cells [dict get $levels $level]
+    set masters [dict create]
+    set lengths {}
+    set times {}
+    set gate_count 0
+    foreach inst $cells {
+        dict incr masters [[$inst getMaster] getName]
+        set lengths [add_lengths $lengths [wire_by_layer [output_net $inst]]]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        lappend times [arrival [sta_pin $input] $which]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            incr gate_count
+        }
+    }
+    set total_lengths [add_lengths $total_lengths $lengths]
+    set master_text [join [lmap {master count} $masters {format %s:%d [regsub {_ASAP7_75t_.*} $master {}] $count}] " "]
+    table_line $channel [list $level [expr {[llength $cells] - $gate_count}] $gate_count $master_text \
+        [format %.1f [total_length $lengths]] [layer_list $lengths] [format %.1f [mean $times]]]
+}
+set port_lengths [wire_by_layer [$clock_port getNet]]
+table_line $channel [list port_net - - - [format %.1f [total_length $port_lengths]] [layer_list $port_lengths] -]
+close $channel
+
+# Clock gates, grouped by where they stand
+set gated [dict create]
+foreach item $register_pins {
+    dict incr gated [lindex $item 2]
+}
+set groups [dict create]
+foreach entry $gates {
+    lassign $entry inst level
+    set place [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]}]
+    set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+    set driver_level [expr {[string match clkbuf_leaf_* [$driver getName]] ? "leaf" : "not leaf"}]
+    set key [list $place $level $driver_level]
+    dict lappend groups $key [list [expr {[dict exists $gated [$inst getName]] ? [dict get $gated [$inst getName]] : 0}] \
+        [arrival [sta_pin [$inst findITerm CLK]] $which]]
+}
+set channel [open $out/tile_gates.$corner.tsv w]
+table_line $channel {gates_at level driver gates registers_each arrival_at_CLK_mean_ps arrival_min_ps arrival_max_ps}
+dict for {key items} $groups {
+    lassign $key place level driver_level
+    set counts [lsort -unique -integer [lmap item $items {lindex $item 0}]]
+    table_line $channel [list $place $level $driver_level [llength $items] [join $counts ,] \
+        {*}[spread [lmap item $items {lindex $item 1}]]]
+}
+close $channel
+
+# Register arrivals
+set channel [open $out/tile_registers.$corner.tsv w]
+table_line $channel {registers count levels arrival_mean_ps arrival_min_ps arrival_max_ps}
+set port_times {}
+set inner_times {}
+set port_levels {}
+set inner_levels {}
+foreach item $register_pins {
+    lassign $item iterm level -
+    set pin [sta_pin $iterm]
+    set name [get_full_name $pin]
+    if {[dict exists $port_registers $name]} {
+        lappend port_times [arrival $pin $which]
+        lappend port_levels $level
+    } else {
+        lappend inner_times [arrival $pin $which]
+        lappend inner_levels $level
+    }
+}
+if {[llength $port_times] != [dict size $port_registers]} {
+    fail "[dict size $port_registers] port registers, [llength $port_times] of them under the tree"
+}
+foreach {what times depth} [list port $port_times $port_levels internal $inner_times $inner_levels] {
+    table_line $channel [list $what [llength $times] [join [lsort -unique -integer $depth] ,] {*}[spread $times]]
+}
+table_line $channel [list all [llength $register_pins] - {*}[spread [concat $port_times $inner_times]]]
+close $channel
+puts "PASS $::record $corner: root [$root getName], [dict size $levels] levels, [llength $gates] clock gates,\
+    [llength $register_pins] registers ([llength $port_times] at ports)"
