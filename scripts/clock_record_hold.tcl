@@ -85,7 +85,9 @@ proc path_class {starts ends} {
     return "inside the spine"
 }
 
+# Hold repair uses buffers and delay cells (HB*) under the same names
 set tally [dict create]
+set masters [dict create]
 set mixed 0
 foreach inst $holds {
     set name [$inst getName]
@@ -110,6 +112,9 @@ foreach inst $holds {
     if {$class eq "unreached"} {
         fail "$name reaches no endpoint"
     }
+    set master [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}]
+    dict incr masters [list $master $stage]
+    dict incr masters [list $master total]
     dict incr tally [list $class $stage]
     dict incr tally [list $class total]
     dict incr tally [list total $stage]
@@ -121,6 +126,14 @@ table_line $channel {class 4_cts 5_route 7_eco total}
 foreach class {"scan links" "top to tile" "tile to top" "inside the spine" APB ports total} {
     table_line $channel [list $class {*}[lmap stage {4_cts 5_route 7_eco total} {
         expr {[dict exists $tally [list $class $stage]] ? [dict get $tally [list $class $stage]] : 0}
+    }]]
+}
+close $channel
+set channel [open $out/hold_cells.tsv w]
+table_line $channel {cell 4_cts 5_route 7_eco total}
+foreach master [lsort -dictionary -unique [lmap key [dict keys $masters] {lindex $key 0}]] {
+    table_line $channel [list $master {*}[lmap stage {4_cts 5_route 7_eco total} {
+        expr {[dict exists $masters [list $master $stage]] ? [dict get $masters [list $master $stage]] : 0}
     }]]
 }
 close $channel

@@ -78,6 +78,24 @@ proc arrival {pin which} {
 }
 
 # Routed length of a net in um, by layer, from the database's wire
+# Clock pins of the registers at the given timing pins (ports skipped)
+proc register_clocks {pins} {
+    set clocks {}
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        if {[get_property $pin is_register_clock]} {
+            lappend clocks [get_full_name $pin]
+            continue
+        }
+        set clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"]
+        if {[llength $clock] != 1} {
+            fail "no single clock pin beside [get_full_name $pin]"
+        }
+        lappend clocks [get_full_name $clock]
+    }
+    return $clocks
+}
+
 proc wire_by_layer {net} {
     set wire [$net getWire]
     set lengths [dict create]

@@ -64,22 +64,6 @@ if {[llength $register_pins] == 0} {
 set root [lindex [dict get $levels 1] 0]
 
 # Port registers: the registers behind the data pins
-proc register_clocks {pins} {
-    set clocks {}
-    foreach pin $pins {
-        if {[get_property $pin is_port]} continue
-        if {[get_property $pin is_register_clock]} {
-            lappend clocks [get_full_name $pin]
-            continue
-        }
-        set clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"]
-        if {[llength $clock] != 1} {
-            fail "no single clock pin beside [get_full_name $pin]"
-        }
-        lappend clocks [get_full_name $clock]
-    }
-    return $clocks
-}
 set port_registers [dict create]
 set data_ports 0
 foreach port [get_ports *] {
@@ -99,17 +83,31 @@ if {$data_ports == 0 || [dict size $port_registers] == 0} {
 }
 
 # Tree table
+# A buffer's kind is its name up to the first number (clkbuf_leaf,
+# clkbuf_region, clkbuf for the builder's own), a gate's is ICG.
+proc cell_kind {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return ICG
+    }
+    if {![regexp {^(.*?)_[0-9]} [$inst getName] -> kind]} {
+        return [$inst getName]
+    }
+    return $kind
+}
+
 set channel [open $out/tile_tree.$corner.tsv w]
-table_line $channel {level buffers gates masters wire_um layers_um arrival_at_inputs_mean_ps}
+table_line $channel {level buffers gates kinds masters wire_um layers_um arrival_at_inputs_mean_ps}
 set total_lengths {}
 foreach level [lsort -integer [dict keys $levels]] {
     set cells [dict get $levels $level]
     set masters [dict create]
+    set kinds [dict create]
     set lengths {}
     set times {}
     set gate_count 0
     foreach inst $cells {
         dict incr masters [[$inst getMaster] getName]
+        dict incr kinds [cell_kind $inst]
         set lengths [add_lengths $lengths [wire_by_layer [output_net $inst]]]
         set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
         lappend times [arrival [sta_pin $input] $which]
@@ -119,11 +117,12 @@ foreach level [lsort -integer [dict keys $levels]] {
     }
     set total_lengths [add_lengths $total_lengths $lengths]
     set master_text [join [lmap {master count} $masters {format %s:%d [regsub {_ASAP7_75t_.*} $master {}] $count}] " "]
-    table_line $channel [list $level [expr {[llength $cells] - $gate_count}] $gate_count $master_text \
+    set kind_text [join [lmap {kind count} $kinds {format %s:%d $kind $count}] " "]
+    table_line $channel [list $level [expr {[llength $cells] - $gate_count}] $gate_count $kind_text $master_text \
         [format %.1f [total_length $lengths]] [layer_list $lengths] [format %.1f [mean $times]]]
 }
 set port_lengths [wire_by_layer [$clock_port getNet]]
-table_line $channel [list port_net - - - [format %.1f [total_length $port_lengths]] [layer_list $port_lengths] -]
+table_line $channel [list port_net - - - - [format %.1f [total_length $port_lengths]] [layer_list $port_lengths] -]
 close $channel
 
 # Clock gates, grouped by where they stand
@@ -136,33 +135,38 @@ foreach entry $gates {
     lassign $entry inst level
     set place [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]}]
     set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-    set driver_level [expr {[string match clkbuf_leaf_* [$driver getName]] ? "leaf" : "not leaf"}]
-    set key [list $place $level $driver_level]
+    set driver_kind [cell_kind $driver]
+    set key [list $place $level $driver_kind]
     dict lappend groups $key [list [expr {[dict exists $gated [$inst getName]] ? [dict get $gated [$inst getName]] : 0}] \
         [arrival [sta_pin [$inst findITerm CLK]] $which]]
 }
 set channel [open $out/tile_gates.$corner.tsv w]
 table_line $channel {gates_at level driver gates registers_each arrival_at_CLK_mean_ps arrival_min_ps arrival_max_ps}
 dict for {key items} $groups {
-    lassign $key place level driver_level
+    lassign $key place level driver_kind
     set counts [lsort -unique -integer [lmap item $items {lindex $item 0}]]
-    table_line $channel [list $place $level $driver_level [llength $items] [join $counts ,] \
+    table_line $channel [list $place $level $driver_kind [llength $items] [join $counts ,] \
         {*}[spread [lmap item $items {lindex $item 1}]]]
 }
 close $channel
 
 # Register arrivals
 set channel [open $out/tile_registers.$corner.tsv w]
-table_line $channel {registers count levels arrival_mean_ps arrival_min_ps arrival_max_ps}
+table_line $channel {registers count levels drivers arrival_mean_ps arrival_min_ps arrival_max_ps}
 set port_times {}
 set inner_times {}
 set port_levels {}
 set inner_levels {}
+set drivers [dict create port {} internal {}]
 foreach item $register_pins {
     lassign $item iterm level -
     set pin [sta_pin $iterm]
     set name [get_full_name $pin]
-    if {[dict exists $port_registers $name]} {
+    set what [expr {[dict exists $port_registers $name] ? "port" : "internal"}]
+    dict update drivers $what kinds {
+        dict incr kinds [cell_kind [[[$iterm getNet] getFirstOutput] getInst]]
+    }
+    if {$what eq "port"} {
         lappend port_times [arrival $pin $which]
         lappend port_levels $level
     } else {
@@ -174,9 +178,10 @@ if {[llength $port_times] != [dict size $port_registers]} {
     fail "[dict size $port_registers] port registers, [llength $port_times] of them under the tree"
 }
 foreach {what times depth} [list port $port_times $port_levels internal $inner_times $inner_levels] {
-    table_line $channel [list $what [llength $times] [join [lsort -unique -integer $depth] ,] {*}[spread $times]]
+    set driver_text [join [lmap {kind count} [dict get $drivers $what] {format %s:%d $kind $count}] " "]
+    table_line $channel [list $what [llength $times] [join [lsort -unique -integer $depth] ,] $driver_text {*}[spread $times]]
 }
-table_line $channel [list all [llength $register_pins] - {*}[spread [concat $port_times $inner_times]]]
+table_line $channel [list all [llength $register_pins] - - {*}[spread [concat $port_times $inner_times]]]
 close $channel
 puts "PASS $::record $corner: root [$root getName], [dict size $levels] levels, [llength $gates] clock gates,\
     [llength $register_pins] registers ([llength $port_times] at ports)"

@@ -69,7 +69,7 @@ proc branch_name {cells} {
         set name [$inst getName]
         if {[regexp {^clock_(u_tile_[0-9]+)_} $name -> tile]} {
             lappend names $tile
-        } elseif {[regexp {^clock_(output|vertical|corner|horizontal|adaptation|spine)_[0-9]+$} $name -> group]} {
+        } elseif {[regexp {^clock_(output|vertical|corner|horizontal|adaptation|spine)_([0-9]+|tap)$} $name -> group]} {
             lappend names $group
         }
     }
@@ -115,8 +115,8 @@ proc trunk_branch {head_net} {
     list $trunk $tree $sinks
 }
 
-foreach iterm [input_loads [output_net $hub]] {
-    set head [$iterm getInst]
+proc add_branch {head} {
+    global branches
     lassign [trunk_branch [output_net $head]] trunk tree sinks
     set trunk [linsert $trunk 0 $head]
     set name [branch_name $trunk]
@@ -125,6 +125,58 @@ foreach iterm [input_loads [output_net $hub]] {
     }
     dict set branches $name [dict create cells $trunk nets [lmap inst $trunk {output_net $inst}] \
         end [lmap sink $sinks {sta_pin $sink}] below $tree]
+}
+
+# Spine trunk
+# Where the groups share a trunk (clock_trunk_*), its deepest numbered
+# repeater is the trunk's root. The trunk runs from the hub's load down to
+# it, and each load of the root heads a group's branch.
+proc trunk_root {head} {
+    lassign [walk [output_net $head] ""] cells -
+    set root ""
+    set depth 0
+    foreach inst [linsert $cells 0 $head] {
+        if {![regexp {^clock_trunk_([0-9]+)$} [$inst getName] -> number]} continue
+        if {$number > $depth} {
+            set root $inst
+            set depth $number
+        }
+    }
+    return $root
+}
+
+foreach iterm [input_loads [output_net $hub]] {
+    set head [$iterm getInst]
+    set root [trunk_root $head]
+    if {$root eq ""} {
+        add_branch $head
+        continue
+    }
+    if {[dict exists $branches "spine trunk"]} {
+        fail "a second spine trunk at [$head getName]"
+    }
+    set trunk [list $root]
+    set inst $root
+    while {$inst ne $head} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            fail "[$inst getName] has no driver on the spine trunk"
+        }
+        set inst [$driver getInst]
+        if {[llength [input_loads [output_net $inst]]] != 1} {
+            fail "[$inst getName] on the spine trunk drives more than the trunk"
+        }
+        set trunk [linsert $trunk 0 $inst]
+    }
+    set group_heads [input_loads [output_net $root]]
+    dict set branches "spine trunk" [dict create cells $trunk nets [lmap inst $trunk {output_net $inst}] \
+        end [lmap load $group_heads {sta_pin $load}] below {}]
+    foreach load $group_heads {
+        if {![string match clock_* [[$load getInst] getName]]} {
+            fail "the spine trunk's root drives [[$load getInst] getName], no clock_* branch"
+        }
+        add_branch [$load getInst]
+    }
 }
 lassign [trunk_branch [$apb_port getNet]] trunk tree sinks
 if {[llength $trunk] == 0 || [llength [lmap inst $trunk {expr {[string match clock_apb_feed_* [$inst getName]] ? $inst : [continue]}}]] != [llength $trunk]} {
@@ -149,6 +201,9 @@ if {[llength $tiles] != 16} {
 
 # Trunk table
 set order [list feed hub {*}[lsort -dictionary $tiles] vertical corner horizontal adaptation spine output apb_pclk]
+if {[dict exists $branches "spine trunk"]} {
+    set order [linsert $order [expr {[llength $tiles] + 2}] "spine trunk"]
+}
 foreach name [dict keys $branches] {
     if {$name ni $order} {
         fail "branch $name is not in the table's order"
@@ -192,6 +247,50 @@ foreach name $order {
 table_line $channel [list total [dict get $totals repeaters] [dict get $totals pads] [format %.1f [dict get $totals wire]]]
 close $channel
 
+# Tile pins and port registers
+# The port registers are those on paths from the smp_* and to the llr_*
+# ports, listed by the stage they belong to.
+set port_registers [dict create]
+foreach port [get_ports {smp_* llr_*}] {
+    if {[get_property $port direction] eq "input"} {
+        set clocks [register_clocks [get_fanout -from $port -endpoints_only -flat]]
+    } else {
+        set clocks [register_clocks [get_fanin -to $port -startpoints_only -flat]]
+    }
+    foreach clock $clocks {
+        set stage [expr {[string match u_dist.u_input.* $clock] ? "u_dist.u_input" :
+            [string match u_coll.u_output.* $clock] ? "u_coll.u_output" : "other"}]
+        dict set port_registers $stage $clock 1
+    }
+}
+foreach stage {u_dist.u_input u_coll.u_output} {
+    if {![dict exists $port_registers $stage]} {
+        fail "no port registers in $stage"
+    }
+}
+proc clock_times {names} {
+    global which
+    lmap name $names {
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+            fail "no timing pin $name"
+        }
+        arrival $pin $which
+    }
+}
+set channel [open $out/ports.$corner.tsv w]
+table_line $channel {clock_pins count arrival_mean_ps arrival_min_ps arrival_max_ps}
+set tile_pins [concat {*}[lmap tile [lsort -dictionary $tiles] {dict get $branches $tile end}]]
+table_line $channel [list "tile clk pins" [llength $tile_pins] {*}[spread [lmap pin $tile_pins {arrival $pin $which}]]]
+set all_ports {}
+foreach stage [lsort [dict keys $port_registers]] {
+    set names [dict keys [dict get $port_registers $stage]]
+    lappend all_ports {*}$names
+    table_line $channel [list "port registers $stage" [llength $names] {*}[spread [clock_times $names]]]
+}
+table_line $channel [list "port registers" [llength $all_ports] {*}[spread [clock_times $all_ports]]]
+close $channel
+
 # Builder's trees below the taps
 set channel [open $out/taps.$corner.tsv w]
 table_line $channel {branch buffers levels wire_um layers_um registers arrival_mean_ps arrival_min_ps arrival_max_ps}
@@ -222,4 +321,5 @@ set clkbuf_cells [llength [lmap inst [$block getInsts] {expr {[string match clkb
 if {$tree_cells != $clkbuf_cells} {
     fail "$tree_cells clkbuf_* cells below the taps, $clkbuf_cells in the database"
 }
-puts "PASS $::record $corner: $counted clock_* cells in [dict size $branches] branches, $tree_cells clkbuf_* below the taps"
+puts "PASS $::record $corner: $counted clock_* cells in [dict size $branches] branches, $tree_cells clkbuf_* below the taps,\
+    [llength $all_ports] port registers"
