@@ -63,21 +63,25 @@ proc trunk_points {start end step} {
 
 # Feed and hub
 # The clk pin stands in the channel that leads to the foot of the vertical
-# arm. The feed's repeaters stand evenly between the pin and the hub, at most
-# 60 um apart, so their count follows the die.
+# arm, where the hub sits at the tiles' centroid and drives every branch's
+# first repeater. The feed's repeaters stand evenly between the pin and the
+# hub, at most feed_step apart. The last of them as the hub, 90 um from the
+# branches, made the tile pins 22 ps later. The trunk's repeaters, from the
+# feed to the tile pins and the groups' taps, are SLVT: about a hundred
+# cells, which took 43 ps off the tile pins at the tree stage.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set trunk_step 60.0
+set feed_step 95.0
 set clock_y [expr {[lindex [[[$block findBTerm clk] getBBox] yCenter]] / double($units)}]
 set hub_x [expr {[[lindex [[$block findRegion vertical_arm] getBoundaries] 0] xMin] / double($units) + 5.0}]
-set feed_x [lrange [trunk_points 6.0 $hub_x $trunk_step] 0 end-1]
+set feed_x [lrange [trunk_points 6.0 $hub_x $feed_step] 0 end-1]
 set net $clock_net
 set index 0
 foreach x $feed_x {
-    set net [clock_buffer clock_feed_$index BUFx12f_ASAP7_75t_L $x $clock_y $net]
+    set net [clock_buffer clock_feed_$index BUFx12f_ASAP7_75t_SL $x $clock_y $net]
     incr index
 }
-set hub [clock_buffer clock_hub BUFx16f_ASAP7_75t_L $hub_x $clock_y $net]
+set hub [clock_buffer clock_hub BUFx24_ASAP7_75t_SL $hub_x $clock_y $net]
 puts [format "clock: feed of %d repeaters at x {%s}, hub at (%.1f, %.1f)" [llength $feed_x] \
     [join [lmap x $feed_x {format %.1f $x}]] $hub_x $clock_y]
 
@@ -97,83 +101,186 @@ foreach iterm $apb_loads {
     $iterm connect $apb_net
 }
 
-# Tile chains
-# Each chain runs from the hub along the channel row to the channel beside
-# the tile's clock pin, then along that channel to the pin. Every chain has
-# the same number of repeaters, spread evenly over its length, so that the
-# near tiles are not clocked a whole chain ahead of the far ones.
-set chain_step 50.0
-set chains {}
-set longest 0
+# Branches of equal wire
+# Every branch leaves the hub through a repeater beside it and ends, after
+# branch_stages wires of one length, at a tile's clock pin or at a group's
+# tap. The length is the hub's Manhattan distance to the farthest tile pin
+# divided by the stage count, so the far tiles' repeaters stand on their
+# shortest way and the near tiles' stand off it, on a detour of the same
+# length. Repeaters may stand only in the channels and the spine, while the
+# wires may cross the tiles on M6 and M7.
+set branch_stages 3
+set tile_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set die_box [$block getDieArea]
+set notch_box [lindex [[$block findRegion input] getBoundaries] 0]
+set notch_x [expr {[$notch_box xMin] / double($units)}]
+set notch_y [expr {[$notch_box yMax] / double($units)}]
+proc repeater_site {x y} {
+    global tile_boxes die_box notch_x notch_y units pin_margin
+    set margin [expr {$pin_margin + 2.0}]
+    if {$x < $margin || $y < $margin || $x > [$die_box xMax] / double($units) - $margin
+            || $y > [$die_box yMax] / double($units) - $margin} {
+        return 0
+    }
+    if {$x > $notch_x - 2.0 && $y > $notch_y - 2.0} {
+        return 0
+    }
+    foreach box $tile_boxes {
+        if {$x > [$box xMin] / double($units) - 1.5 && $x < [$box xMax] / double($units) + 1.5
+                && $y > [$box yMin] / double($units) - 1.5 && $y < [$box yMax] / double($units) + 1.5} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Sites at Manhattan distance radius from a point, 1 um apart
+proc diamond_sites {x y radius} {
+    set sites {}
+    for {set step 0} {$step < 4 * $radius} {incr step} {
+        set along [expr {fmod($step, $radius)}]
+        switch [expr {int($step / $radius)}] {
+            0 {set point [list [expr {$x + $radius - $along}] [expr {$y + $along}]]}
+            1 {set point [list [expr {$x - $along}] [expr {$y + $radius - $along}]]}
+            2 {set point [list [expr {$x - $radius + $along}] [expr {$y - $along}]]}
+            3 {set point [list [expr {$x + $along}] [expr {$y - $radius + $along}]]}
+        }
+        if {[repeater_site {*}$point]} {
+            lappend sites $point
+        }
+    }
+    return $sites
+}
+
+proc manhattan {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The two inner repeaters of a branch from the hub to end: each wire
+# branch_step long, clear of the repeaters already placed where it can be
+set placed_repeaters {}
+proc branch_sites {hub end} {
+    global branch_step placed_repeaters
+    set best {}
+    set best_cost 1e9
+    foreach second [diamond_sites {*}$hub $branch_step] {
+        foreach third [diamond_sites {*}$end $branch_step] {
+            set error [expr {abs([manhattan $second $third] - $branch_step)}]
+            set crowding 0
+            foreach other $placed_repeaters {
+                if {[manhattan $other $second] < 4.0} {incr crowding}
+                if {[manhattan $other $third] < 4.0} {incr crowding}
+            }
+            set cost [expr {$error + 2.0 * $crowding}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [list $second $third]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no repeater sites for a branch from {$hub} to {$end}"
+    }
+    puts [format "clock: branch to (%.1f, %.1f) through (%.1f, %.1f) and (%.1f, %.1f), %.1f um from one length" \
+        {*}$end {*}[lindex $best 0] {*}[lindex $best 1] [expr {abs([manhattan {*}$best] - $branch_step)}]]
+    lappend placed_repeaters {*}$best
+    return $best
+}
+
+proc equal_branch {name hub_point end master} {
+    global hub
+    set net [clock_buffer ${name}_1 $master {*}$hub_point $hub]
+    set stage 1
+    foreach site [branch_sites $hub_point $end] {
+        set net [clock_buffer ${name}_[incr stage] $master {*}$site $net]
+    }
+    return $net
+}
+
+# Tile branches
+# The last repeater stands at the pin, so that the tile's root sees a sharp
+# edge. Driving the pin over a whole wire left 119 ps of slew there.
+set tile_ends {}
 foreach iterm $tile_pins {
     set inst [$iterm getInst]
     set box [$inst getBBox]
     lassign [$iterm getAvgXY] -> pin_x pin_y
-    set east [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])}]
-    set pin_x [expr {$pin_x / double($units)}]
-    set pin_y [expr {$pin_y / double($units)}]
-    set side [expr {$east ? 1.0 : -1.0}]
-    set rib_x [expr {$pin_x + $side * $channel / 2}]
-    set points [list [list $hub_x $clock_y] [list $rib_x $clock_y] [list $rib_x $pin_y] \
-        [list [expr {$pin_x + $side * 1.2}] $pin_y]]
-    set longest [expr {max($longest, [path_length $points])}]
-    lappend chains [list $iterm $points]
+    set side [expr {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin]) ? 1.2 : -1.2}]
+    dict set tile_ends $iterm [list [expr {$pin_x / double($units) + $side}] [expr {$pin_y / double($units)}]]
 }
-set chain_stages [expr {int(ceil($longest / $chain_step))}]
-foreach entry $chains {
-    lassign $entry iterm points
+set hub_point [list [expr {$hub_x + 1.0}] $clock_y]
+set farthest [tcl::mathfunc::max {*}[lmap end [dict values $tile_ends] {manhattan $hub_point $end}]]
+set branch_step [expr {$farthest / $branch_stages}]
+puts [format "clock: farthest tile pin %.1f um from the hub, %d wires of %.1f um a branch" $farthest $branch_stages \
+    $branch_step]
+dict for {iterm end} $tile_ends {
     set tile [[$iterm getInst] getName]
-    set length [path_length $points]
-    set net $hub
-    for {set stage 1} {$stage <= $chain_stages} {incr stage} {
-        lassign [path_point $points [expr {$length * $stage / $chain_stages}]] x y
-        set net [clock_buffer clock_${tile}_$stage BUFx6f_ASAP7_75t_L $x $y $net]
+    set net [equal_branch clock_$tile $hub_point $end BUFx12f_ASAP7_75t_SL]
+    $iterm connect [clock_buffer clock_${tile}_4 BUFx12f_ASAP7_75t_SL {*}$end $net]
+}
+
+# Spine trunk
+# The top's registers talk mostly among themselves (adaptation to root,
+# input to root, root to the regional stages), so every group shares one
+# trunk from the hub: a repeater beside it, the pads that bring the groups
+# to the tiles' port registers, and the trunk's root, which drives each
+# group's branch. Apart from the hub, each group had a branch of its own,
+# and the worst setup paths, from the adaptation group to the root stage,
+# lost 43 ps to OCV on the uncommon clock.
+set trunk_net [clock_buffer clock_trunk_1 BUFx12f_ASAP7_75t_SL {*}$hub_point $hub]
+set trunk_root [clock_buffer clock_trunk_2 BUFx24_ASAP7_75t_SL {*}$hub_point $trunk_net]
+
+# Group branches
+# The LLR output registers and each of the spine's stage groups hang on a
+# tap at the middle of their registers. Each tap is reached from the
+# trunk's root by two wires of one length, half the distance to the
+# farthest tap, with a repeater between them.
+proc middle_site {start end step} {
+    global placed_repeaters
+    set best {}
+    set best_cost 1e9
+    foreach site [diamond_sites {*}$start $step] {
+        set error [expr {abs([manhattan $site $end] - $step)}]
+        set crowding 0
+        foreach other $placed_repeaters {
+            if {[manhattan $other $site] < 4.0} {incr crowding}
+        }
+        set cost [expr {$error + 2.0 * $crowding}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $site
+        }
     }
-    $iterm connect $net
-}
-puts [format "clock: %d tile chains of %d repeaters, longest %.0f um" [llength $chains] $chain_stages $longest]
-
-# Output stage
-# The LLR output registers hang on their own branch down the channel below
-# the hub, with its last repeater 10 um above the output stage's middle. It
-# is padded later to the input stage's arrival, because the port budgets
-# count from the mean arrival at both stages.
-set output_box [lindex [[$block findRegion output] getBoundaries] 0]
-set output_y [expr {([$output_box yMin] + [$output_box yMax]) / 2.0 / $units}]
-set net $hub
-foreach y [lrange [trunk_points $clock_y [expr {$output_y + 10.0}] $trunk_step] 1 end] {
-    set net [clock_buffer clock_output_[incr index] BUFx12f_ASAP7_75t_L $hub_x $y $net]
-}
-set output_tap $net
-foreach iterm $output_pins {
-    $iterm connect $output_tap
+    if {$best eq ""} {
+        error "clock: no repeater site between {$start} and {$end}"
+    }
+    lappend placed_repeaters $best
+    return $best
 }
 
-# Spine taps
-# Each stage group gets a tap of its own at the middle of its registers,
-# fed from the hub by repeaters about 50 um apart, so that each can be
-# padded to the tiles' port registers. As one tree over the whole spine, the
-# arms' registers ended 30 ps apart after routing (run 11).
 set group_pins [dict create]
 foreach iterm $spine_pins {
     dict lappend group_pins [clock_group [[$iterm getInst] getName]] $iterm
 }
+dict set group_pins output $output_pins
+set group_taps [dict map {group iterms} $group_pins {pins_centre $iterms}]
+set group_step [expr {[tcl::mathfunc::max {*}[lmap tap [dict values $group_taps] {manhattan $hub_point $tap}]] / 2}]
 set taps {}
 dict for {group iterms} $group_pins {
-    lassign [pins_centre $iterms] x y
-    set points [list [list $hub_x $clock_y] [list $x $clock_y] [list $x $y]]
-    set length [path_length $points]
-    set stages [expr {max(1, int(ceil($length / $chain_step)))}]
-    set net $hub
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        lassign [path_point $points [expr {$length * $stage / $stages}]] point_x point_y
-        set net [clock_buffer clock_${group}_$stage BUFx12f_ASAP7_75t_L $point_x $point_y $net]
-    }
+    set tap [dict get $group_taps $group]
+    set net [clock_buffer clock_${group}_1 BUFx12f_ASAP7_75t_SL {*}$hub_point $trunk_root]
+    set net [clock_buffer clock_${group}_2 BUFx12f_ASAP7_75t_SL {*}[middle_site $hub_point $tap $group_step] $net]
+    set net [clock_buffer clock_${group}_tap BUFx12f_ASAP7_75t_SL {*}$tap $net]
     foreach iterm $iterms {
         $iterm connect $net
     }
-    lappend taps [$net getName]
-    puts [format "clock: group %s, %d registers, tap at (%.1f, %.1f) after %d repeaters" $group [llength $iterms] $x $y $stages]
+    if {$group eq "output"} {
+        set output_tap $net
+    } else {
+        lappend taps [$net getName]
+    }
+    puts [format "clock: group %s, %d registers, tap at (%.1f, %.1f), two wires of %.1f um" $group [llength $iterms] \
+        {*}$tap $group_step]
 }
 join_regions
 detailed_placement
@@ -235,10 +342,10 @@ read_constraints 1
 apply_slew_limit
 estimate_parasitics -placement
 
-# Tile chains balanced
-# Each chain is padded to the latest unpadded one, with the pad's delay
-# measured after the first round. The buffer at each tile pin then takes the
-# size that brings its pin nearest, for the last few ps.
+# Tile branches balanced
+# What the branches' equal wires leave is padded to the latest unpadded
+# branch, with the pad's delay measured after the first round. The repeater
+# at each tile pin then takes the size that brings its pin nearest.
 set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
 set pad_delay 20.0
 set reference ""
@@ -268,7 +375,7 @@ for {set round 0} {$round < 6} {incr round} {
     set changed 0
     foreach tile $tiles {
         dict set added $tile 0
-        set head [lindex [branch_chain [branch_tail $tile/clk]] 0]
+        set head [branch_tail $tile/clk]
         set early [expr {$target - [dict get $arrivals $tile]}]
         if {$early > $pad_delay / 2} {
             set count [expr {max(1, int(round($early / $pad_delay)))}]
@@ -297,9 +404,11 @@ puts [format "clock: 4_cts tile pins at %.1f to %.1f ps after sizing, %d pads in
 
 # Spine groups and output stage balanced
 # The tiles' port registers see their clock one tile insertion after the
-# tile's pin. Each spine group is padded to them, and the output stage to
-# the input stage, with the pads ahead of the branch's first repeater. A
-# branch stops within 10 ps (half a pad) of its target.
+# tile's pin, and the spine's groups must see theirs then too. The shared
+# pads, ahead of the trunk's root, bring the groups' mean there, and each
+# group's own pads, ahead of its tap, the rest; the output stage is padded
+# to the input stage. A branch stops within 10 ps (half a pad) of its
+# target.
 proc pad_branch {head pins target prefix} {
     for {set pad 0} {$pad < 40} {incr pad} {
         set at [mean_latency $pins]
@@ -315,19 +424,19 @@ set register_clock_pins [lmap pin [all_registers -clock clk -clock_pins] {
 set tile_clock_pins [lmap pin [get_pins u_tile_*/clk] {get_full_name $pin}]
 set target [expr {[mean_latency $tile_clock_pins] + $tile_clock_insertion}]
 set group_clock_pins [dict create]
+set spine_clock_pins {}
 foreach pin $register_clock_pins {
     if {[string match u_coll.u_output.* $pin]} continue
     dict lappend group_clock_pins [clock_group $pin] $pin
+    lappend spine_clock_pins $pin
 }
+pad_branch [$block findInst clock_trunk_2] $spine_clock_pins [expr {$target - 10.0}] clock_trunk
 dict for {group pins} $group_clock_pins {
-    pad_branch [$block findInst clock_${group}_1] $pins $target clock_$group
+    pad_branch [$block findInst clock_${group}_tap] $pins $target clock_$group
 }
-set output_head [lindex [lsort -dictionary [lmap inst [$block getInsts] {
-    expr {[regexp {^clock_output_[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]}
-}]] 0]
 set output_clock_pins [lmap pin $register_clock_pins {expr {[string match u_coll.u_output.* $pin] ? $pin : [continue]}}]
 set input_clock_pins [lmap pin $register_clock_pins {expr {[string match u_dist.u_input.* $pin] ? $pin : [continue]}}]
-pad_branch [$block findInst $output_head] $output_clock_pins [mean_latency $input_clock_pins] clock_output
+pad_branch [$block findInst clock_output_tap] $output_clock_pins [mean_latency $input_clock_pins] clock_output
 join_regions
 detailed_placement
 set_dont_touch [get_cells clock_*]
@@ -342,7 +451,7 @@ report_clock_skew -digits 1
 # turned 5,800 cells SLVT and left 32% of the top's cells SLVT, against a
 # limit of 25%, and a power recovery afterwards gave none of them back.
 repair_timing -setup -setup_margin 10 -skip_vt_swap
-repair_timing -hold -hold_margin 6
+repair_hold 6
 join_regions
 detailed_placement
 check_placement

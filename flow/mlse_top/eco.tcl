@@ -140,103 +140,17 @@ proc end_round {label named} {
 }
 
 # Clock balance on extracted wires
-# The tree stage balances on estimated wires, and after routing the tiles'
-# clock pins spread over 83 ps (run 13). Here every branch aims at one
-# arrival at the tiles' pins (plus a tile insertion for the top's registers)
-# and is padded until it lies from 0.3 of a pad early to 0.7 late, then
-# sized. Pads come and go at the far end of a branch, because pads taken out
-# at the hub's end moved other branches by up to 15 ps when the hub's net was
-# routed again. A branch that got a pad here loses one only once its step
-# has been measured, since a branch whose pad was worth more than the window
-# swung between two counts on the guessed step. With sign-off's extraction
-# two pads on u_tile_0's branch were worth 37 ps each where 24 were guessed,
-# and the branch stayed 22 ps late while it could not lose them (run 19).
 remove_fillers
-set pad_delay 19.0
-set tile_pad_delay 24.0
-proc balance_routed_clock {label action} {
-    set branches [dict create]
-    foreach pin [get_pins u_tile_*/clk] {
-        dict set branches [get_full_name $pin] [list [get_full_name $pin]]
-    }
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set name [get_full_name $pin]
-        if {[string match u_tile_* $name]} continue
-        set group [expr {[string match u_coll.u_output.* $name] ? "output" : [clock_group $name]}]
-        dict lappend branches $group $name
-    }
-
-    set limit -1e9
-    set plan {}
-    dict for {branch pins} $branches {
-        set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion}]
-        set tail [branch_tail [lindex $pins 0]]
-        set pads [lmap inst [branch_chain $tail] {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]
-        set at [mean_latency $pins]
-        set limit [expr {max($limit, $at - $offset - [llength $pads] * $::pad_delay)}]
-        lappend plan [list $branch $pins $offset $tail $pads $at]
-    }
-    set spread {}
-    set changed 0
-    foreach entry $plan {
-        lassign $entry branch pins offset tail pads at
-        set early [expr {$limit + $offset - $at}]
-        set step [expr {[string match u_tile_* $branch] ? $::tile_pad_delay : $::pad_delay}]
-        if {[dict exists $::last_pads $branch] && [dict get $::last_pads $branch] != [llength $pads]} {
-            set measured [expr {($at - [dict get $::last_at $branch]) / ([llength $pads] - [dict get $::last_pads $branch])}]
-            dict set ::branch_step $branch [expr {min(60.0, max(10.0, $measured))}]
-        }
-        if {[dict exists $::branch_step $branch]} {
-            set step [dict get $::branch_step $branch]
-        }
-        dict set ::last_at $branch $at
-        dict set ::last_pads $branch [llength $pads]
-        lappend spread [expr {$at - $offset}]
-        puts [format "eco: %s %-22s %7.1f ps, %d pads, %+.1f ps to the aim" $label $branch [expr {$at - $offset}] \
-            [llength $pads] $early]
-        if {$action eq "size"} {
-            foreach inst [lreverse [concat $pads [list $tail]]] {
-                if {abs([mean_latency $pins] - $limit - $offset) < 1.5} break
-                size_for_arrival $inst $pins [expr {$limit + $offset}]
-            }
-        } elseif {$action ne "pad"} {
-            continue
-        } elseif {$early > 0.3 * $step} {
-            incr changed
-            for {set pad 0} {$pad < max(1, int(round($early / $step)))} {incr pad} {
-                set tail [insert_pad_after $tail clock_${label}_pad_[incr ::pad_count]]
-            }
-        } elseif {$early < -0.7 * $step && ([dict exists $::branch_step $branch]
-                || [lsearch -glob [lmap pad $pads {$pad getName}] clock_pads_*] < 0)} {
-            incr changed
-            foreach pad [lrange [lreverse $pads] 0 [expr {max(1, int(round(-$early / $step))) - 1}]] {
-                remove_pad $pad
-            }
-        }
-    }
-    puts [format "eco: %s, branches at %.1f to %.1f ps (less the tile insertion at the top's registers), aim %.1f ps" \
-        $label [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $limit]
-    return $changed
-}
-
-set pad_count 0
-set last_at [dict create]
-set last_pads [dict create]
-set branch_step [dict create]
 set named $reroute
-for {set round 1} {$round <= 8} {incr round} {
+set aim {}
+for {set round 1} {$round <= 3} {incr round} {
     start_round
-    set changed [balance_routed_clock pads_$round pad]
-    end_round pads_$round $named
+    set aim [balance_clock balance_$round size $aim]
+    end_round balance_$round $named
     set named {}
-    if {$changed == 0} break
+    balance_clock balance_${round}_routed report $aim
+    if {$::clock_spread < 4.0} break
 }
-for {set round 1} {$round <= 2} {incr round} {
-    start_round
-    balance_routed_clock sizes_$round size
-    end_round sizes_$round {}
-}
-balance_routed_clock balanced report
 
 # Slew and timing repair
 # Hold is repaired at FF with 12 ps in hand. With 6 ps, flat timing on
@@ -244,6 +158,10 @@ balance_routed_clock balanced report
 # spine's groups, whose taps lie 40 ps apart at FF once they are balanced
 # at SS (run 16).
 set eco_hold_margin 12
+
+# The top's setup at SS must not fall below release 1.1's +38.9 ps. With 10
+# ps in hand the repair left four paths from the adaptation group at +21 ps.
+set eco_setup_margin 45
 
 # Port budgets again
 # The balance moved the port registers' clock, so the register that the
@@ -315,17 +233,19 @@ foreach pin $slow {
     $load setDoNotTouch $held
     puts [format "eco: repeater halfway to %s (%.1f ps)" [get_full_name $pin] [get_property $pin slew_max]]
 }
-repair_timing -setup -setup_margin 10 -skip_vt_swap
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_vt_swap
+repair_hold $eco_hold_margin
 end_round repair {}
 
 # Repair on extracted wires
 # After the first repair kernel[8] still missed by 11 ps on a carry chain of
 # nine full adders whose last gate drives a long wire. That repair had
 # estimated the wire at -2 ps and stopped there.
-repair_extracted_timing -skip_design -setup_margin 5 -hold_margin $eco_hold_margin -repair_args {-skip_vt_swap} \
+unset_dont_use $hold_cells
+repair_extracted_timing -skip_design -setup_margin [expr {$eco_setup_margin - 5}] -hold_margin $eco_hold_margin -repair_args {-skip_vt_swap} \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-droute_end_iter 64 -droute_time_limit 600}
+set_dont_use $hold_cells
 puts "eco: wiring faults after the repair [wiring_faults]"
 
 # Fill

@@ -6,6 +6,10 @@ open_top_stage 4_cts 1
 reserve_routing_capacity
 global_route -congestion_report_file $::env(FLOW_OUT)/reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
+set aim [balance_clock 5_global_route_pads pad]
+estimate_parasitics -global_routing
+balance_clock 5_global_route size $aim
+estimate_parasitics -global_routing
 report_stage 5_global_route
 report_tile_pins 5_global_route
 report_clock_pins 5_global_route
@@ -16,7 +20,7 @@ report_clock_pins 5_global_route
 # corner, and with -max_wire_length 1000 it still took 49,751, after which
 # setup missed by 291 ps.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
+repair_hold 6
 join_regions
 detailed_placement
 check_placement
@@ -31,8 +35,10 @@ wiring_faults
 # Repair on extracted wires
 # Hold missed by 7 ps after extraction where the global routes' values had
 # met it with 6 ps in hand.
+unset_dont_use $hold_cells
 repair_extracted_timing -skip_design -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-droute_end_iter 64}
+set_dont_use $hold_cells
 
 save_stage 5_route
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

@@ -29,9 +29,10 @@ set m7_strap_offset 2.0
 
 # Clock
 # A tile's port registers see their clock this long after its clk pin, late
-# at SS. Flat timing of the routed tile inside the top reads 180 to 194 ps,
-# mean 187.1, over its 434 port registers, where the tile alone reads 212.8.
-set tile_clock_insertion 187.0
+# at SS. Flat timing of the routed tile inside the top reads 114.3 to
+# 132.9 ps, mean 123.7, over its 410 port registers (scripts/tile_insertion.tcl,
+# which the own checks hold within 5 ps of this).
+set tile_clock_insertion 123.7
 
 # Spine stages that meet the tiles' pins, each group on a clock tap of its
 # own. The other registers of clk form the group spine, apart from the
@@ -56,7 +57,22 @@ proc clock_group {name} {
 
 # Routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+# Trunk nets of the clock, which reach no register, keep to M6 and M7. On
+# M4 to M7 the router led some branches 25 to 40 um round the spine's crowd.
+set clock_layers M6-M7
+
+# Hold cells
+# Hold repair alone may use the kit's delay cells, which the platform keeps
+# out, as in the tile. Most of the top's hold is at the sample input
+# registers, whose setup has two thirds of the period, and one delay cell
+# there does the work of four buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::hold_cells
+}
 
 # Repair
 # The tiles' pins are held to the 150 ps that their port budgets assume by a
@@ -226,9 +242,10 @@ proc reserve_routing_capacity {} {
     }
 }
 
-# Clock balance
-# The tree stage puts BUFx2 pads (about 20 ps at SS) in series ahead of a
-# branch's first buffer, and the ECO stage puts BUFx3 pads after its last.
+# Clock pads
+# Pads are BUFx2 cells (about 20 ps at SS) in series just ahead of a
+# branch's last repeater, where each drives only the next cell's input and is
+# worth the same on every branch.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -291,27 +308,6 @@ proc remove_pad {pad} {
     odb::dbNet_destroy $output
 }
 
-# A pad after tail, beside the loads that tail drove. It is a BUFx3, so
-# that sizing can later make it faster or slower.
-proc insert_pad_after {tail name} {
-    set block [ord::get_db_block]
-    set net [[$tail findITerm Y] getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    lassign [pins_centre $loads] x y
-    set output [clock_buffer $name BUFx3_ASAP7_75t_L $x $y $net]
-    foreach iterm $loads {
-        set inst [$iterm getInst]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $output
-        $inst setDoNotTouch $held
-    }
-    set pad [$block findInst $name]
-    $pad setDoNotTouch 1
-    return $pad
-}
-
 # Last cell of the hand-placed trunk ahead of a clock pin, and the trunk
 # from the hub to it
 proc branch_tail {pin} {
@@ -336,13 +332,18 @@ proc branch_chain {tail} {
     return $chain
 }
 
-# The size of inst that brings the mean arrival at pins nearest target
-proc size_for_arrival {inst pins target} {
+# The size of inst that brings the mean arrival at pins nearest target; a
+# repeater that drives a long wire keeps to the strong sizes
+proc size_for_arrival {inst pins target {long 0}} {
+    regexp {_ASAP7_75t_\w+$} [[$inst getMaster] getName] flavour
     if {[string match *_pad_* [$inst getName]]} {
-        set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+        set sizes {BUFx2 BUFx3 BUFx4f}
+    } elseif {$long} {
+        set sizes {BUFx8 BUFx10 BUFx12f BUFx16f}
     } else {
-        set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+        set sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
     }
+    set sizes [lmap size $sizes {string cat $size $flavour}]
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set best [[$inst getMaster] getName]
@@ -365,4 +366,71 @@ proc mean_latency {pins} {
         set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
     }
     expr {$total / [llength $pins]}
+}
+
+# Clock balance
+# The branches have equal wires as placed, but the router lengthens some
+# of them round the spine's crowd, and the tile pins spread over about
+# 30 ps once routed. After global routing, a branch more than 0.7 of a pad
+# early gets pads ahead of its first repeater, beside the hub, where the
+# rows still have room. Ahead of the last one, at a tile pin, the channel was
+# full of the pins' repeaters, and legalizing moved such pads 140 um away,
+# where one was worth 70 ps instead of 20. After detailed routing even the
+# hub's rows were full, pads landed 20 um off, and one branch ended 57 ps
+# late, so the ECO only sizes. Otherwise each branch is brought to the aim
+# by sizing its own last repeater and pads, and only then its long-wire
+# repeaters, which stay BUFx8 or larger: downsized to BUFx4f, their
+# 72 ps stages lost setup to slew and OCV. The aim is the latest branch when
+# first measured. Taken anew each round, it rose 10 ps a round, as each
+# reroute left some branch a little later than sized.
+proc balance_clock {label action {aim {}}} {
+    set branches [dict create]
+    foreach pin [get_pins u_tile_*/clk] {
+        dict set branches [get_full_name $pin] [list [get_full_name $pin]]
+    }
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match u_tile_* $name]} continue
+        set group [expr {[string match u_coll.u_output.* $name] ? "output" : [clock_group $name]}]
+        dict lappend branches $group $name
+    }
+    if {$aim eq ""} {
+        set aim -1e9
+        dict for {branch pins} $branches {
+            set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion}]
+            set aim [expr {max($aim, [mean_latency $pins] - $offset)}]
+        }
+    }
+    set spread {}
+    set pads 0
+    dict for {branch pins} $branches {
+        set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion}]
+        set prefix clock_[lindex [split $branch /] 0]_
+        set tail [branch_tail [lindex $pins 0]]
+        set own [lmap inst [branch_chain $tail] {expr {[string match $prefix* [$inst getName]] ? $inst : [continue]}}]
+        set early [expr {$aim + $offset - [mean_latency $pins]}]
+        if {$action eq "pad" && $early > 0.7 * 20.0} {
+            set head [lindex $own 0]
+            for {set pad 0} {$pad < round($early / 20.0)} {incr pad} {
+                set head [insert_pad $head ${prefix}pad_[incr ::clock_pad_count]]
+                incr pads
+            }
+        } elseif {$action in {pad size}} {
+            set branch_pads [lmap inst $own {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]
+            set long [lmap inst $own {
+                expr {$inst in $branch_pads || $inst eq $tail || [string match *_1 [$inst getName]] ? [continue] : $inst}
+            }]
+            foreach inst [concat [list $tail] [lreverse $branch_pads] [lreverse $long]] {
+                if {abs([mean_latency $pins] - $aim - $offset) < 1.5} break
+                size_for_arrival $inst $pins [expr {$aim + $offset}] [expr {$inst in $long}]
+            }
+        }
+        set at [expr {[mean_latency $pins] - $offset}]
+        lappend spread $at
+        puts [format "clock: %s %-22s %7.1f ps, %+.1f ps to the aim" $label $branch $at [expr {$aim - $at}]]
+    }
+    set ::clock_spread [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]
+    puts [format "clock: %s, branches at %.1f to %.1f ps (less the tile insertion at the top's registers), aim %.1f ps, %d pads added" \
+        $label [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $aim $pads]
+    return $aim
 }
