@@ -45,9 +45,10 @@ CHECKS_SHELL = \
     }
 
 .PHONY: own-checks scan-flush-tile scan-flush-top xreset-netlist-tile xreset-netlist-top flat-timing slvt-share \
-    boundary-skew
+    boundary-skew tile-insertion
 
-own-checks: scan-flush-tile scan-flush-top xreset-netlist-tile xreset-netlist-top flat-timing slvt-share boundary-skew
+own-checks: scan-flush-tile scan-flush-top xreset-netlist-tile xreset-netlist-top flat-timing slvt-share boundary-skew \
+    tile-insertion
 
 # Scan flush
 scan-flush-tile:
@@ -119,6 +120,12 @@ flat-timing:
 	        check $(CHECKS_DIR)/flat/$$mode.$$corner/run.log $(CHECKS_PNR) -exit scripts/flat_timing.tcl || failed=1; \
 	done; done; \
 	exit $$failed
+
+# The tiles' port-register insertion against the top's setting, at SS
+tile-insertion:
+	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS); \
+	$(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=SS CHECK_OUT=$(CHECKS_DIR)/insertion \
+	    check $(CHECKS_DIR)/insertion/run.log $(CHECKS_PNR) -exit scripts/tile_insertion.tcl
 
 boundary-skew:
 	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS FF); \
@@ -221,12 +228,14 @@ own-checks-bad:
 	    $(CHECKS_TILE_PARASITICS)/SS.spef > $(CHECKS_BAD)/half.spef; \
 	expect "every second net left out of the tile's SPEF" "[1-9][0-9]* of them in tiles" \
 	    flat flat-timing $(CHECKS_TILE_NETLIST) $(CHECKS_BAD)/half.spef; \
-	sed 's/BUFx12f_ASAP7_75t_L clkbuf_0_clk /HB4xp67_ASAP7_75t_L clkbuf_0_clk /' $(CHECKS_TILE_NETLIST) \
+	sed 's/BUFx24_ASAP7_75t_SL clkbuf_root_0 /HB4xp67_ASAP7_75t_L clkbuf_root_0 /' $(CHECKS_TILE_NETLIST) \
 	    > $(CHECKS_BAD)/slow_clock.v; \
-	grep -q "HB4xp67_ASAP7_75t_L clkbuf_0_clk " $(CHECKS_BAD)/slow_clock.v \
+	grep -q "HB4xp67_ASAP7_75t_L clkbuf_root_0 " $(CHECKS_BAD)/slow_clock.v \
 	    || { echo "$$name: FAIL no clock root buffer to slow down"; exit 1; }; \
 	expect "a hold buffer as the root of each tile's clock tree" "FAIL func SS worst skew" \
 	    flat boundary-skew $(CHECKS_BAD)/slow_clock.v $(CHECKS_TILE_PARASITICS)/SS.spef; \
+	expect "the same root against the top's setting" "FAIL func SS mean" \
+	    flat tile-insertion $(CHECKS_BAD)/slow_clock.v $(CHECKS_TILE_PARASITICS)/SS.spef; \
 	need $(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; views=$(CHECKS_BAD)/views; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; \
 	views_check() { \
 	    name=tile-views-check $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
