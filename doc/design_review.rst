@@ -8,7 +8,8 @@ that was shown, its severity, the fix now in the specification, and the test
 or run that covers it. Rows R1 to R10 come from the first review and S1 to S4
 from the second. Rows C1 to C6 come from the reviews of the sample store's
 rotated write and kept read level in release 1.1, each read before it was
-committed.
+committed. Rows K1 to K7 come from a review of the clock trees of release
+1.2, read before they were committed, against the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +201,122 @@ committed.
      - The comment now gives that reason.
      - cell count of the fan-in cones of the acquisition and backward read
        registers in both netlists
+   * - K1
+     - high
+     - In the shift mode both clocks come from one tester clock (the scan
+       flush bench drives ``clk`` and ``apb_pclk`` from one source), and the
+       top's chains are stitched by location through every scan flop of the
+       spine, the APB register file's included. On a link from an
+       ``apb_pclk`` flop to a ``clk`` flop the capture clock comes about
+       190 ps after the launch at FF and 390 ps at SS (release 1.1 record:
+       113.8 ps and 209.8 ps at the ``apb_pclk`` registers, 304.5 to
+       314.9 ps and about 601 ps at the spine's), so the bit races through
+       and the chain loses it. The crossing constraints drop hold between
+       the two clocks in both modes and the flush bench runs without
+       delays, so nothing times such a link. The new section says that
+       every register takes ``clk`` from one tree, which leaves the APB
+       flops out.
+     - Not fixed in release 1.2, whose scan is that of release 1.1. The
+       specification now states the hazard. The fix recommended is to keep
+       the ``apb_pclk`` flops on chain segments of their own, joined to the
+       ``clk`` flops through a lock-up latch, or to time the two clocks as
+       one in the shift mode so that hold is timed and repaired on these
+       links.
+     - none yet (open in the README)
+   * - K2
+     - medium
+     - After detailed routing the tree may only be sized, and the aim is
+       the latest branch, so every other branch must be slowed by sizing
+       alone (BUFx16f is no faster than BUFx12f). By the kit's Liberty at
+       SS, the last repeater from BUFx12f to BUFx8 at 10 fF gains 11.3 ps
+       and each of the two long-wire repeaters at 25 fF 14.7 ps, about
+       41 ps in all, and at FF the same changes give 7.3 and 8.9 ps. A
+       branch left later than that, by a detour of detailed routing or a
+       pad legalized away from its repeater, has no remedy, and nothing
+       stops the flow. The balance is also made at SS only: sizing that
+       answers a late wire, whose delay one extraction gives for every
+       corner, leaves about 40% of its correction as skew at FF. The
+       specification gives neither the window nor the action on a miss,
+       while the top's settings put the routed spread of the tile pins at
+       about 30 ps, the whole boundary budget.
+     - The specification gives the window (about 40 ps at SS by sizing).
+       Pads are added after global routing, where they are still legalized
+       beside the hub, and the ECO only sizes, round by round until the
+       branches lie within 4 ps or three rounds have run, and prints each
+       branch against the aim. The balance stays at SS only.
+     - boundary skew check at SS and FF
+   * - K3
+     - medium
+     - Four cells from the pin to every register do not give every register
+       one delay, because the clock gates (ICGx5, LVT) stand where the
+       ungated side has an SLVT BUFx12f. By the kit's Liberty at SS an
+       ICGx5 driving 12 registers takes 36.5 ps where a leaf driving 28
+       takes 25.2 ps, and an ICGx5 driving three leaves takes 41.4 ps where
+       a region buffer driving eight takes 29.4 ps. The 3,712 gated
+       registers are therefore clocked 11 to 12 ps after the 2,201 ungated
+       ones at SS and about 5.5 ps after at FF, and the tree builder takes
+       the tree as it stands. Reads from the sample, alpha and LLR stores
+       lose that in setup, and every write into them needs it as hold
+       margin at FF, where the tile had 10.4 ps in release 1.1.
+     - The clock gates are SLVT ICGx5, like the buffers at their level.
+     - sign-off of the tile (setup at SS, hold at FF); flat timing in both
+       modes
+   * - K4
+     - medium
+     - The 30 ps at the tile boundary is not shared out. The builder's
+       trees below the group taps take 15 ps of it, and the tile's port
+       registers are now held only by the sign-off limit of 30 ps about
+       their mean, since the hand-laid tile tree has no skew bound (release
+       1.1's builder kept them within 188.1 to 198.0 ps at SS under a 20 ps
+       bound). A spine register 7.5 ps late in its group that talks to a
+       tile port register 15 ps early in its tile leaves 7.5 ps for the
+       branches' residual after the ECO and for the difference between SS
+       and FF of row K2.
+     - The specification shares the 30 ps out: the tile's port registers
+       within 10 ps of their mean (114.3 to 132.9 ps flat about 123.7 ps),
+       a group's tree within 7.5 ps, the branches within 5 ps of their aim,
+       and about 7 ps for the difference between SS and FF. No stage checks
+       the tile's port registers against their share.
+     - boundary skew check; sign-off clocks of the tile (port registers
+       against their mean)
+   * - K5
+     - low
+     - The groups must see their clock one tile insertion after the tile
+       pins, but the specification gives neither that figure, nor its
+       corner, nor where it comes from. The top's flow pads to a number
+       set by hand (133 ps, late at SS, from flat timing of one routed
+       tile), and the integration notes still give 181 ps at SS and 108 ps
+       at FF. Any rebuild of the tile that moves its tree moves every spine
+       register against every tile port register, and the top's clock
+       stage does not notice.
+     - The specification gives the figure (123.7 ps at SS, flat) and the
+       script that measures it. The own check ``tile-insertion`` measures it
+       flat on sign-off's parasitics and fails when it lies more than 5 ps
+       from the top's setting.
+     - ``tile-insertion``; boundary skew check
+   * - K6
+     - low
+     - "5,913 registers need 212 leaves" divides every register by the leaf
+       fanout of 28, but 3,712 of them hang below the 144 clock gates. With
+       the fanouts of the tree as laid out (28 ungated, 19 below a gate),
+       the 2,201 ungated registers need at least 79 leaves, the 48 gates of
+       48 or 56 registers three leaves each (144), and the 96 gates of 12
+       registers drive theirs directly, so at least 223 leaf buffers and
+       319 cells stand at the leaf level. The stage delays that set the
+       top's 110 um spacing are placement estimates, not routed M6 and M7
+       wire, to which the trunk is kept.
+     - The specification now counts the leaves by the three classes (223
+       leaves, 319 cells at the leaf level) and gives the fanout below a
+       gate and the routed stage delay beside the estimate.
+     - run record "Clock trees for release 1.2" (tile tree by level)
+   * - K7
+     - low
+     - The boundary skew check is seen to fail on a tile netlist whose root
+       buffer ``clkbuf_0_clk`` (BUFx12f) is swapped for a hold buffer. The
+       new tile tree has no such cell (its root is an SLVT BUFx24 of another
+       name), so the bad-input run stops at "no clock root buffer to slow
+       down", and the check that covers rows K2, K4 and K5 is no longer
+       seen to fail.
+     - The bad-input case slows the new root, ``clkbuf_root_0``, and the
+       new ``tile-insertion`` check is shown failing on the same netlist.
+     - bad-input run of the own checks (``own-checks-bad``)

@@ -416,6 +416,121 @@ buffered M6/M7 wire at SS, so no stage needs more than one cycle. The tile's
 pin budgets follow from that (constraints and the flow documentation give
 them).
 
+Clock trees
+~~~~~~~~~~~
+
+Every register of the block, in the tiles and in the spine, takes ``clk``
+from one tree. Registers that exchange data across a tile's edge must see
+their clock together, within the 30 ps that the tile's port budgets leave,
+and the chip balances its own tree against the mean arrival at the top's
+port registers. The tree is built so that these arrivals come out equal by
+its structure, with little left for pads, and so that registers that talk
+to each other share as much of their clock path as the floorplan allows,
+because OCV is charged on the part that they do not share.
+
+The stage delay of the kit's buffers over the top's clock layers sets the
+spacing. Measured at SS on the placed top (``scripts/clock_stage_delay.tcl``,
+placement estimate, four repeaters in a row, the middle stage timed), an LVT
+BUFx12f stage costs:
+
+=========== ======== ========= ==========
+spacing     delay    per um    slew
+=========== ======== ========= ==========
+60 um       33.5 ps  0.56 ps   25 ps
+80 um       38.2 ps  0.48 ps   34 ps
+100 um      43.6 ps  0.44 ps   44 ps
+120 um      49.7 ps  0.42 ps   56 ps
+140 um      56.4 ps  0.40 ps   68 ps
+=========== ======== ========= ==========
+
+BUFx16f is no faster per um and BUFx24 is slower, since their input load
+costs the stage before them more than they gain. Beyond about 110 um the
+gain per um is small and the slew passes 50 ps, so branches are built from
+BUFx12f at about 110 um. Routed and extracted, such a stage took 44 to
+50 ps on the layout of release 1.2. The trunk's repeaters are SLVT, which
+takes about a fifth off each stage for about a hundred cells.
+
+Top
+^^^
+
+``clk`` enters on the left edge in the channel that leads to the spine's
+inner corner, where the tiles' centroid lies. Two repeaters, 90 um apart,
+carry it 180 um to the hub (BUFx24) at the foot of the vertical arm. From
+the hub, every tile's ``clk`` pin has a branch of its own: a repeater beside
+the hub, three wires of equal length with a repeater after each, and a last
+repeater beside the pin, which gives the tile's root a sharp edge (driven
+over a whole wire, the pin saw 119 ps of slew). The wire length is the
+hub's Manhattan distance to the farthest tile pin divided by three
+(328 um / 3 = 109 um). Every branch therefore has the same cells and the
+same wire. The far tiles' repeaters stand on their shortest way, and the
+near tiles' stand off it, on a detour of the same length. Repeaters stand
+only in the channels and the spine, while the wires may cross the tiles
+on M6 and M7, to which the trunk's nets are kept.
+
+The spine's registers talk mostly among themselves (adaptation to root,
+input to root, root to the regional stages), so all of them share one
+trunk from the hub: a repeater beside it, the shared pads, and the trunk's
+root (BUFx24). From the trunk's root, each stage group (and the LLR output
+stage) has a branch of two equal wires, half the distance to the farthest
+group's tap (82 um), to a tap at the middle of its registers, and the tree
+builder balances the group's registers below the tap with 15 ps of skew.
+The groups must see their clock one tile insertion after the tile pins, as
+the tiles' port registers do. That insertion, the mean arrival at a tile's
+port registers after its ``clk`` pin, late at SS and flat across the
+hierarchy, is 123.7 ps on the tile of release 1.2
+(``scripts/tile_insertion.tcl``, 410 port registers a tile, 114.3 to
+132.9 ps). The structure leaves that difference, less the group's own
+tree, to pads (BUFx2, about 20 ps at SS): the shared pads take up the
+groups' mean and a group's own pads, ahead of its tap, the rest. The output
+stage is padded to the input stage, because the port budgets count from the
+mean arrival at both.
+
+Routing lengthens some branches round the spine's crowd, by up to 40 um,
+and the routed tile pins spread over about 30 ps. The balance runs after
+global routing and again in the ECO on sign-off's extraction, each time
+before hold is repaired. Its first round gives a branch more than 14 ps
+early pads ahead of its first repeater, beside the hub, where the rows have
+room. Its later rounds bring every branch to the latest by sizing its last
+repeater and its pads, and then its long-wire repeaters, which stay BUFx8
+or larger. Sizing alone can slow a branch by about 40 ps at SS. The balance
+is made at SS, and the boundary skew check holds the result at SS and FF.
+
+The 30 ps at the tile boundary are shared out as follows: the tile's port
+registers lie within 10 ps of their mean, a group's tree within 7.5 ps of
+its mean, and the branches within 5 ps of their aim after the balance,
+which leaves about 7 ps for the difference between SS and FF.
+
+Tile
+^^^^
+
+The tile's tree is laid out from its registers' places and then taken over
+by the tree builder as it stands. A root (BUFx24) stands halfway from the
+``clk`` pin to the registers' centroid. Below it, trunks (BUFx16f) feed
+region buffers and the large clock gates, region buffers feed leaves and
+the small clock gates, and leaves drive up to 28 registers, 19 below a
+gate, so four cells separate the pin from every register. The leaf fanout
+follows from the register clock slew, which stays under 45 ps at TT
+against the 60 ps limit. Of the 5,913 registers, 2,201 are ungated and need
+79 leaves, the 48 gates of 48 or 56 registers need three leaves each, and
+the 96 gates of 12 registers drive theirs directly, which gives 223 leaves
+and 319 cells at the leaf level, more than one cell can drive. The clock
+gates are sized up to ICGx5, because each drives up to three leaves or
+twelve registers. All clock cells, gates included, are SLVT, so that a gate
+takes about what a buffer at its level takes.
+
+The top's scan chains pass between ``apb_pclk`` and ``clk`` registers with
+no lock-up latch, and the two trees reach their registers about 200 ps
+apart at FF. No timing check covers such a link in the shift mode, and
+release 1.2 leaves it open (design review, row K1).
+
+Figures
+^^^^^^^
+
+The insertion of each tree, from the routed layouts of release 1.2, is in
+the integration notes, and the comparison with release 1.1 is in the
+README. The run record "Clock trees for release 1.2" gives the floor that
+the outline allows and each attempt.
+
 Budgets
 -------
 
