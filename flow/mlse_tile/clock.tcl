@@ -55,7 +55,7 @@ proc drive_groups {groups master prefix {place {}}} {
         set buffer [odb::dbInst_create $block $cell $name]
         $buffer setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
         [$buffer findITerm Y] connect $net
         foreach sink $group {

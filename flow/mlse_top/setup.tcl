@@ -243,9 +243,9 @@ proc reserve_routing_capacity {} {
 }
 
 # Clock pads
-# Pads are BUFx2 cells (about 20 ps at SS) in series just ahead of a
-# branch's last repeater, where each drives only the next cell's input and is
-# worth the same on every branch.
+# Pads are BUFx2 cells (about 20 ps at SS) in series just ahead of one of a
+# branch's repeaters, so that each drives only that repeater's input and is
+# worth about the same on every branch.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -369,20 +369,18 @@ proc mean_latency {pins} {
 }
 
 # Clock balance
-# The branches have equal wires as placed, but the router lengthens some
-# of them round the spine's crowd, and the tile pins spread over about
-# 30 ps once routed. After global routing, a branch more than 0.7 of a pad
-# early gets pads ahead of its first repeater, beside the hub, where the
-# rows still have room. Ahead of the last one, at a tile pin, the channel was
-# full of the pins' repeaters, and legalizing moved such pads 140 um away,
-# where one was worth 70 ps instead of 20. After detailed routing even the
-# hub's rows were full, pads landed 20 um off, and one branch ended 57 ps
-# late, so the ECO only sizes. Otherwise each branch is brought to the aim
-# by sizing its own last repeater and pads, and only then its long-wire
-# repeaters, which stay BUFx8 or larger: downsized to BUFx4f, their
-# 72 ps stages lost setup to slew and OCV. The aim is the latest branch when
-# first measured. Taken anew each round, it rose 10 ps a round, as each
-# reroute left some branch a little later than sized.
+# Routing lengthens some branches round the spine's crowd, and the routed
+# tile pins spread over about 30 ps. The aim is the latest branch, a group
+# counted less the tile insertion. After global routing an early branch
+# gets pads ahead of its first repeater, beside the hub, where the rows
+# still have room. The global routes read the groups' trees about 20 ps
+# slower than extraction does, so the tiles are padded to the groups there.
+# Aimed at the latest tile pin instead, the groups came out 20 ps early once
+# routed. Later, and in the ECO, where a new pad landed 20 um off, branches
+# are only sized: the last repeater and the pads first, then the long-wire
+# repeaters, which stay BUFx8 or larger, since BUFx4f stages lost setup to
+# slew and OCV. The aim is kept from the first round, because taken anew it
+# rose 10 ps a round.
 proc balance_clock {label action {aim {}}} {
     set branches [dict create]
     foreach pin [get_pins u_tile_*/clk] {
@@ -409,6 +407,7 @@ proc balance_clock {label action {aim {}}} {
         set tail [branch_tail [lindex $pins 0]]
         set own [lmap inst [branch_chain $tail] {expr {[string match $prefix* [$inst getName]] ? $inst : [continue]}}]
         set early [expr {$aim + $offset - [mean_latency $pins]}]
+        set branch_pads [lmap inst $own {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]
         if {$action eq "pad" && $early > 0.7 * 20.0} {
             set head [lindex $own 0]
             for {set pad 0} {$pad < round($early / 20.0)} {incr pad} {
@@ -416,7 +415,6 @@ proc balance_clock {label action {aim {}}} {
                 incr pads
             }
         } elseif {$action in {pad size}} {
-            set branch_pads [lmap inst $own {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]
             set long [lmap inst $own {
                 expr {$inst in $branch_pads || $inst eq $tail || [string match *_1 [$inst getName]] ? [continue] : $inst}
             }]
