@@ -8,11 +8,12 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Each chain of four repeaters runs along a row of its own, 12 um from the
+# Each chain of four repeaters runs along a row of its own, 10 um from the
 # next, and hangs on clk so that it is timed as clock. The stage from the
 # second repeater to the third is measured, between a driver and a load
 # like its own.
-set masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set spacings {40 60 80 100 120 140}
 # The registers and tiles come off clk first, so that the chains' first
 # repeaters see a port edge and not that of an unbuffered net over the die.
@@ -24,7 +25,7 @@ set chains {}
 set row 0
 foreach master $masters {
     foreach spacing $spacings {
-        set y [expr {10.0 + 12.0 * [incr row]}]
+        set y [expr {10.0 + 10.0 * [incr row]}]
         if {20.0 + 3 * $spacing > [$die dx] / double($units) || $y > [$die dy] / double($units)} {
             error "clock stage delay: a chain of $spacing um spacing does not fit in the die"
         }
@@ -50,6 +51,6 @@ foreach chain $chains {
     if {$delay <= 0.0} {
         error "clock stage delay: no arrival along the $master chain at $spacing um"
     }
-    puts [format "stage: %s %d %.1f %.3f %.1f" [string map {_ASAP7_75t_L {}} $master] $spacing $delay \
+    puts [format "stage: %s %d %.1f %.3f %.1f" [string map {_ASAP7_75t {}} $master] $spacing $delay \
         [expr {$delay / $spacing}] $slew]
 }
