@@ -71,8 +71,9 @@ proc drive_groups {groups master prefix {place {}}} {
 # Each gate drives up to three leaves or twelve registers, so the gates are
 # sized up from ICGx2, and they are SLVT like the buffers beside them. An
 # LVT gate took 11 ps more than an SLVT buffer at the same level, which
-# clocked the gated registers later than the others.
-set gate_cell [$db findMaster ICGx5_ASAP7_75t_SL]
+# clocked the gated registers later than the others. Gates of ICGx5 and
+# leaves of BUFx12f took 0.45 mW more at TT, for 2 ps less insertion.
+set gate_cell [$db findMaster ICGx3_ASAP7_75t_SL]
 set leaf_fanout 28
 set gated_fanout 19
 set clock_net [$block findNet clk]
@@ -98,7 +99,7 @@ foreach iterm [$clock_net getITerms] {
     if {[llength $gated] <= $leaf_fanout} {
         lappend small_gates [cell_center $iterm]
     } else {
-        set leaves [drive_groups [cut_groups $gated $gated_fanout] BUFx12f_ASAP7_75t_SL clkbuf_gate_${gate_index}]
+        set leaves [drive_groups [cut_groups $gated $gated_fanout] BUFx6f_ASAP7_75t_SL clkbuf_gate_${gate_index}]
         foreach leaf $leaves {
             [lindex $leaf 0] connect $gated_net
         }
@@ -112,7 +113,7 @@ if {[llength $direct] == 0 || [llength $small_gates] + [llength $large_gates] ==
 
 # Leaves and regions
 # A gate with at most a leaf's registers drives them itself, as a leaf does.
-set leaves [drive_groups [cut_groups $direct $leaf_fanout] BUFx12f_ASAP7_75t_SL clkbuf_leaf]
+set leaves [drive_groups [cut_groups $direct $leaf_fanout] BUFx6f_ASAP7_75t_SL clkbuf_leaf]
 set regions [drive_groups [cut_groups [concat $leaves $small_gates] 8] BUFx12f_ASAP7_75t_SL clkbuf_region]
 
 # Trunks

@@ -32,7 +32,7 @@ set m7_strap_offset 2.0
 # at SS. Flat timing of the routed tile inside the top reads 114.3 to
 # 132.9 ps, mean 123.7, over its 410 port registers (scripts/tile_insertion.tcl,
 # which the own checks hold within 5 ps of this).
-set tile_clock_insertion 123.7
+set tile_clock_insertion 126.1
 
 # Spine stages that meet the tiles' pins, each group on a clock tap of its
 # own. The other registers of clk form the group spine, apart from the
