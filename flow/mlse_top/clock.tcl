@@ -292,8 +292,8 @@ detailed_placement
 # for timing, it spent 36 ps of skew on purpose within the spine.
 set channel_region [$block findRegion channels]
 $channel_region setRegionType INCLUSIVE
-clock_tree_synthesis -no_timing -max_skew 15 -max_slew 60 -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -no_timing -max_skew 15 -max_slew 60 -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -clk_nets [concat $taps [list [$output_tap getName] [$apb_net getName]]]
 $channel_region setRegionType EXCLUSIVE
 
@@ -422,7 +422,7 @@ set register_clock_pins [lmap pin [all_registers -clock clk -clock_pins] {
     expr {[string match u_tile_* [get_full_name $pin]] ? [continue] : [get_full_name $pin]}
 }]
 set tile_clock_pins [lmap pin [get_pins u_tile_*/clk] {get_full_name $pin}]
-set target [expr {[mean_latency $tile_clock_pins] + $tile_clock_insertion}]
+set target [expr {[mean_latency $tile_clock_pins] + $tile_clock_insertion + $group_clock_offset}]
 set group_clock_pins [dict create]
 set spine_clock_pins {}
 foreach pin $register_clock_pins {

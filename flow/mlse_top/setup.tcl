@@ -34,6 +34,12 @@ set m7_strap_offset 2.0
 # which the own checks hold within 5 ps of this).
 set tile_clock_insertion 126.1
 
+# The spine's groups aim this much after the tiles' port registers at SS.
+# Balanced at SS alone, the top's registers came 15 ps early against the
+# tiles' at FF, where the boundary skew reached -28.7 ps of its 30 and the
+# LLR outputs kept 2.3 ps of hold flat.
+set group_clock_offset 8.0
+
 # Spine stages that meet the tiles' pins, each group on a clock tap of its
 # own. The other registers of clk form the group spine, apart from the
 # output stage.
@@ -243,9 +249,12 @@ proc reserve_routing_capacity {} {
 }
 
 # Clock pads
-# Pads are BUFx2 cells (about 20 ps at SS) in series just ahead of one of a
-# branch's repeaters, so that each drives only that repeater's input and is
-# worth about the same on every branch.
+# Pads are BUFx2 cells in series just ahead of one of a branch's repeaters,
+# so that each drives only that repeater's input and is worth about the same
+# on every branch. Every clock cell of both levels is SLVT, so that the tiles'
+# trees and the top's scale alike from SS to FF. With LVT pads and trees
+# below the taps, the top's registers came 13 to 20 ps early against the
+# tiles' port registers at FF once balanced at SS.
 proc clock_buffer {name master x y input} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -283,7 +292,7 @@ proc insert_pad {inst name} {
     set input [[$inst findITerm A] getNet]
     [$inst findITerm A] disconnect
     lassign [$inst getLocation] x y
-    set net [clock_buffer $name BUFx2_ASAP7_75t_L [expr {$x / double($units) - 1.0}] [expr {$y / double($units)}] $input]
+    set net [clock_buffer $name BUFx2_ASAP7_75t_SL [expr {$x / double($units) - 1.0}] [expr {$y / double($units)}] $input]
     [$inst findITerm A] connect $net
     $inst setDoNotTouch $held
     set pad [[ord::get_db_block] findInst $name]
@@ -395,14 +404,14 @@ proc balance_clock {label action {aim {}}} {
     if {$aim eq ""} {
         set aim -1e9
         dict for {branch pins} $branches {
-            set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion}]
+                set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion + $::group_clock_offset}]
             set aim [expr {max($aim, [mean_latency $pins] - $offset)}]
         }
     }
     set spread {}
     set pads 0
     dict for {branch pins} $branches {
-        set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion}]
+        set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion + $::group_clock_offset}]
         set prefix clock_[lindex [split $branch /] 0]_
         set tail [branch_tail [lindex $pins 0]]
         set own [lmap inst [branch_chain $tail] {expr {[string match $prefix* [$inst getName]] ? $inst : [continue]}}]
