@@ -50,13 +50,14 @@ proc spread {values} {
     format "%.1f %.1f %.1f" [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-# Late arrival at SS, early at FF, as setup and hold read them
+# Late arrival at SS and TT, early at FF, as setup and hold read them
 proc corner_arrival {corner} {
     switch $corner {
         SS {return max}
+        TT {return max}
         FF {return min}
     }
-    fail "corner $corner is neither SS nor FF"
+    fail "corner $corner is neither SS, TT nor FF"
 }
 
 # Timing pin of a database pin
