@@ -258,7 +258,9 @@ committed. Rows K1 to K7 come from a review of the clock trees of release
        the tree as it stands. Reads from the sample, alpha and LLR stores
        lose that in setup, and every write into them needs it as hold
        margin at FF, where the tile had 10.4 ps in release 1.1.
-     - The clock gates are SLVT ICGx5, like the buffers at their level.
+     - The clock gates are SLVT ICGx3, like the buffers at their level
+       (BUFx6f leaves), and the clock cells of the top are SLVT too, so
+       that both levels' trees scale alike from SS to FF.
      - sign-off of the tile (setup at SS, hold at FF); flat timing in both
        modes
    * - K4
@@ -273,10 +275,11 @@ committed. Rows K1 to K7 come from a review of the clock trees of release
        branches' residual after the ECO and for the difference between SS
        and FF of row K2.
      - The specification shares the 30 ps out: the tile's port registers
-       within 10 ps of their mean (114.3 to 132.9 ps flat about 123.7 ps),
+       within 10 ps of their mean (118.8 to 133.3 ps flat about 125.4 ps),
        a group's tree within 7.5 ps, the branches within 5 ps of their aim,
-       and about 7 ps for the difference between SS and FF. No stage checks
-       the tile's port registers against their share.
+       and about 7 ps on either side of the groups' 8 ps offset for the
+       difference between SS and FF. No stage checks the tile's port
+       registers against their share.
      - boundary skew check; sign-off clocks of the tile (port registers
        against their mean)
    * - K5
@@ -289,7 +292,8 @@ committed. Rows K1 to K7 come from a review of the clock trees of release
        at FF. Any rebuild of the tile that moves its tree moves every spine
        register against every tile port register, and the top's clock
        stage does not notice.
-     - The specification gives the figure (123.7 ps at SS, flat) and the
+     - The specification names the figure (flat, late at SS; 125.4 ps on
+       release 1.2's tile against the top's setting of 126.1 ps) and the
        script that measures it. The own check ``tile-insertion`` measures it
        flat on sign-off's parasitics and fails when it lies more than 5 ps
        from the top's setting.

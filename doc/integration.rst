@@ -7,10 +7,12 @@ the top. The tile's views come with it, because the top's netlist and GDS
 refer to the tile and because a flat timing run needs them.
 
 The outline, the tile's size, the pin positions, the power straps, the
-bumps and the abstract's size are those of release 1.1's layout, read from
-its final DEF and the tile's abstract. The other figures in these notes come
-from the release run of release 1.1 (``runs/release_1_1.rst``), unless a
-section names another run.
+bumps and the abstract's size are those of release 1.1's layout, which
+release 1.2 keeps, read from its final DEF and the tile's abstract. The
+clock insertion comes from release 1.2's layout. The other figures in these
+notes (drop, the views checks, the hand-off SDC comparison, scan enable)
+come from the release run of release 1.1 (``runs/release_1_1.rst``), unless
+a section names another run; release 1.2's are in ``runs/release_1_2.rst``.
 
 Hand-off views
 --------------
@@ -210,17 +212,22 @@ APB                4.5 ns in    ``apb_pclk``
                    out          10 ns shift period
 ================== ============ =================================
 
-============== ================== ================== ================
-clock          insertion at SS    insertion at FF    port skew at SS
-============== ================== ================== ================
-``clk``        562 ps             330 ps             2.4 ps
-``apb_pclk``   195 ps             122 ps             7.2 ps
-============== ================== ================== ================
+The insertion is the mean clock arrival at the block's port registers, as
+sign-off reads it on release 1.2's layout:
+
+============== ========== ========== ========== ================
+clock          SS         TT         FF         port skew at SS
+============== ========== ========== ========== ================
+``clk``        404 ps     315 ps     268 ps     2.1 ps
+``apb_pclk``   167 ps     133 ps     115 ps     4.0 ps
+============== ========== ========== ========== ================
 
 The LLR output registers stand beside the ``llr_*`` pins and are clocked at
 the sample input registers' arrival. Inside a tile, the mean clock arrival
-at its port registers is 181 ps after its ``clk`` pin at SS and 108 ps at
-FF. The top's tree pads every tile's ``clk`` pin to one arrival.
+at its port registers is 132 ps after its ``clk`` pin at SS, 100 ps at TT
+and 84 ps at FF (sign-off of the tile alone, whose ``clk`` is driven by a
+BUFx4_ASAP7_75t_R). The top's tree brings every tile's ``clk`` pin to one
+arrival, and the top's own registers to the tiles' port registers.
 
 Power grid
 ----------

@@ -430,25 +430,26 @@ because OCV is charged on the part that they do not share.
 
 The stage delay of the kit's buffers over the top's clock layers sets the
 spacing. Measured at SS on the placed top (``scripts/clock_stage_delay.tcl``,
-placement estimate, four repeaters in a row, the middle stage timed), an LVT
+placement estimate, four repeaters in a row, the middle stage timed), a
 BUFx12f stage costs:
 
-=========== ======== ========= ==========
-spacing     delay    per um    slew
-=========== ======== ========= ==========
-60 um       33.5 ps  0.56 ps   25 ps
-80 um       38.2 ps  0.48 ps   34 ps
-100 um      43.6 ps  0.44 ps   44 ps
-120 um      49.7 ps  0.42 ps   56 ps
-140 um      56.4 ps  0.40 ps   68 ps
-=========== ======== ========= ==========
+=========== =================== ===================
+spacing     LVT: delay, slew    SLVT: delay, slew
+=========== =================== ===================
+60 um       34.8 ps, 26 ps      30.5 ps, 25 ps
+80 um       39.4 ps, 34 ps      34.6 ps, 33 ps
+100 um      44.7 ps, 44 ps      39.2 ps, 43 ps
+120 um      50.9 ps, 56 ps      44.2 ps, 54 ps
+140 um      57.2 ps, 68 ps      49.7 ps, 67 ps
+=========== =================== ===================
 
 BUFx16f is no faster per um and BUFx24 is slower, since their input load
 costs the stage before them more than they gain. Beyond about 110 um the
 gain per um is small and the slew passes 50 ps, so branches are built from
-BUFx12f at about 110 um. Routed and extracted, such a stage took 44 to
-50 ps on the layout of release 1.2. The trunk's repeaters are SLVT, which
-takes about a fifth off each stage for about a hundred cells.
+BUFx12f at about 110 um. The clock cells of both levels are SLVT, which
+takes about an eighth off each stage, and which keeps the two levels'
+trees scaling alike from SS to FF. Routed and extracted,
+an SLVT BUFx12f stage of 110 um took 34 to 45 ps on the layout of release 1.2.
 
 Top
 ^^^
@@ -475,30 +476,34 @@ stage) has a branch of two equal wires, half the distance to the farthest
 group's tap (82 um), to a tap at the middle of its registers, and the tree
 builder balances the group's registers below the tap with 15 ps of skew.
 The groups must see their clock one tile insertion after the tile pins, as
-the tiles' port registers do. That insertion, the mean arrival at a tile's
-port registers after its ``clk`` pin, late at SS and flat across the
-hierarchy, is 123.7 ps on the tile of release 1.2
-(``scripts/tile_insertion.tcl``, 410 port registers a tile, 114.3 to
-132.9 ps). The structure leaves that difference, less the group's own
-tree, to pads (BUFx2, about 20 ps at SS): the shared pads take up the
+the tiles' port registers do. That insertion is the mean arrival at a
+tile's port registers after its ``clk`` pin, late at SS and flat across the
+hierarchy, measured by ``scripts/tile_insertion.tcl`` (the run record
+"Clock trees for release 1.2" gives the figure of each tile). The groups
+aim 8 ps later than that at SS, because against the top's registers the
+tiles' port registers come about 15 ps later at FF than at SS, and the
+boundary skew must hold at both. The structure leaves that difference, less the group's own
+tree, to pads (SLVT BUFx2 cells): the shared pads take up the
 groups' mean and a group's own pads, ahead of its tap, the rest. The output
 stage is padded to the input stage, because the port budgets count from the
 mean arrival at both.
 
 Routing lengthens some branches round the spine's crowd, by up to 40 um,
-and the routed tile pins spread over about 30 ps. The balance runs after
-global routing and again in the ECO on sign-off's extraction, each time
-before hold is repaired. Its first round gives a branch more than 14 ps
-early pads ahead of its first repeater, beside the hub, where the rows have
-room. Its later rounds bring every branch to the latest by sizing its last
-repeater and its pads, and then its long-wire repeaters, which stay BUFx8
-or larger. Sizing alone can slow a branch by about 40 ps at SS. The balance
-is made at SS, and the boundary skew check holds the result at SS and FF.
+and the routed tile pins spread over about 30 ps. After global routing, a
+branch more than 14 ps early gets pads ahead of its first repeater, beside
+the hub, where the rows still have room. Then, and again in the ECO on
+sign-off's extraction, every branch is brought to the latest by sizing its
+last repeater and its pads, and then its long-wire repeaters, which stay
+BUFx8 or larger. Sizing alone can slow a branch by about 40 ps at SS. The
+ECO adds no cell to the tree, since by then the rows at the hub are full.
+Hold is repaired only after each balance. The balance is made at SS, and
+the boundary skew check holds the result at SS and FF.
 
 The 30 ps at the tile boundary are shared out as follows: the tile's port
 registers lie within 10 ps of their mean, a group's tree within 7.5 ps of
 its mean, and the branches within 5 ps of their aim after the balance,
-which leaves about 7 ps for the difference between SS and FF.
+which leaves about 7 ps on either side of the groups' 8 ps offset for the
+difference between SS and FF.
 
 Tile
 ^^^^
@@ -514,9 +519,11 @@ against the 60 ps limit. Of the 5,913 registers, 2,201 are ungated and need
 79 leaves, the 48 gates of 48 or 56 registers need three leaves each, and
 the 96 gates of 12 registers drive theirs directly, which gives 223 leaves
 and 319 cells at the leaf level, more than one cell can drive. The clock
-gates are sized up to ICGx5, because each drives up to three leaves or
-twelve registers. All clock cells, gates included, are SLVT, so that a gate
-takes about what a buffer at its level takes.
+gates are sized up to ICGx3, because each drives up to three leaves or
+twelve registers, and the leaves are BUFx6f. All clock cells, gates
+included, are SLVT, so that a gate takes about what a buffer at its level
+takes. Larger leaves (BUFx12f) and gates (ICGx5) took 2 ps off the
+insertion for 0.45 mW more at TT in each tile.
 
 The top's scan chains pass between ``apb_pclk`` and ``clk`` registers with
 no lock-up latch, and the two trees reach their registers about 200 ps

@@ -2,12 +2,13 @@ Clock trees for release 1.2
 ===========================
 
 The block has two clock trees of its own. The top's ``clk`` tree is a
-hand-placed trunk (feed, hub, one chain to each tile's ``clk`` pin and one
-branch to each spine group and the output stage) with the builder's trees
+hand-placed trunk (feed, hub, one branch to each tile's ``clk`` pin and one
+to each spine group and the output stage) with the builder's trees
 (``clkbuf_*``) below the branches' taps, and ``apb_pclk`` has a feed of its
 own beside it. Every tile carries its own tree from its ``clk`` pin. This
-record holds the trees of release 1.1, as the baseline against which release
-1.2's are measured with the same command.
+record holds the trees of release 1.1 as the baseline, the floor that the
+outline allows, the attempts that led to release 1.2's trees and those
+trees, measured with the same command.
 
 Baseline: release 1.1
 ---------------------
@@ -525,4 +526,263 @@ power is left out of the clock power.
 Floor
 -----
 
-This section is measured separately.
+The least insertion that the outline allows is the longest route from the
+``clk`` pin to a tile's ``clk`` pin through the channels, at the best stage
+delay of the kit's clock buffers, plus the least insertion that the tile's
+floorplan allows for its registers.
+
+The longest route runs from the pin on the left edge (0.0, 185.7 um) along
+the channel between the second and third tile rows and the horizontal arm
+to the channel beside ``u_tile_15`` (x = 371.1 um), and down it to the pin
+(376.1, 46.8 um): 371.1 + 139.0 + 5.0 = 515.1 um. The hub's position at the
+spine's inner corner lies on that route, so the tree's root costs no wire.
+
+``scripts/clock_stage_delay.tcl`` times four repeaters in a row at each
+spacing on the placed top, at SS, with the wires priced on the trunk's
+layers (placement estimate), and takes the middle stage:
+
+==============  =====  =====  =====  =====  =====  =====
+ps per um       40     60     80     100    120    140
+==============  =====  =====  =====  =====  =====  =====
+BUFx8, LVT      1.088  0.814  0.683  0.612  0.567  0.535
+BUFx12f, LVT    0.769  0.580  0.492  0.447  0.424  0.409
+BUFx16f, LVT    0.849  0.626  0.522  0.468  0.440  0.425
+BUFx24, LVT     1.006  0.736  0.609  0.539  0.526  0.535
+BUFx12f, SLVT   0.673  0.509  0.432  0.392  0.368  0.355
+BUFx16f, SLVT   0.807  0.593  0.489  0.431  0.398  0.378
+BUFx24, SLVT    1.022  0.736  0.596  0.516  0.465  0.434
+==============  =====  =====  =====  =====  =====  =====
+
+The best is the SLVT BUFx12f at 140 um, 0.355 ps/um with 67 ps of slew, so
+the route costs 515.1 x 0.355 = 183 ps. The port's edge reaches the first
+repeater 7 ps after the pin, and a last repeater beside the tile's pin, which
+the tile's root needs for a sharp edge, takes about 30 ps, so the top's part
+of the floor is about 220 ps at SS.
+
+The tile's 5,913 registers need 223 leaf cells at a fanout of 28 (19 below
+a gate), more than one cell can drive, so the least tree is a root, one
+level of region buffers or gates and the leaves. With the stage delays
+measured in the tile's tree at SS (the pin's wire 13 ps, root 33 ps, region
+30 ps, leaf 26 ps), that is about 102 ps. The floor for the tiles' port
+registers, and so for the top's, which are padded to them, is about
+322 ps at SS. Release 1.1 stood at 562 ps, 240 ps above it.
+
+Attempts
+--------
+
+Each attempt was judged on the flow's own figures (placement estimate at
+the tree stage, the router's extraction at 5_route, sign-off's extraction
+in the ECO) and built through the ECO unless it was stopped. Arrivals are
+late at SS, hold cells are the top's ``hold<N>`` cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - run
+     - change and reason
+     - result
+   * - A
+     - Tile pins on branches of equal wire: a repeater beside the hub, three
+       wires of 109 um (hub to farthest pin over three), a repeater at the
+       pin; groups on branches of the same shape. The ECO's pad balance of
+       release 1.1 (pads after the branch's last repeater).
+     - Tile pins 302 to 305 ps at the tree stage (367 to 373 in release
+       1.1), but 300 to 328 ps once routed: the router led some branch
+       wires 15 to 39 um round the spine. In the ECO one pad on
+       ``u_tile_0``'s branch was legalized far off and was worth 70 ps, and
+       the balance swung it. Without the repeater at the pin its slew was
+       119 ps; the feed's last repeater as the hub, 90 um from the
+       branches, made the pins 22 ps later. Stopped.
+   * - B
+     - A, with the kit's delay cells for hold repair (as in the tile) and
+       the ECO's pads ahead of the last repeater.
+     - 2,827 hold cells (ports 1,023, tile to top 688, spine 667, scan
+       444). The ECO's aim rose with every round.
+   * - C
+     - B, trunk nets kept to M6 and M7, the ECO balance by sizing only, and
+       the tile's new tree (LVT, flat insertion taken as 133 ps).
+     - Fewer detours (tile pins 290 to 322 ps routed). Setup +8.6 ps at
+       7_eco: the worst paths, adaptation to root, cross two group
+       branches that share only the hub, and sizing had cut long-wire
+       repeaters to BUFx4f (72 ps stages). Hold cells 2,020.
+   * - D, E
+     - One shared spine trunk with the shared pads and two-wire group
+       branches; long-wire repeaters kept at BUFx8 or larger; a balance
+       after global routing with pads ahead of the last repeater.
+     - Setup +41.3 ps at the tree stage. Pads at the tile pins were
+       legalized 140 um away (the channels there are full of the pins'
+       repeaters), with tile pins at 320 to 492 ps (D). With the pads
+       beside the hub (E): setup +21.2 ps, 1,254 hold cells, port
+       registers at 485.0 ps.
+   * - F
+     - E with SLVT trunk repeaters, SLVT clock gates in the tile, the
+       tile's insertion measured flat (123.7 ps), and the ECO's setup
+       repair at 45 ps in hand (+21.2 ps left four paths of the adaptation
+       group).
+     - Tile pins 245 ps at the tree stage (288 with LVT), port registers
+       433.8 ps, setup +53.1 ps, 1,201 hold cells; but the corner group
+       31 ps early after the ECO, beyond what sizing reaches.
+   * - G
+     - The tile's hold repaired again on extracted wires after detailed
+       routing (+9.75 ps at FF before).
+     - Tile hold +12.1 ps at FF, setup +65.2 ps, 24,124 cells.
+   * - H
+     - F, G and pads beside the hub in the ECO's first round.
+     - The hub's rows were full by then: two pads of ``u_tile_3`` landed
+       20 um off and its pin ended 57 ps late.
+   * - I
+     - The ECO sizes only, in rounds until the branches lie within 4 ps.
+     - Tile pins 302.9 to 305.6 ps, the spine group 7.7 ps early, setup
+       +47.4 ps, hold +11.9 ps, 1,065 hold cells, port registers about
+       428 ps.
+   * - J, K
+     - The aim taken from the tile pins alone, so that the tiles are not
+       padded to a group (I gave nearly every tile branch one or two
+       pads); K also kept the groups' pads.
+     - Aim 10 ps lower, but the groups came out 20 ps early once routed,
+       because the global routes read the groups' trees slower than
+       extraction. Not kept.
+   * - L
+     - I with the tile's clock nets renamed (sign-off's gate-level
+       simulation refused a net named like a cell).
+     - Same layout as I. A first record run signed off the tile (setup
+       +72.1 ps, hold +12.0 ps), but the tile drew 13.01 mW against
+       release 1.1's 12.62: its clock cells took 2.15 mW against 1.76, by
+       their internal power (SLVT, BUFx12f leaves, ICGx5 gates). Stopped,
+       since 16 tiles would raise the block's power by about 6 mW.
+   * - M
+     - The tile's leaves BUFx6f and gates ICGx3 (still SLVT), judged by the
+       tile's clock power at TT with default activity: 1.95 mW against
+       2.40 mW for L's tile and 1.99 mW for release 1.1's. The top pads
+       to 126.1 ps, L's insertion plus the tile's own +2.4 ps.
+     - Tile setup +42.5 ps, hold +12.0 ps, register clock slew 33.9 ps at
+       TT. Top: every tile branch got one to three pads after global
+       routing, to the latest group, and the tile pins came to 318.4 to
+       320.9 ps, 15 ps later than in L; port registers 447.0 ps on the
+       flow's extraction, setup +47.4 ps, hold +11.7 ps, 1,149 hold
+       cells. Record run (``make signoff SIGNOFF_FLAGS=--record`` on
+       37f1cd2): SIGNOFF PASS at both levels (tile setup +51.7 ps, hold
+       +11.6 ps, 12.62 mW; top setup +47.5 ps, hold +11.7 ps, block
+       224.5 mW, port registers at 415.9 ps by sign-off), but boundary
+       skew failed at FF (-32.5 ps against 30; +14.3 ps at SS), flat hold
+       at FF was +0.8 ps at the LLR outputs, and the tile views check
+       failed on each tile's ``scan_in[0]`` (view 18.5 ps below flat for
+       hold at FF). Against the top's registers, the tiles' port registers
+       came about 15 ps later at FF than at SS: the tiles' trees are SLVT,
+       the top's pads and trees below the taps were LVT.
+   * - N
+     - Every clock cell of the top SLVT too (pads, trees below the taps).
+     - Boundary skew -14.0 ps at SS, -28.7 ps at FF; flat hold +2.3 ps at
+       FF. The groups came out 6 to 18 ps early at SS after the ECO.
+   * - O
+     - The groups aim 8 ps after the tiles' port registers at SS.
+     - Boundary skew +24.6 ps at SS and -21.6 ps at FF, flat setup
+       +51.2 ps and hold +6.7 ps at FF (at the LLR outputs, against a tile
+       register that the flat session takes as the mean arrival), flow
+       setup +67.8 ps and hold +12.0 ps, 1,095 hold cells, port registers
+       at 432.3 ps SS on the flow's extraction. The layout of release 1.2.
+
+The tile's tree was tried at its clock stage (4_cts, placement
+estimate) and the best taken through routing. Arrivals are the mean at all
+registers and at the port registers, late at SS, tile alone:
+
+=====  ============================================  ===============  =====  =========  ==========
+trial  change                                        SS all / port    skew   TT slew    hold cells
+=====  ============================================  ===============  =====  =========  ==========
+a0     release 1.1's settings                        189.4 / 185.5    16.5   29.9       2,777
+b3     the builder with SLVT buffers                 166.7 / 167.2    6.6    26.3       2,412
+c4     b3, slew aim 45 ps, clusters of 30 um         166.7 / 164.0    12.2   30.9       2,541
+h1     tree laid out by hand, root drives all        176.0 / 169.1    53.5   47.1       3,480
+h5     h1 with trunks and ICGx4                      144.4 / 133.6    37.5   46.3       2,486
+h14    separate trunks for the large gates           140.2 / 132.1    31.8   46.3       2,298
+h17    gated leaves of 19 registers                  141.7 / 132.1    32.4   28.4       2,460
+h20    root at the register centroid                 156.6 / 149.4    32.2   28.4       2,433
+h23    root halfway to the centroid, ICGx5           142.5 / 133.3    30.6   26.8       2,428
+=====  ============================================  ===============  =====  =========  ==========
+
+The builder's own tree stood six to eight levels deep whatever its
+settings (slew, cluster size and diameter, distances, skew limit), so the
+tree is laid out by hand and taken over as it stands. h23, with SLVT gates,
+is the tree of runs F to L; run M took BUFx6f leaves and ICGx3 gates for
+power.
+
+Release 1.2
+-----------
+
+The trees of run O, as the release run rebuilt them, measured with
+``make clock-record`` on the record build (tile of 37f1cd2, top of
+05dbbe9). Sign-off's own mean arrival at the top's port registers is
+403.8 ps at SS (release 1.1: 562 ps), 315.3 ps at TT and 267.6 ps at FF.
+
+==============================================  ==============  ==============
+figure (ps, flow extraction)                    release 1.1     release 1.2
+==============================================  ==============  ==============
+tile clk pins, SS                               412.9 to 420.7  289.2 to 299.8
+top's port registers, SS / FF                   601.3 / 308.7   432.3 / 249.4
+tile's port registers after the pin, SS / FF    193.4 / 96.8    139.2 / 76.1
+tile's internal registers, SS / FF              197.6 / 99.2    143.9 / 76.6
+tile's port registers flat, SS                  187.1           125.4
+==============================================  ==============  ==============
+
+The top's trunk has 89 repeaters and 33 pads (release 1.1: 136 and 142)
+over 7,166 um of wire, and 136 buffers below the taps (163). Each tile
+branch has four repeaters and up to two pads, the spine trunk two
+repeaters and three shared pads, each group three repeaters and one to
+four pads of its own. The tile's tree has 252 buffers and 144 ICGx3 gates
+in four levels (483 buffers and 144 ICGx2 in six or seven).
+
+The top's hold cells, by the path class that asked for them:
+
+=================  ===========  ===========
+path class         release 1.1  release 1.2
+=================  ===========  ===========
+ports              1,338        604
+inside the spine   972          77
+tile to top        636          140
+scan links         462          270
+APB                4            4
+top to tile        0            0
+total              3,412        1,095
+=================  ===========  ===========
+
+Of the 1,095, 1,093 are the kit's delay cells (771 HB1xp67). Two causes
+share the drop and were not separated: the delay cells, which hold repair
+may now use as in the tile (run B, on the first new tree, still had 2,827
+cells with them), and the shorter uncommon clock, above all inside the
+spine, whose groups now share one trunk and its pads.
+
+The worst 100 setup paths at SS, flat, are all inside the tiles now, with
+5.0 ps taken by OCV after pessimism removal on average and 5.9 ps on the
+worst (release 1.1: 10.5 ps on average and 43.4 ps on the worst, from the
+adaptation group to the root stage). Clock network power at TT on the
+workload is 3.39 mW in the top and 1.75 mW in each tile (release 1.1: 3.09
+and 1.76), 31.4 mW in all; the block draws 224.5 mW (226.7).
+
+What limits the result against the floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port registers stand at 404 ps by sign-off, about 80 ps above the
+floor of about 322 ps. Along the latest tile branch on the flow's
+extraction, the difference goes to:
+
+- the hub, which drives the first repeaters of 22 branches: 33 ps for its
+  stage, where a repeater in a chain takes about 25 ps;
+- the first repeater of each branch, which stands beside the hub only to
+  separate the branches: about 25 ps;
+- the pads that the balance after global routing gives nearly every tile
+  branch (one or two at the hub, 20 to 50 ps), because the global routes
+  read the groups' trees about 20 ps slower than extraction and the tiles
+  are padded to the groups there; aimed at the tiles alone, the groups came
+  out 20 ps early (runs J and K);
+- the tile's fourth level (trunks), about 30 ps, kept because a root that
+  drove the region buffers and gates itself was slower (tile trials h1 and
+  h5 below);
+- branch wires of 109 um rather than the 140 um optimum, and detours of up
+  to 40 um, a few ps each.
+
+The groups aim 8 ps after the tiles' port registers at SS so that boundary
+skew holds at FF (+24.6 ps at SS, -21.6 ps at FF, limit 30). The flat hold
+at FF is +6.7 ps at the LLR output ports, against the +10 ps aim: the flat
+session takes a tile register as the mean arrival, and at FF the tiles'
+port registers come later against the top's than at SS.

@@ -61,6 +61,21 @@ top 1.1, x12 driver  ECO        +38.6     0        +12.0    57        0      13.
 top 1.1 record 2     final      +38.9     0        +12.0    57        0      see record
 tile release 1.1     final      +46.2     0        +10.4    n/a       0      64.5% of 80.5 um core
 top release 1.1      final      +38.9     0        +12.0    57        0      13.9% of the rows
+tile 1.2 tree        routed     +50.8     0        +10.2    n/a       0      63.8% of 80.5 um core
+tile 1.2 SLVT gates  routed     +65.2     0        +9.7     n/a       0      see record
+tile 1.2 hold again  routed     +65.2     0        +12.1    n/a       0      see record
+top 1.2 run C        ECO        +8.6      0        +11.8    n/a       0      see record
+top 1.2 run E        ECO        +21.2     0        +11.7    n/a       0      see record
+top 1.2 run F        ECO        +53.1     0        +12.0    n/a       0      see record
+top 1.2 run I        ECO        +47.4     0        +11.9    n/a       0      see record
+top 1.2 run L        ECO        +47.4     0        +11.9    n/a       0      see record
+tile 1.2 BUFx6f      routed     +42.5     0        +12.0    n/a       0      see record
+top 1.2 run M        ECO        +47.4     0        +11.7    n/a       0      see record
+tile 1.2 record      final      +51.7     0        +11.6    n/a       0      see record
+top 1.2 record M     final      +47.5     0        +11.7    n/a       0      see record
+top 1.2 run N        ECO        +48.1     0        +12.0    n/a       0      see record
+top 1.2 run O        ECO        +67.8     0        +12.0    n/a       0      see record
+top 1.2 record O     final      +68.0     0        +12.0    n/a       0      see record
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -81,7 +96,7 @@ runs 17 to 20), ``release_1_0.rst`` (the release run),
 ``release_1_0_1.rst`` (the release run of 1.0.1, on the same layouts),
 ``tile_area_baseline.rst`` and ``tile_area_recovery.rst`` (the tile's area
 and its recovery for release 1.1), ``release_1_1.rst`` (the release run of
-1.1), with the
+1.1), ``clock_1.rst`` (the clock trees of release 1.2, runs A to O), with the
 whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
 and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
 Sign-off rows give the command's own figures. The rows of runs 17 to 20
@@ -115,3 +130,6 @@ record runs.
 The release 1.1 rows are the release run's, on a clean checkout of
 9e6b150, whose layouts equal those of the second record run byte for byte.
 The run repeated on a clean checkout of 708b6b1 gave the same layouts.
+The release 1.2 rows are the flow's own figures at the stage named, runs A
+to O of ``clock_1.rst``, and the tile rows the tile alone at 6_final; the
+record rows are sign-off's figures (``runs/signoff.csv``).
