@@ -275,7 +275,7 @@ committed. Rows K1 to K7 come from a review of the clock trees of release
        branches' residual after the ECO and for the difference between SS
        and FF of row K2.
      - The specification shares the 30 ps out: the tile's port registers
-       within 10 ps of their mean (118.8 to 133.3 ps flat about 125.4 ps),
+       within 10 ps of their mean (119.0 to 133.4 ps flat about 125.6 ps),
        a group's tree within 7.5 ps, the branches within 5 ps of their aim,
        and about 7 ps on either side of the groups' 8 ps offset for the
        difference between SS and FF. No stage checks the tile's port
@@ -292,7 +292,7 @@ committed. Rows K1 to K7 come from a review of the clock trees of release
        at FF. Any rebuild of the tile that moves its tree moves every spine
        register against every tile port register, and the top's clock
        stage does not notice.
-     - The specification names the figure (flat, late at SS; 125.4 ps on
+     - The specification names the figure (flat, late at SS; 125.6 ps on
        release 1.2's tile against the top's setting of 126.1 ps) and the
        script that measures it. The own check ``tile-insertion`` measures it
        flat on sign-off's parasitics and fails when it lies more than 5 ps

@@ -670,7 +670,10 @@ late at SS, hold cells are the top's ``hold<N>`` cells.
        failed on each tile's ``scan_in[0]`` (view 18.5 ps below flat for
        hold at FF). Against the top's registers, the tiles' port registers
        came about 15 ps later at FF than at SS: the tiles' trees are SLVT,
-       the top's pads and trees below the taps were LVT.
+       the top's pads and trees below the taps were LVT. On run O's top, the
+       same tile's views check passed (largest difference +7.5 ps at
+       ``scan_in[0]``), so the scan link into each tile, not the view, had
+       moved.
    * - N
      - Every clock cell of the top SLVT too (pads, trees below the taps).
      - Boundary skew -14.0 ps at SS, -28.7 ps at FF; flat hold +2.3 ps at
@@ -722,7 +725,7 @@ tile clk pins, SS                               412.9 to 420.7  289.2 to 299.8
 top's port registers, SS / FF                   601.3 / 308.7   432.3 / 249.4
 tile's port registers after the pin, SS / FF    193.4 / 96.8    139.2 / 76.1
 tile's internal registers, SS / FF              197.6 / 99.2    143.9 / 76.6
-tile's port registers flat, SS                  187.1           125.4
+tile's port registers flat, SS                  187.1           125.6
 ==============================================  ==============  ==============
 
 The top's trunk has 89 repeaters and 33 pads (release 1.1: 136 and 142)
