@@ -10,26 +10,6 @@ estimate_parasitics -placement
 # slew). We place the trunk here instead, from the clk pin to a hub at the
 # foot of the vertical arm and from there to every tile and tap, and the
 # builder makes only the trees below the taps.
-proc path_point {points distance} {
-    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
-        lassign $start x0 y0
-        lassign $end x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$distance <= $length || $end eq [lindex $points end]} {
-            set part [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
-            return [list [expr {$x0 + $part * ($x1 - $x0)}] [expr {$y0 + $part * ($y1 - $y0)}]]
-        }
-        set distance [expr {$distance - $length}]
-    }
-}
-
-proc path_length {points} {
-    set length 0.0
-    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
-        set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-    }
-    return $length
-}
 
 # Sinks of clk
 set clock_net [port_net clk]

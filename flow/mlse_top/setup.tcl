@@ -29,8 +29,8 @@ set m7_strap_offset 2.0
 
 # Clock
 # A tile's port registers see their clock this long after its clk pin, late
-# at SS. Flat timing of the routed tile inside the top reads 114.3 to
-# 132.9 ps, mean 123.7, over its 410 port registers (scripts/tile_insertion.tcl,
+# at SS. Flat timing of the routed tile inside the top reads 119.0 to
+# 133.4 ps, mean 125.6, over its 410 port registers (scripts/tile_insertion.tcl,
 # which the own checks hold within 5 ps of this).
 set tile_clock_insertion 126.1
 
@@ -70,8 +70,7 @@ set clock_layers M6-M7
 # Hold cells
 # Hold repair alone may use the kit's delay cells, which the platform keeps
 # out, as in the tile. Most of the top's hold is at the sample input
-# registers, whose setup has two thirds of the period, and one delay cell
-# there does the work of four buffers.
+# registers, whose setup has two thirds of the period.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc repair_hold {margin} {
@@ -251,8 +250,8 @@ proc reserve_routing_capacity {} {
 # Clock pads
 # Pads are BUFx2 cells in series just ahead of one of a branch's repeaters,
 # so that each drives only that repeater's input and is worth about the same
-# on every branch. Every clock cell of both levels is SLVT, so that the tiles'
-# trees and the top's scale alike from SS to FF. With LVT pads and trees
+# on every branch. Every cell of clk's trees at both levels is SLVT, so that
+# the tiles' trees and the top's scale alike from SS to FF. With LVT pads and trees
 # below the taps, the top's registers came 13 to 20 ps early against the
 # tiles' port registers at FF once balanced at SS.
 proc clock_buffer {name master x y input} {
@@ -404,7 +403,7 @@ proc balance_clock {label action {aim {}}} {
     if {$aim eq ""} {
         set aim -1e9
         dict for {branch pins} $branches {
-                set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion + $::group_clock_offset}]
+            set offset [expr {[string match u_tile_* $branch] ? 0.0 : $::tile_clock_insertion + $::group_clock_offset}]
             set aim [expr {max($aim, [mean_latency $pins] - $offset)}]
         }
     }
