@@ -259,7 +259,7 @@ committed. Rows K1 to K7 come from a review of the clock trees of release
        lose that in setup, and every write into them needs it as hold
        margin at FF, where the tile had 10.4 ps in release 1.1.
      - The clock gates are SLVT ICGx3, like the buffers at their level
-       (BUFx6f leaves), and the clock cells of the top are SLVT too, so
+       (BUFx6f leaves), and the cells of the top's clk tree are SLVT too, so
        that both levels' trees scale alike from SS to FF.
      - sign-off of the tile (setup at SS, hold at FF); flat timing in both
        modes

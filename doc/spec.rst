@@ -446,7 +446,7 @@ spacing     LVT: delay, slew    SLVT: delay, slew
 BUFx16f is no faster per um and BUFx24 is slower, since their input load
 costs the stage before them more than they gain. Beyond about 110 um the
 gain per um is small and the slew passes 50 ps, so branches are built from
-BUFx12f at about 110 um. The clock cells of both levels are SLVT, which
+BUFx12f at about 110 um. The cells of clk's trees at both levels are SLVT, which
 takes about an eighth off each stage, and which keeps the two levels'
 trees scaling alike from SS to FF. Routed and extracted,
 an SLVT BUFx12f stage of 110 um took 34 to 45 ps on the layout of release 1.2.

@@ -675,7 +675,7 @@ late at SS, hold cells are the top's ``hold<N>`` cells.
        ``scan_in[0]``), so the scan link into each tile, not the view, had
        moved.
    * - N
-     - Every clock cell of the top SLVT too (pads, trees below the taps).
+     - Every cell of the top's clk tree SLVT too (pads, trees below the taps).
      - Boundary skew -14.0 ps at SS, -28.7 ps at FF; flat hold +2.3 ps at
        FF. The groups came out 6 to 18 ps early at SS after the ECO.
    * - O
