@@ -70,20 +70,20 @@ for hold, and on release 1.1's layout no single register came within 0.5 ps
 of the procedure's own in both at all three corners (1.51 ps at SS at the
 best), so each corner has its file. A chip run that times several corners
 gives each its own file. The two modes' files of one corner name the same
-registers:
+registers (release 1.2's layout):
 
 ======= ============================================== ==============================================
 corner  reference pin of ``clk``                       reference pin of ``apb_pclk``
 ======= ============================================== ==============================================
-SS      ``u_dist.u_vertical.feed[70]$_DFF_P_/CLK``     ``u_cfg_cdc.status[27]$_DFFE_PP_/CLK``
-TT      ``u_adapt.held[40]$_DFFE_PP_/CLK``             ``u_cfg_cdc.status[65]$_DFFE_PP_/CLK``
-FF      ``u_adapt.queue_smp[25][5]$_DFFE_PP_/CLK``     ``u_cfg_cdc.status[65]$_DFFE_PP_/CLK``
+SS      ``u_adapt.present[25]$_DFFE_PP_/CLK``          ``u_apb_rst_sync.rst$_DFF_PN1_/CLK``
+TT      ``u_adapt.cache_lvl[0][40]$_DFFE_PP_/CLK``     ``u_cfg_cdc.status[63]$_DFFE_PP_/CLK``
+FF      ``u_coll.u_centre.centre[41]$_DFF_P_/CLK``     ``u_cfg_cdc.status[24]$_DFFE_PP_/CLK``
 ======= ============================================== ==============================================
 
-On release 1.1's layout every port group's worst slack under each hand-off
+On release 1.2's layout every port group's worst slack under each hand-off
 file, timed at its corner, equals that under the repository's constraints
 (largest difference 0.00 ps over 84 slacks, both modes, SS, TT and FF, in
-the release run's ``make views`` on 708b6b1). ``make views`` checks this
+the release run's ``make views`` on ac965b4). ``make views`` checks this
 again on every build and fails beyond 0.5 ps. The reference pins exist
 only in the routed netlist, so the files serve the top's netlist with its SPEF, not its
 timing models. The files carry no ``set_units``: times are in ps and loads

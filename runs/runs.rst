@@ -76,6 +76,8 @@ top 1.2 record M     final      +47.5     0        +11.7    n/a       0      see
 top 1.2 run N        ECO        +48.1     0        +12.0    n/a       0      see record
 top 1.2 run O        ECO        +67.8     0        +12.0    n/a       0      see record
 top 1.2 record O     final      +68.0     0        +12.0    n/a       0      see record
+tile release 1.2     final      +51.7     0        +11.6    n/a       0      63.6% of 80.5 um core
+top release 1.2      final      +68.0     0        +12.0    n/a       0      see record
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -96,7 +98,8 @@ runs 17 to 20), ``release_1_0.rst`` (the release run),
 ``release_1_0_1.rst`` (the release run of 1.0.1, on the same layouts),
 ``tile_area_baseline.rst`` and ``tile_area_recovery.rst`` (the tile's area
 and its recovery for release 1.1), ``release_1_1.rst`` (the release run of
-1.1), ``clock_1.rst`` (the clock trees of release 1.2, runs A to O), with the
+1.1), ``clock_1.rst`` (the clock trees of release 1.2, runs A to O),
+``release_1_2.rst`` (the release run of 1.2), with the
 whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
 and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
 Sign-off rows give the command's own figures. The rows of runs 17 to 20
