@@ -77,6 +77,16 @@ What changed since release 1.1
 - ``runs/signoff.csv`` holds the figures of the record runs on 37f1cd2
   (tile) and 05dbbe9 (top).
 
+Bad inputs
+----------
+
+``make -f tools/checks.mk own-checks-bad`` on the record build of the same
+layouts, after the release run, saw all ten cases fail as they should,
+among them the two that release 1.2 changed or added::
+
+    own-checks-bad: seen to fail, a hold buffer as the root of each tile's clock tree: boundary-skew: FAIL func SS worst skew -219.8 ps at u_tile_14/smp_data[138] (top minus tile, limit 30)
+    own-checks-bad: seen to fail, the same root against the top's setting: tile-insertion: FAIL func SS mean 365.8 ps, the top pads to 126.1 ps
+
 Layouts
 -------
 
