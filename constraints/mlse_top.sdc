@@ -6,7 +6,8 @@ if {![info exists top_mode]} {
 }
 
 # Clocks
-# In shift mode both clocks run at 100 MHz.
+# In shift mode one tester clock at 100 MHz drives both pins, so the two
+# clocks share period and waveform, and every path between them is timed.
 if {$top_mode eq "shift"} {
     set core_period 10000
 } else {
@@ -19,20 +20,21 @@ set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
 
 source [file join $constraints_dir ocv.sdc]
 
-# Crossings between clk and apb_pclk
+# Crossings between clk and apb_pclk, functional mode
 # Configuration and status cross as held bundles behind a four-phase
 # handshake through two-flop synchronizers. Each bundle must settle within
 # one core period, so each direction is bounded by that period without the
 # clock trees, and hold does not apply between the unrelated clocks.
-
-# Configuration bundle and request, APB to core
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
-# No hold between unrelated clocks, APB to core
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
-# Status bundle and acknowledge, core to APB
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
-# No hold between unrelated clocks, core to APB
-set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+if {$top_mode ne "shift"} {
+    # Configuration bundle and request, APB to core
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+    # No hold between unrelated clocks, APB to core
+    set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+    # Status bundle and acknowledge, core to APB
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+    # No hold between unrelated clocks, core to APB
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+}
 
 # Asynchronous resets
 # rst_n and apb_presetn assert asynchronously at their synchronizers and
