@@ -66,8 +66,16 @@ set_load 4 [all_outputs]
 # Every budget counts from the mean clock arrival at the port registers, and
 # every port gets 40% of the period in shift mode.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set apb_outside [at_mean_arrival apb_pclk]
+if {[info exists ::port_reference_pins]} {
+    # Flat timing names the registers that sign-off picks in the top, where
+    # the tiles are timed by their views. Read flat, the mean would take in
+    # every tile register and land on one of them.
+    set core_outside [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins clk]]]
+    set apb_outside [list -clock apb_pclk -reference_pin [get_pins [dict get $::port_reference_pins apb_pclk]]]
+} else {
+    set core_outside [at_mean_arrival clk]
+    set apb_outside [at_mean_arrival apb_pclk]
+}
 
 # Samples and LLRs
 set sample_ports [get_ports {smp_valid smp_data*}]
