@@ -78,8 +78,8 @@ proc arrival {pin which} {
     return $value
 }
 
-# Routed length of a net in um, by layer, from the database's wire
-# Clock pins of the registers at the given timing pins (ports skipped)
+# Clock pins of the registers at the given timing pins (ports skipped). A
+# pin of another cell ends through the caller's verdict.
 proc register_clocks {pins} {
     set clocks {}
     foreach pin $pins {
@@ -90,13 +90,14 @@ proc register_clocks {pins} {
         }
         set clock [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"]
         if {[llength $clock] != 1} {
-            fail "no single clock pin beside [get_full_name $pin]"
+            verdict FAIL "no single clock pin beside [get_full_name $pin]"
         }
         lappend clocks [get_full_name $clock]
     }
     return $clocks
 }
 
+# Routed length of a net in um, by layer, from the database's wire
 proc wire_by_layer {net} {
     set wire [$net getWire]
     set lengths [dict create]

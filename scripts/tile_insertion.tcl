@@ -2,24 +2,25 @@
 # across the hierarchy, against the figure that the top's tree pads its own
 # registers to (CHECK_TILE_INSERTION, else the top's setting)
 
+# The clock records' register search comes first, so that the flat load's
+# verdict ends this check.
+source [file join [file dirname [info script]] clock_record_lib.tcl]
 source [file join [file dirname [info script]] flat_timing_load.tcl]
 
 # Port registers of one tile, the first flops behind its inputs and the last
-# ahead of its outputs
+# ahead of its outputs, by their clock pins
 set first [get_full_name [lindex $tiles 0]]
 set port_registers [dict create]
 foreach pin [get_pins $first/*] {
-    set name [get_property $pin lib_pin_name]
-    if {![regexp {^(smp|lvl|cfg|llr|adp)_} $name]} continue
+    if {![regexp {^(smp|lvl|cfg|llr|adp)_} [get_property $pin lib_pin_name]]} continue
     if {[get_property $pin direction] eq "input"} {
-        set registers [get_fanout -from $pin -endpoints_only -only_cells]
+        set clocks [register_clocks [get_fanout -from $pin -endpoints_only -flat]]
     } else {
-        set registers [get_fanin -to $pin -startpoints_only -only_cells]
+        set clocks [register_clocks [get_fanin -to $pin -startpoints_only -flat]]
     }
-    foreach cell $registers {
-        set cell_name [get_full_name $cell]
-        if {[string first $first/ $cell_name] == 0 && [get_property $cell is_sequential]} {
-            dict set port_registers [string range $cell_name [string length $first/] end] 1
+    foreach clock $clocks {
+        if {[string first $first/ $clock] == 0} {
+            dict set port_registers [string range $clock [string length $first/] end] 1
         }
     }
 }
@@ -30,15 +31,15 @@ set delays {}
 foreach tile $tiles {
     set name [get_full_name $tile]
     set pin_arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    foreach register [dict keys $port_registers] {
-        set pins [get_pins -quiet -of_objects [get_cells "$name/$register"] -filter "is_clock"]
-        if {[llength $pins] != 1} {
-            verdict FAIL "no clock pin on $name/$register"
+    foreach clock [dict keys $port_registers] {
+        set pin [get_pins -quiet $name/$clock]
+        if {[llength $pin] != 1} {
+            verdict FAIL "no clock pin $name/$clock"
         }
-        lappend delays [expr {[get_property $pins arrival_max_rise] - $pin_arrival}]
+        lappend delays [expr {[get_property $pin arrival_max_rise] - $pin_arrival}]
     }
 }
-set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+set mean [mean $delays]
 puts [format "tile insertion: %d port registers in 16 tiles, %.1f to %.1f ps, mean %.1f ps" [llength $delays] \
     [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] $mean]
 if {[llength $missing] > 0} {

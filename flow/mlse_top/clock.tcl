@@ -136,42 +136,52 @@ proc manhattan {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# The two inner repeaters of a branch from the hub to end: each wire
-# branch_step long, clear of the repeaters already placed where it can be
+# Repeater sites from start toward end, one or two. The first stands step
+# from start and a second step from end, and the wire between the first
+# and the last point should be step long too. A site near a repeater
+# already placed costs extra.
 set placed_repeaters {}
-proc branch_sites {hub end} {
-    global branch_step placed_repeaters
+proc repeater_sites {start end step count} {
+    global placed_repeaters
+    if {$count == 2} {
+        set lasts [diamond_sites {*}$end $step]
+    } else {
+        set lasts [list $end]
+    }
     set best {}
     set best_cost 1e9
-    foreach second [diamond_sites {*}$hub $branch_step] {
-        foreach third [diamond_sites {*}$end $branch_step] {
-            set error [expr {abs([manhattan $second $third] - $branch_step)}]
+    foreach first [diamond_sites {*}$start $step] {
+        foreach last $lasts {
+            set sites [lrange [list $first $last] 0 [expr {$count - 1}]]
+            set error [expr {abs([manhattan $first $last] - $step)}]
             set crowding 0
             foreach other $placed_repeaters {
-                if {[manhattan $other $second] < 4.0} {incr crowding}
-                if {[manhattan $other $third] < 4.0} {incr crowding}
+                foreach site $sites {
+                    if {[manhattan $other $site] < 4.0} {incr crowding}
+                }
             }
             set cost [expr {$error + 2.0 * $crowding}]
             if {$cost < $best_cost} {
                 set best_cost $cost
-                set best [list $second $third]
+                set best $sites
             }
         }
     }
     if {$best eq ""} {
-        error "clock: no repeater sites for a branch from {$hub} to {$end}"
+        error "clock: no repeater site from {$start} toward {$end}"
     }
-    puts [format "clock: branch to (%.1f, %.1f) through (%.1f, %.1f) and (%.1f, %.1f), %.1f um from one length" \
-        {*}$end {*}[lindex $best 0] {*}[lindex $best 1] [expr {abs([manhattan {*}$best] - $branch_step)}]]
     lappend placed_repeaters {*}$best
     return $best
 }
 
 proc equal_branch {name hub_point end master} {
-    global hub
+    global hub branch_step
     set net [clock_buffer ${name}_1 $master {*}$hub_point $hub]
+    set sites [repeater_sites $hub_point $end $branch_step 2]
+    puts [format "clock: branch to (%.1f, %.1f) through (%.1f, %.1f) and (%.1f, %.1f), %.1f um from one length" \
+        {*}$end {*}[lindex $sites 0] {*}[lindex $sites 1] [expr {abs([manhattan {*}$sites] - $branch_step)}]]
     set stage 1
-    foreach site [branch_sites $hub_point $end] {
+    foreach site $sites {
         set net [clock_buffer ${name}_[incr stage] $master {*}$site $net]
     }
     return $net
@@ -215,29 +225,6 @@ set trunk_root [clock_buffer clock_trunk_2 BUFx24_ASAP7_75t_SL {*}$hub_point $tr
 # tap at the middle of their registers. Each tap is reached from the
 # trunk's root by two wires of one length, half the distance to the
 # farthest tap, with a repeater between them.
-proc middle_site {start end step} {
-    global placed_repeaters
-    set best {}
-    set best_cost 1e9
-    foreach site [diamond_sites {*}$start $step] {
-        set error [expr {abs([manhattan $site $end] - $step)}]
-        set crowding 0
-        foreach other $placed_repeaters {
-            if {[manhattan $other $site] < 4.0} {incr crowding}
-        }
-        set cost [expr {$error + 2.0 * $crowding}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $site
-        }
-    }
-    if {$best eq ""} {
-        error "clock: no repeater site between {$start} and {$end}"
-    }
-    lappend placed_repeaters $best
-    return $best
-}
-
 set group_pins [dict create]
 foreach iterm $spine_pins {
     dict lappend group_pins [clock_group [[$iterm getInst] getName]] $iterm
@@ -249,7 +236,8 @@ set taps {}
 dict for {group iterms} $group_pins {
     set tap [dict get $group_taps $group]
     set net [clock_buffer clock_${group}_1 BUFx12f_ASAP7_75t_SL {*}$hub_point $trunk_root]
-    set net [clock_buffer clock_${group}_2 BUFx12f_ASAP7_75t_SL {*}[middle_site $hub_point $tap $group_step] $net]
+    set site [lindex [repeater_sites $hub_point $tap $group_step 1] 0]
+    set net [clock_buffer clock_${group}_2 BUFx12f_ASAP7_75t_SL {*}$site $net]
     set net [clock_buffer clock_${group}_tap BUFx12f_ASAP7_75t_SL {*}$tap $net]
     foreach iterm $iterms {
         $iterm connect $net
@@ -322,65 +310,19 @@ read_constraints 1
 apply_slew_limit
 estimate_parasitics -placement
 
-# Tile branches balanced
-# What the branches' equal wires leave is padded to the latest unpadded
-# branch, with the pad's delay measured after the first round. The repeater
-# at each tile pin then takes the size that brings its pin nearest.
+# Tile branches sized
+# The repeater at each tile pin takes the size that brings its pin nearest
+# the latest tile pin. A branch that is still early gets its pads after
+# global routing.
 set tiles [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]
-set pad_delay 20.0
-set reference ""
-for {set round 0} {$round < 6} {incr round} {
-    set arrivals [dict create]
-    foreach tile $tiles {
-        dict set arrivals $tile [get_property [get_pins $tile/clk] arrival_max_rise]
-    }
-    if {$reference eq ""} {
-        set reference [lindex [lsort -real -stride 2 -index 1 -decreasing $arrivals] 0]
-    } else {
-        set moved {}
-        foreach tile $tiles {
-            if {[dict get $added $tile] > 0} {
-                lappend moved [expr {([dict get $arrivals $tile] - [dict get $before $tile]) / [dict get $added $tile]}]
-            }
-        }
-        if {[llength $moved] > 0} {
-            set pad_delay [expr {[tcl::mathop::+ {*}$moved] / [llength $moved]}]
-        }
-    }
-    set target [dict get $arrivals $reference]
-    puts [format "clock: 4_cts round %d, tile pins at %.1f to %.1f ps, target %.1f ps, pad %.1f ps" $round \
-        [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target $pad_delay]
-    set before $arrivals
-    set added [dict create]
-    set changed 0
-    foreach tile $tiles {
-        dict set added $tile 0
-        set head [branch_tail $tile/clk]
-        set early [expr {$target - [dict get $arrivals $tile]}]
-        if {$early > $pad_delay / 2} {
-            set count [expr {max(1, int(round($early / $pad_delay)))}]
-            for {set pad 0} {$pad < $count} {incr pad} {
-                set head [insert_pad $head clock_${tile}_pad_4_cts_${round}_$pad]
-            }
-            dict set added $tile $count
-            incr changed
-        } elseif {$early < -$pad_delay / 2 && [string match *_pad_* [$head getName]]} {
-            remove_pad $head
-            incr changed
-        }
-    }
-    if {$changed == 0} break
-    estimate_parasitics -placement
-}
-set pads 0
-foreach tile $tiles {
-    set chain [branch_chain [branch_tail $tile/clk]]
-    incr pads [llength [lmap inst $chain {expr {[string match *_pad_* [$inst getName]] ? $inst : [continue]}}]]
-    size_for_arrival [lindex $chain end] [list $tile/clk] $target
-}
 set arrivals [lmap tile $tiles {get_property [get_pins $tile/clk] arrival_max_rise}]
-puts [format "clock: 4_cts tile pins at %.1f to %.1f ps after sizing, %d pads in the chains" \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $pads]
+set latest [tcl::mathfunc::max {*}$arrivals]
+foreach tile $tiles {
+    size_for_arrival [branch_tail $tile/clk] [list $tile/clk] $latest
+}
+set sized [lmap tile $tiles {get_property [get_pins $tile/clk] arrival_max_rise}]
+puts [format "clock: 4_cts tile pins at %.1f to %.1f ps, sized to %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+    $latest [tcl::mathfunc::min {*}$sized] [tcl::mathfunc::max {*}$sized]]
 
 # Spine groups and output stage balanced
 # The tiles' port registers see their clock one tile insertion after the

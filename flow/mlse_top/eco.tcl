@@ -241,11 +241,10 @@ end_round repair {}
 # After the first repair kernel[8] still missed by 11 ps on a carry chain of
 # nine full adders whose last gate drives a long wire. That repair had
 # estimated the wire at -2 ps and stopped there.
-unset_dont_use $hold_cells
-repair_extracted_timing -skip_design -setup_margin [expr {$eco_setup_margin - 5}] -hold_margin $eco_hold_margin -repair_args {-skip_vt_swap} \
+with_hold_cells repair_extracted_timing -skip_design -setup_margin [expr {$eco_setup_margin - 5}] \
+    -hold_margin $eco_hold_margin -repair_args {-skip_vt_swap} \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-droute_end_iter 64 -droute_time_limit 600}
-set_dont_use $hold_cells
 puts "eco: wiring faults after the repair [wiring_faults]"
 
 # Fill

@@ -35,10 +35,8 @@ wiring_faults
 # Repair on extracted wires
 # Hold missed by 7 ps after extraction where the global routes' values had
 # met it with 6 ps in hand.
-unset_dont_use $hold_cells
-repair_extracted_timing -skip_design -hold_margin 2 -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args {-droute_end_iter 64}
-set_dont_use $hold_cells
+with_hold_cells repair_extracted_timing -skip_design -hold_margin 2 \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] -route_args {-droute_end_iter 64}
 
 save_stage 5_route
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

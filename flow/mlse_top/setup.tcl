@@ -73,10 +73,14 @@ set clock_layers M6-M7
 # registers, whose setup has two thirds of the period.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-proc repair_hold {margin} {
+proc with_hold_cells {args} {
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $margin
+    {*}$args
     set_dont_use $::hold_cells
+}
+
+proc repair_hold {margin} {
+    with_hold_cells repair_timing -hold -hold_margin $margin
 }
 
 # Repair
@@ -299,23 +303,6 @@ proc insert_pad {inst name} {
     return $pad
 }
 
-proc remove_pad {pad} {
-    set input [[$pad findITerm A] getNet]
-    set output [[$pad findITerm Y] getNet]
-    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    $pad setDoNotTouch 0
-    foreach iterm $loads {
-        set inst [$iterm getInst]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $input
-        $inst setDoNotTouch $held
-    }
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $output
-}
-
 # Last cell of the hand-placed trunk ahead of a clock pin, and the trunk
 # from the hub to it
 proc branch_tail {pin} {
@@ -377,18 +364,10 @@ proc mean_latency {pins} {
 }
 
 # Clock balance
-# Routing lengthens some branches round the spine's crowd, and the routed
-# tile pins spread over about 30 ps. The aim is the latest branch, a group
-# counted less the tile insertion. After global routing an early branch
-# gets pads ahead of its first repeater, beside the hub, where the rows
-# still have room. The global routes read the groups' trees about 20 ps
-# slower than extraction does, so the tiles are padded to the groups there.
-# Aimed at the latest tile pin instead, the groups came out 20 ps early once
-# routed. Later, and in the ECO, where a new pad landed 20 um off, branches
-# are only sized: the last repeater and the pads first, then the long-wire
-# repeaters, which stay BUFx8 or larger, since BUFx4f stages lost setup to
-# slew and OCV. The aim is kept from the first round, because taken anew it
-# rose 10 ps a round.
+# An early branch gets pads only in the round after global routing, beside
+# the hub. Later rounds and the ECO only size the branches, because a pad
+# added there landed 20 um off, and they keep the first round's aim, which
+# rose 10 ps a round when taken anew.
 proc balance_clock {label action {aim {}}} {
     set branches [dict create]
     foreach pin [get_pins u_tile_*/clk] {
