@@ -17,6 +17,14 @@ create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 28 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
+if {$top_mode eq "shift"} {
+    # The chip's test clocking may bring the two pins up to 2 ns apart, either
+    # way, and every path between them must tolerate that.
+    foreach {from to} {clk apb_pclk apb_pclk clk} {
+        set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup 2028
+        set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold 2008
+    }
+}
 
 source [file join $constraints_dir ocv.sdc]
 
@@ -34,6 +42,20 @@ if {$top_mode ne "shift"} {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
     # No hold between unrelated clocks, core to APB
     set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+} else {
+    # While scan_en is 1 a scan flop takes SI alone, and the synchronizers'
+    # outputs reach only D pins of scan flops and functional outputs, so
+    # nothing sampled on a D pin between the clocks reaches a chain or a
+    # scan output (scripts/scan_links.tcl). Beside its checks on D that depend
+    # on SE, the kit's scan flop has one without a condition, which the
+    # timer keeps in this mode.
+    foreach {launch capture} {apb_pclk clk clk apb_pclk} {
+        set data_pins [lmap pin [all_registers -clock $capture -edge_triggered -data_pins] {
+            expr {[string match */D [get_full_name $pin]] ? $pin : [continue]}
+        }]
+        # No hold on functional data between the clocks while shifting
+        set_false_path -hold -from [get_clocks $launch] -to $data_pins
+    }
 }
 
 # Asynchronous resets
@@ -105,11 +127,16 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan
 # Scan ports carry data only while shifting, from a tester at 100 MHz, and
-# are held otherwise, so they keep the shift budgets in every mode.
+# are held otherwise, so they keep the shift budgets in every mode. Chains 6
+# and 7 end on flops of apb_pclk, so their outputs count from apb_pclk.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set pclk_scan_outputs [get_ports {scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 4000 $scan_inputs
-set_output_delay {*}$core_outside -max 4000 $scan_outputs
+set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
+set_output_delay {*}$apb_outside -max 4000 $pclk_scan_outputs
 if {$top_mode ne "shift"} {
     # Scan data in functional mode, bounded by the shift period
     set_max_delay 10000 -from [get_ports scan_in*]
@@ -122,4 +149,5 @@ if {$top_mode ne "shift"} {
     }
 }
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_output_delay {*}$apb_outside -min 0 $pclk_scan_outputs

@@ -106,8 +106,18 @@ def expand(chains, top, masters, tile_chains):
             for tile_chain in tile_chains:
                 for name in tile_chain["entries"]:
                     references.append(flop_reference(instance, escaped(name), masters[TILE_MODULE]))
-        for name in chain["entries"]:
-            references.append(flop_reference("", escaped(name), masters[top]))
+        entries = [escaped(name) for name in chain["entries"]]
+        for position, name in enumerate(entries):
+            # A lock-up latch passes the bit on within the cycle and holds no
+            # position of its own. It stands only between two of the top's
+            # scan flops.
+            if masters[top].get(name, "").startswith("DLL"):
+                neighbours = entries[position - 1:position + 2:2] if position > 0 else []
+                if len(neighbours) != 2 or not all(masters[top].get(other, "").startswith("SDF")
+                                                   for other in neighbours):
+                    fail(f"lock-up latch {name} does not stand between two scan flops")
+                continue
+            references.append(flop_reference("", name, masters[top]))
         expanded.append(references)
     return expanded
 

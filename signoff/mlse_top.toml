@@ -70,6 +70,11 @@ what = "unread_input"
 names = ["apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register field lies above bit 16 (CTRL.PRELOAD), so the register map ignores these write data bits"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_6", "scan_lockup_7"]
+reason = "lock-up latches of the scan chains 6 and 7 between their clk and apb_pclk flops, open while clk is low, so that the bit launched by clk is held for half a shift period"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]

@@ -69,17 +69,55 @@ proc port_net {name} {
     return $net
 }
 
-# Flops joined into a chain from net on, each SI on the QN before it.
-# Returns the chain's last net and the flops' names.
+# Flops joined into a chain from net on, each SI on the QN before it, and a
+# lock-up latch's D on it where one stands between them. Returns the chain's
+# last net and the elements' names.
 proc link_chain {insts net enable_net} {
     set names {}
     foreach inst $insts {
-        [$inst findITerm SI] connect $net
-        [$inst findITerm SE] connect $enable_net
-        set net [pin_net $inst QN]
+        if {[$inst findITerm SI] eq "NULL"} {
+            [$inst findITerm D] connect $net
+            set net [pin_net $inst Q]
+        } else {
+            [$inst findITerm SI] connect $net
+            [$inst findITerm SE] connect $enable_net
+            set net [pin_net $inst QN]
+        }
         lappend names [$inst getName]
     }
     list $net $names
+}
+
+# Clock port that reaches a flop through buffers and clock gates
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "no clock port reaches [$inst getName]"
+        }
+        set cell [$driver getInst]
+        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$cell findITerm $input] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+# Lock-up latch beside the flop that launches into it, on the ungated clock
+# of that flop. The kit's DLLx1 is transparent while its clock is low, so it
+# holds the flop's new bit through the first half of the period.
+proc lockup_latch {name launch} {
+    set block [ord::get_db_block]
+    regexp {_ASAP7_75t_(\w+)$} [[$launch getMaster] getName] -> flavour
+    set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+        error "no DLLx1 of flavour $flavour"
+    }
+    set latch [odb::dbInst_create $block $master $name]
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    [$latch findITerm CLK] connect [port_net [clock_port $launch]]
+    return $latch
 }
 
 # The RTL ties each scan output low. The port takes the chain's last QN, and

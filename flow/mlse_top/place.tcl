@@ -21,7 +21,9 @@ global_placement -density $placement_density
 # joins in series, then through a share of the top's flops to scan_out[i].
 # The top's flops are ordered along the spine, and the shares go to the tiles
 # in the order of their last scan pins along it. The output stage's flops
-# come last.
+# come last. The flops of apb_pclk ride at the tails of the chains that
+# scan_pclk_chains names, half on each, behind a lock-up latch, so that no
+# chain crosses between the clocks more than once.
 set outline [[$block getDieAreaPolygon] getPoints]
 lassign [lsort -integer -unique [lmap point $outline {lindex $point 0}]] -> notch_x
 lassign [lsort -integer -unique [lmap point $outline {lindex $point 1}]] -> notch_y die_top
@@ -39,32 +41,9 @@ proc spine_position {x y} {
     list [expr {$die_top - $notch_y + $x - $spine_left}] $y
 }
 
-set flops {}
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    if {$y < $spine_bottom} {
-        lappend flops [list $inst [expr {4 * $die_top + $x}] $y]
-    } else {
-        lappend flops [list $inst {*}[spine_position $x $y]]
-    }
-}
-set flops [lsort -integer -index 1 $flops]
-set tiles {}
-for {set index 0} {$index < $scan_chains} {incr index} {
-    set tile_inst [$block findInst u_tile_$index]
-    set pin [$tile_inst findITerm scan_out\[3\]]
-    lassign [$pin getAvgXY] -> x y
-    lappend tiles [list $index {*}[spine_position $x $y]]
-}
-set enable_net [port_net scan_en]
-set count [llength $flops]
-set chains {}
-set share 0
-foreach entry [lsort -integer -index 1 $tiles] {
-    set index [lindex $entry 0]
-    set part [lrange $flops [expr {$share * $count / $scan_chains}] [expr {($share + 1) * $count / $scan_chains - 1}]]
-    incr share
+# Flops of a share in bands across the spine, each band turning back
+proc band_order {part} {
+    global strip
     set base [lindex $part 0 1]
     set keyed {}
     foreach flop $part {
@@ -72,7 +51,68 @@ foreach entry [lsort -integer -index 1 $tiles] {
         set band [expr {($along - $base) / $strip}]
         lappend keyed [list $band [expr {$band % 2 ? -$across : $across}] $inst]
     }
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+set core_flops {}
+set pclk_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$y < $spine_bottom} {
+        set flop [list $inst [expr {4 * $die_top + $x}] $y]
+    } else {
+        set flop [list $inst {*}[spine_position $x $y]]
+    }
+    if {[clock_port $inst] eq "apb_pclk"} {
+        lappend pclk_flops $flop
+    } else {
+        lappend core_flops $flop
+    }
+}
+set core_flops [lsort -integer -index 1 $core_flops]
+set pclk_flops [lsort -integer -index 1 $pclk_flops]
+set tiles {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set tile_inst [$block findInst u_tile_$index]
+    set pin [$tile_inst findITerm scan_out\[3\]]
+    lassign [$pin getAvgXY] -> x y
+    lappend tiles [list $index {*}[spine_position $x $y]]
+}
+set tile_order [lmap entry [lsort -integer -index 1 $tiles] {lindex $entry 0}]
+
+# Shares
+# Every chain takes its even share of all the top's flops. A chain of
+# scan_pclk_chains takes its half of apb_pclk's flops in place of as many of
+# clk's.
+set count [expr {[llength $core_flops] + [llength $pclk_flops]}]
+set pclk_parts {}
+set pclk_count [llength $pclk_flops]
+set pclk_chains [llength $scan_pclk_chains]
+set taken 0
+foreach index $tile_order {
+    if {$index ni $scan_pclk_chains} continue
+    set size [expr {$pclk_count / $pclk_chains + ([dict size $pclk_parts] < $pclk_count % $pclk_chains)}]
+    dict set pclk_parts $index [lrange $pclk_flops $taken [expr {$taken + $size - 1}]]
+    incr taken $size
+}
+set enable_net [port_net scan_en]
+set chains {}
+set share 0
+set core_taken 0
+foreach index $tile_order {
+    set size [expr {($share + 1) * $count / $scan_chains - $share * $count / $scan_chains}]
+    incr share
+    set pclk_part {}
+    if {[dict exists $pclk_parts $index]} {
+        set pclk_part [dict get $pclk_parts $index]
+    }
+    set core_size [expr {$size - [llength $pclk_part]}]
+    set ordered [band_order [lrange $core_flops $core_taken [expr {$core_taken + $core_size - 1}]]]
+    incr core_taken $core_size
+    if {[llength $pclk_part] > 0} {
+        lappend ordered [lockup_latch scan_lockup_$index [lindex $ordered end]] {*}[band_order $pclk_part]
+    }
     lassign [link_chain $ordered [pin_net [$block findInst u_tile_$index] scan_out\[3\]] $enable_net] net names
     drive_port scan_out\[$index\] $net
     dict set chains $index $names

@@ -99,6 +99,10 @@ set tile_pin_reach 40.0
 # Scan
 set scan_chains 16
 set scan_kept_modules {mlse_sync mlse_rst_sync}
+# Chains whose tails take the flops of apb_pclk. Their shares of the spine
+# lie nearest the APB registers, and the constraints count their scan
+# outputs from apb_pclk.
+set scan_pclk_chains {6 7}
 
 proc load_tile_views {} {
     read_lef $::env(TILE_LEF)
