@@ -10,6 +10,8 @@ from the second. Rows C1 to C6 come from the reviews of the sample store's
 rotated write and kept read level in release 1.1, each read before it was
 committed. Rows K1 to K7 come from a review of the clock trees of release
 1.2, read before they were committed, against the requirements and the plan.
+Rows T1 to T16 come from a review of release 1.3's scan chains, lock-up
+latches and ``shift`` constraints, read before the flow was committed.
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +218,15 @@ committed. Rows K1 to K7 come from a review of the clock trees of release
        delays, so nothing times such a link. The new section says that
        every register takes ``clk`` from one tree, which leaves the APB
        flops out.
-     - Not fixed in release 1.2, whose scan is that of release 1.1. The
-       specification now states the hazard. The fix recommended is to keep
-       the ``apb_pclk`` flops on chain segments of their own, joined to the
-       ``clk`` flops through a lock-up latch, or to time the two clocks as
-       one in the shift mode so that hold is timed and repaired on these
-       links.
-     - none yet (open in the README)
+     - Release 1.3 keeps the ``apb_pclk`` flops together at the tails of
+       chains 6 and 7 behind a ``DLLx1`` lock-up latch on ``clk``
+       (specification, section Scan), and the ``shift`` constraints time the
+       two clocks as one tester clock with 2 ns of skew between the pins.
+       Release 1.2's links are recorded as the failing case.
+     - ``scripts/scan_links.tcl`` (make ``scan-links``) at SS and FF, which
+       failed on release 1.2's layout (run record "Scan links between the
+       clocks on release 1.2"); sign-off's ``shift`` timing; the scan flush
+       benches with the latches in the chains
    * - K2
      - medium
      - After detailed routing the tree may only be sized, and the aim is
@@ -324,3 +328,125 @@ committed. Rows K1 to K7 come from a review of the clock trees of release
      - The bad-input case slows the new root, ``clkbuf_root_0``, and the
        new ``tile-insertion`` check is shown failing on the same netlist.
      - bad-input run of the own checks (``own-checks-bad``)
+   * - T1
+     - high
+     - The new Scan section did not build: its subheadings took the
+       fourth heading level directly under a section.
+     - Subheadings on the third level.
+     - docutils on the specification
+   * - T2
+     - high
+     - Sign-off's structure check fails on any latch that is not listed,
+       and the plan listed none.
+     - ``scan_lockup_6`` and ``scan_lockup_7`` listed as allowed latches
+       with their reason in the top's sign-off configuration.
+     - sign-off's ``structure`` check on the layout with the latches
+   * - T3
+     - high
+     - Nothing checked that every crossing has a latch on the launching
+       clock. After the reorder the remaining links run from ``clk`` to
+       ``apb_pclk``, which meet hold without a latch on the trees as
+       built (+133 ps at FF on release 1.2), so neither the zero-delay
+       flush bench nor a slack check fails when a latch is missing, on
+       the wrong clock or on the wrong chain.
+     - The scan link check fails a link between the clocks that does not
+       leave a lock-up latch, a latch whose clock is not the one that
+       launches into it, and a chain that crosses more than once. It is
+       an own check of ``make signoff``.
+     - ``scan-links`` and its bad inputs in ``own-checks-bad`` (latches
+       taken out, one scan flop's ``SE`` tied low)
+   * - T4
+     - high
+     - Capture is not timed. With one tester clock on both pins in
+       capture, the functional paths between the clocks become same-edge
+       paths that miss hold by up to 169 ps at FF (213 ``D`` pins of
+       ``u_adapt`` and two synchronizer stages).
+     - The integration notes require the two clocks to be pulsed in
+       separate capture cycles, or the listed endpoints to be masked.
+     - the integration notes' Scan section
+   * - T5
+     - medium
+     - The written reason for the ``D``-pin exception was wrong: the
+       kit's scan flop has hold checks on ``D`` that depend on ``SE`` and
+       also one without a condition, which the timer keeps with ``SE`` at
+       1. A two-flop netlist gave the same ``D`` hold slack with ``SE``
+       at 0 and 1.
+     - Reason restated in the constraints and the specification.
+     - the premise proof of row T7
+   * - T6
+     - medium
+     - The latch's tolerance follows the tester clock's waveform, which
+       nothing stated.
+     - The specification and the integration notes state a 100 MHz clock
+       of 50% duty cycle and give the tolerance in its phases.
+     - ``scan-links`` figures at SS and FF
+   * - T7
+     - medium
+     - The ``D``-pin exception is a false path inside the one tester
+       clock and had neither proof nor assertion.
+     - The scan link check proves the premise on the netlist: every
+       excepted pin is a scan flop's ``D`` with ``SE`` at 1 under the
+       ``shift`` case analysis, or the ``D`` of a flop off the chains
+       whose outputs reach only such pins and functional outputs. It
+       fails otherwise.
+     - ``scan-links``, and its bad input with one excepted flop's ``SE``
+       tied low
+   * - T8
+     - medium
+     - The specification lacked the skew figures, the chain lengths after
+       the reorder and the flop beside which each latch sits.
+     - Given in the Scan section from the layout's run.
+     - reading
+   * - T9
+     - medium
+     - The text said the latch joins its flop's tree, while the script
+       clocks it from ``clk`` ahead of every gate, which puts it in the
+       spine's default group.
+     - The specification says so. The flop-to-latch link is an ordinary
+       ``clk`` path, timed and repaired in both modes.
+     - sign-off's hold at FF in both modes
+   * - T10
+     - medium
+     - The ``shift`` mode modelled no skew between the two pins, so any
+       skew promised to the chip team was never timed.
+     - Inter-clock uncertainty of 2 ns either way in the ``shift`` mode,
+       the figure that the integration notes promise.
+     - sign-off's ``shift`` timing at SS and FF
+   * - T11
+     - low
+     - Chains 6 and 7 stand in two places, the top's settings and the
+       constraints.
+     - The scan link check fails a scan output that counts from another
+       clock than the one that launches it.
+     - ``scan-links``
+   * - T12
+     - medium
+     - The integration notes' Scan section lacked the test clocking that
+       the chip team must give.
+     - A table of the chains with the capture clock of each ``scan_in``
+       and the launch clock of each ``scan_out``, the waveform, the skew
+       and the capture rule.
+     - reading
+   * - T13
+     - low
+     - Stale figures: a K1 paragraph in the clocking section and arrival
+       differences without their run.
+     - Paragraph removed, figures given with their run.
+     - reading
+   * - T14
+     - low
+     - The top's own equivalence with the latches had not been run; with
+       ``scan_en`` at 0 the latch is unobservable.
+     - Sign-off's equivalence of the top covers it.
+     - sign-off's ``equiv`` and ``rtl`` checks of the top
+   * - T15
+     - low
+     - The flush generator skipped a latch entry anywhere in a chain.
+     - A latch entry is accepted only between two of the top's scan
+       flops.
+     - the flush generator on a chain file with a misplaced latch
+   * - T16
+     - low
+     - The review's own row names clashed with rows S1 to S4.
+     - Rows renamed T1 to T16.
+     - reading

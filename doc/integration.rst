@@ -292,20 +292,48 @@ Scan
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chain i
 runs through the four chains of ``u_tile_i``, which the RTL joins in series,
-and then through a share of the top's flops.
-Every chain holds 6,112 or 6,113 flops (97,804 in all), so one load takes
-6,113 shift cycles, 61.1 us at the specified shift clock of 100 MHz. Scan
-flops in ASAP7 have only an inverted output, so the data inverts at every
-flop. The chain order is written by the top's placement stage
-(``build/mlse_top/scan_chains.txt``).
+and then through a share of the top's flops. Scan flops in ASAP7 have only
+an inverted output, so the data inverts at every flop. The chain order is
+written by the top's placement stage (``build/mlse_top/scan_chains.txt``),
+latches included.
 
-In the ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is 1. In
-``func`` it is 0. Sign-off holds ``scan_en`` constant in each mode, so the
-tester must change it at least one shift period (10 ns) before the next
-active clock edge. Its buffer tree reaches the scan enables up to 1.07 ns
-after the pin at SS and 0.65 ns at FF (flat timing on release 1.1's
-layouts, in ``runs/release_1_1.rst``), and the flow bounds it to one shift
-period.
+=========== ========== ======================== =========================
+chains      flops      ``scan_in`` captured by  ``scan_out`` launched by
+=========== ========== ======================== =========================
+6 and 7     6,113      ``clk``                  ``apb_pclk``
+the others  6,112 or   ``clk``                  ``clk``
+            6,113
+=========== ========== ======================== =========================
+
+One load takes 6,113 shift cycles, 61.1 us at 100 MHz. The tails of chains 6
+and 7 hold the flops of ``apb_pclk`` behind the lock-up latches
+``scan_lockup_6`` and ``scan_lockup_7`` (``DLLx1``, open while ``clk`` is
+low). ATPG must model them as lock-up latches, which add no shift cycle.
+
+In the ``shift`` mode the chip's test clocking must give:
+
+- one tester clock on both ``clk`` and ``apb_pclk``, at most 100 MHz, with
+  a 50% duty cycle,
+- at most 2 ns of skew between the two pins, either way,
+- ``scan_en`` at 1, changed at least one shift period (10 ns) before the
+  next active clock edge.
+
+The constraints time the two clocks as one with that skew, and the latch
+links keep more than 2.5 ns beyond it (specification, section Scan).
+``scan_out[6]`` and ``scan_out[7]`` count their 4 ns budgets from the
+``apb_pclk`` registers, the others and every ``scan_in`` from the ``clk``
+registers.
+
+Capture is not timed. The functional paths between the clocks (the
+configuration bundle into ``u_adapt`` and the synchronizers) miss hold when
+one edge clocks both, so a capture cycle must pulse ``clk`` and ``apb_pclk``
+in separate capture cycles, or mask the captures of ``u_adapt`` and of the
+synchronizers. The synchronizers and the reset synchronizers are not scan
+flops.
+
+The buffer tree of ``scan_en`` reaches the scan enables up to 1.07 ns after
+the pin at SS and 0.65 ns at FF (flat timing on release 1.1's layouts, in
+``runs/release_1_1.rst``), and the flow bounds it to one shift period.
 
 Timing views
 ------------

@@ -383,8 +383,91 @@ The tile has four chains and the top sixteen, each top chain threading four
 tile chains and a share of the top's flops. The scan ports stand in the RTL
 with outputs tied low and are stitched by location after global placement.
 Clock gates (ASAP7 ``ICGx*`` with their test enable on ``scan_en``) sit behind
-``mlse_clock_gate`` and synchronizers behind ``mlse_sync``. In the ``shift``
-mode both clocks run at 100 MHz and ``scan_en`` is 1.
+``mlse_clock_gate`` and synchronizers behind ``mlse_sync``.
+
+In the ``shift`` mode one tester clock of 100 MHz with a 50% duty cycle
+drives both ``clk`` and ``apb_pclk``, and ``scan_en`` is 1. The constraints
+give the two clocks the same period and waveform, so every scan link between
+them is timed for setup and hold like any other path, and they allow 2 ns of
+skew between the two pins either way.
+
+Chain order
+~~~~~~~~~~~
+
+Chain i runs from ``scan_in[i]`` through the four chains of ``u_tile_i``,
+then through its share of the top's ``clk`` flops, in bands along the spine,
+to ``scan_out[i]``. The 335 scan flops of ``apb_pclk`` (the APB register file
+and the APB side of ``u_cfg_cdc``) are kept together at the tails of chains 6
+and 7, behind a lock-up latch, and those two chains take correspondingly
+fewer ``clk`` flops. Each of the two crosses between the clocks once, and no
+other chain crosses. The chains keep the lengths of release 1.2:
+
+======= =========== ============ ================= ===============
+chains  tile flops  top ``clk``  top ``apb_pclk``  in all
+======= =========== ============ ================= ===============
+6       5,913       32           168               6,113
+7       5,913       33           167               6,113
+others  5,913       199 or 200   0                 6,112 or 6,113
+======= =========== ============ ================= ===============
+
+The 335 flops are more than one chain's share of 200, so two chains are the
+fewest that keep the chains balanced. A single chain holding them all would
+cross once in all, but it would be 135 flops longer than the others and set
+the shift time. The placement stage gives the ``apb_pclk`` flops to the
+chains that ``scan_pclk_chains`` names in the top's settings, and the
+constraints count ``scan_out[6]`` and ``scan_out[7]`` from ``apb_pclk``.
+
+Lock-up latches
+~~~~~~~~~~~~~~~
+
+Each crossing has a kit latch, ``DLLx1`` (transparent while its clock is
+low), named ``scan_lockup_6`` and ``scan_lockup_7``. The placement stage puts
+it on the last ``clk`` flop of its chain's ``clk`` part (``D`` on that flop's
+``QN``) and places it beside that flop. Its clock pin takes ``clk`` ahead of
+every clock gate, and the tree stage hangs it on the tree of the spine's
+default group. The latch opens on the falling edge of ``clk`` and closes on
+the rising edge. It therefore holds the bit that the ``clk`` flop launched
+through the high phase of the shift clock, and the ``apb_pclk`` flop behind it
+takes the bit on the next rising edge. The latch adds no bit to the chain.
+
+The ``apb_pclk`` pin may then be late by up to the high phase, less the
+difference of the two trees' insertion at the flops, before the ``apb_pclk``
+flop takes the new bit, and early by up to the low phase, less the latch's
+delay and the flop's setup time, before it misses the bit. On the layout
+with the latches (flow extraction, run record "Scan chains with lock-up
+latches"), the two links keep these slacks with the 2 ns of skew already
+taken off:
+
+====== ================ ================
+corner hold (ps)        setup (ps)
+====== ================ ================
+SS     3,253            2,577
+FF     3,150            2,734
+====== ================ ================
+
+So ``apb_pclk`` may come up to about 5.2 ns after ``clk`` or 4.6 ns before it
+at the pins. The 2 ns that the constraints allow is the figure that the
+integration notes promise.
+
+Without a latch, a link from an ``apb_pclk`` flop to a ``clk`` flop takes
+the new bit in place of the old one. On release 1.2, whose chains passed
+between the clocks 202 times, those links missed hold by up to 169.1 ps at FF
+and 245.6 ps at SS (run record "Scan links between the clocks on release
+1.2"). The other direction met hold, but only by the difference of the two
+trees, which the chip's clocking does not promise.
+
+The functional data inputs between the two clocks, the ``D`` pins of the
+scan flops and of the synchronizers' first stages, carry no hold check in
+the ``shift`` mode. While ``scan_en`` is 1 a scan flop takes ``SI`` alone,
+and the synchronizers' outputs reach only ``D`` pins of scan flops and
+functional outputs, so nothing sampled there reaches a chain. Beside its
+checks on ``D`` that depend on ``SE``, the kit's scan flop has one without a
+condition, which the timer keeps in the ``shift`` mode. The scan link check
+proves the premise on the netlist: it fails if an excepted pin belongs to a
+scan flop whose ``SE`` is not 1, or to a flop off the chains whose outputs
+reach anything else. Capture is not one of the timed modes. Between the
+clocks it needs the two clocks pulsed in separate capture cycles, as the
+integration notes say.
 
 Floorplan and clocking
 ----------------------
@@ -524,11 +607,6 @@ twelve registers, and the leaves are BUFx6f. All clock cells, gates
 included, are SLVT, so that a gate takes about what a buffer at its level
 takes. Larger leaves (BUFx12f) and gates (ICGx5) took 2 ps off the
 insertion for 0.45 mW more at TT in each tile.
-
-The top's scan chains pass between ``apb_pclk`` and ``clk`` registers with
-no lock-up latch, and the two trees reach their registers about 200 ps
-apart at FF. No timing check covers such a link in the shift mode, and
-release 1.2 leaves it open (design review, row K1).
 
 Figures
 ^^^^^^^
