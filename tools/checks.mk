@@ -45,10 +45,10 @@ CHECKS_SHELL = \
     }
 
 .PHONY: own-checks scan-flush-tile scan-flush-top xreset-netlist-tile xreset-netlist-top flat-timing slvt-share \
-    boundary-skew tile-insertion
+    boundary-skew tile-insertion scan-links
 
 own-checks: scan-flush-tile scan-flush-top xreset-netlist-tile xreset-netlist-top flat-timing slvt-share boundary-skew \
-    tile-insertion
+    tile-insertion scan-links
 
 # Scan flush
 scan-flush-tile:
@@ -119,6 +119,21 @@ flat-timing:
 	    $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/flat/$$mode.$$corner \
 	        check $(CHECKS_DIR)/flat/$$mode.$$corner/run.log $(CHECKS_PNR) -exit scripts/flat_timing.tcl || failed=1; \
 	done; done; \
+	exit $$failed
+
+# Scan links between the clocks and the premise of the shift mode's hold
+# exception, in the top with the tiles by their views, as sign-off times it
+CHECKS_LINKS_ENV = CHECK_THREADS=$(CHECKS_THREADS) CHECK_TILE_LIB=$(CHECKS_TILE_OUT)/mlse_tile_$$corner.lib \
+    CHECK_TOP_SPEF=$(CHECKS_TOP_PARASITICS)/$$corner.spef CHECK_MODE=shift CHECK_CORNER=$$corner
+
+scan-links:
+	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS FF); need $(CHECKS_TOP_CHAINS); \
+	failed=0; \
+	for corner in SS FF; do \
+	    $(CHECKS_LINKS_ENV) CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TOP_CHAINS=$(CHECKS_TOP_CHAINS) \
+	        CHECK_OUT=$(CHECKS_DIR)/links/$$corner check $(CHECKS_DIR)/links/$$corner/run.log \
+	        $(CHECKS_PNR) -exit scripts/scan_links.tcl || failed=1; \
+	done; \
 	exit $$failed
 
 # The tiles' port-register insertion against the top's setting, at SS
