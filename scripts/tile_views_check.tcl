@@ -7,14 +7,17 @@ if {[llength $missing] > 0} {
     verdict FAIL [join $missing {, }]
 }
 
-# The constraints bound the crossings between clk and apb_pclk without the
-# clocks' latency. A tile's view holds its own clock tree inside its arcs, so
-# a crossing that meets a tile pin (a tile's scan output into a scan flop of
-# apb_pclk) reads the tile's insertion more by the view than flat. Both runs
-# bound the crossings with the latency, so that the two compare like for like.
-set core_period [get_property [get_clocks clk] period]
-set_max_delay $core_period -from [get_clocks clk] -to [get_clocks apb_pclk]
-set_max_delay $core_period -from [get_clocks apb_pclk] -to [get_clocks clk]
+# The functional constraints bound the crossings between clk and apb_pclk
+# without the clocks' latency. A tile's view holds its own clock tree inside
+# its arcs, so a crossing that meets a tile pin (a tile's scan output into a
+# scan flop of apb_pclk) reads the tile's insertion more by the view than
+# flat. Both runs bound the crossings with the latency, so that the two
+# compare like for like. The shift mode times them as paths of one clock.
+if {$mode eq "func"} {
+    set core_period [get_property [get_clocks clk] period]
+    set_max_delay $core_period -from [get_clocks clk] -to [get_clocks apb_pclk]
+    set_max_delay $core_period -from [get_clocks apb_pclk] -to [get_clocks clk]
+}
 
 # Setup at SS and TT, hold at FF and TT
 set analysis [expr {[info exists ::env(CHECK_ANALYSIS)] ? $::env(CHECK_ANALYSIS) : ""}]
@@ -89,4 +92,4 @@ foreach tile [lsort -dictionary [lmap cell $tiles {get_full_name $cell}]] {
     }
 }
 close $table
-puts "tile_views: $count tile pins, $delay slack [expr {$by_view ? "by the Liberty view" : "flat"}], in $out/pins.tsv"
+puts "tile_views: $count tile pins, $mode mode, $delay slack [expr {$by_view ? "by the Liberty view" : "flat"}], in $out/pins.tsv"

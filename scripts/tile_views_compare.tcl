@@ -1,8 +1,8 @@
 # Tile pin slack by the tile's Liberty view against flat timing
 #
-# tclsh tile_views_compare.tcl CORNER ANALYSIS VIEW.tsv FLAT.tsv REPORT
+# tclsh tile_views_compare.tcl MODE CORNER ANALYSIS VIEW.tsv FLAT.tsv REPORT
 
-lassign $argv corner check view_table flat_table report
+lassign $argv mode corner check view_table flat_table report
 
 # The integration notes (Timing views) hold the view to flat timing within
 # 10 ps either way.
@@ -10,7 +10,7 @@ set tolerance 10.0
 set listed 20
 
 proc verdict {result text} {
-    puts "CHECK $result $::corner $::check $text"
+    puts "CHECK $result $::mode $::corner $::check $text"
     exit [expr {$result eq "PASS" ? 0 : 1}]
 }
 
@@ -68,7 +68,7 @@ if {[llength $paired] == 0} {
 
 # Report
 set channel [open $report w]
-puts $channel "Tile pins, $check at $corner, mode func: slack in ps with the tiles by their Liberty view and flat,\
+puts $channel "Tile pins, $check at $corner, mode $mode: slack in ps with the tiles by their Liberty view and flat,\
     and flat minus view (tolerance $tolerance ps)"
 foreach {direction heading} {input "into the tiles" output "out of the tiles"} {
     set rows [lsort -real -index 3 [lsearch -all -inline -index 1 $paired $direction]]

@@ -3,12 +3,13 @@
 
 source [file join [file dirname [info script]] kit_liberty.tcl]
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
 set out $::env(CHECK_OUT)
 set_thread_count $::env(CHECK_THREADS)
 file mkdir $out
 
 proc verdict {result text} {
-    puts "CHECK $result $::corner $text"
+    puts "CHECK $result $::mode $::corner $text"
     exit [expr {$result eq "PASS" ? 0 : 1}]
 }
 
@@ -107,12 +108,15 @@ if {$by_model} {
     read_spef $::env(CHECK_TOP_SPEF)
 }
 
-# Constraints of the functional mode as sign-off reads them, but read as
-# before the clock tree, so that every port delay counts from its clock
-# port. The model has no register to refer a delay to. The port loads are
-# timed only once the top's parasitics are read again.
+# Constraints of the mode as sign-off reads them, but read as before the
+# clock tree, so that every port delay counts from its clock port. The model
+# has no register to refer a delay to. The port loads are timed only once
+# the top's parasitics are read again.
+if {$mode ni {func shift}} {
+    verdict FAIL "no constraints for mode '$mode'"
+}
 set ::clock_tree_built 0
-read_sdc constraints/mlse_top_func.sdc
+read_sdc constraints/mlse_top_$mode.sdc
 set_propagated_clock [all_clocks]
 if {!$by_model} {
     read_spef $::env(CHECK_TOP_SPEF)
@@ -147,5 +151,5 @@ foreach port [lsort -dictionary -unique [lmap port [get_ports *] {get_name $port
     }
 }
 close $table
-puts "top_views: $count ports, $timed with a $delay path,\
+puts "top_views: $count ports, $timed with a $delay path in the $mode mode,\
     [expr {$by_model ? "by the Liberty model" : "flat"}], in $out/ports.tsv"

@@ -1,11 +1,11 @@
 # Port slack of mlse_top by its Liberty model against flat timing
 
-lassign $argv corner check model_table flat_table report
+lassign $argv mode corner check model_table flat_table report
 set tolerance 10.0
 set listed 10
 
 proc verdict {result text} {
-    puts "CHECK $result $::corner $::check $text"
+    puts "CHECK $result $::mode $::corner $::check $text"
     exit [expr {$result eq "PASS" ? 0 : 1}]
 }
 
@@ -70,7 +70,7 @@ proc row_line {row} {
 
 # Report
 set channel [open $report w]
-puts $channel "mlse_top ports, $check at $corner, mode func, port delays from the clock ports:\
+puts $channel "mlse_top ports, $check at $corner, mode $mode, port delays from the clock ports:\
     slack in ps by the Liberty model and flat, and flat minus model (tolerance $tolerance ps)"
 foreach direction {input output} {
     set rows [lsort -real -index 3 [lsearch -all -inline -index 1 $paired $direction]]
