@@ -151,18 +151,19 @@ boundary-skew:
 	done; \
 	exit $$failed
 
-# Cases of both views checks, as corner:analysis:folder. SS and FF keep
-# the folders they had when each corner had one case, so that older run
-# records still point at their logs.
-CHECKS_VIEWS_CASES = SS:setup:SS FF:hold:FF TT:setup:TT_setup TT:hold:TT_hold
+# Cases of both views checks, as mode:corner:analysis:folder. The func
+# cases at SS and FF keep the folders they had when each corner had one
+# case, so that older run records still point at their logs.
+CHECKS_VIEWS_CASES = func:SS:setup:SS func:FF:hold:FF func:TT:setup:TT_setup func:TT:hold:TT_hold \
+    shift:SS:setup:shift_SS shift:FF:hold:shift_FF
 
-# Tile views against flat timing, in the functional mode: the worst path
-# through each tile pin with the tiles by their Liberty view, as sign-off
-# times the top, and flat, for each case above.
+# Tile views against flat timing: the worst path through each tile pin with
+# the tiles by their Liberty view, as sign-off times the top in either mode,
+# and flat, for each case above.
 CHECKS_TILE_VIEWS ?= $(CHECKS_TILE_OUT)
 CHECKS_VIEWS_RUN = CHECK_OUT=$$views/view CHECK_TILE_LIB=$$lib $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
     && CHECK_OUT=$$views/flat $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
-    && tclsh scripts/tile_views_compare.tcl $$corner $$analysis $$views/view/pins.tsv $$views/flat/pins.tsv \
+    && tclsh scripts/tile_views_compare.tcl $$mode $$corner $$analysis $$views/view/pins.tsv $$views/flat/pins.tsv \
         $$views/pins.rpt
 
 .PHONY: tile-views-check
@@ -171,21 +172,22 @@ tile-views-check:
 	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS TT FF); \
 	failed=0; \
 	for case in $(CHECKS_VIEWS_CASES); do \
-	    IFS=: read -r corner analysis folder <<< "$$case"; \
+	    IFS=: read -r mode corner analysis folder <<< "$$case"; \
 	    views=$(CHECKS_DIR)/views/$$folder; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_$$corner.lib; need $$lib; \
-	    $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
+	    $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
 	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)" || failed=1; \
 	done; \
 	exit $$failed
 
-# The top's Liberty models against flat timing, in the functional mode: the
-# worst path at each port of the top, timed by the model in a wrapper and
-# flat, for each case of the tile's check, with every port delay from its
-# clock port.
+# The top's Liberty models against flat timing: the worst path at each port
+# of the top, timed by the model in a wrapper and flat, for each case of the
+# tile's check, with every port delay from its clock port. The models are
+# written from the functional constraints, and the shift cases read the same
+# models, because that is how a chip team times the block's scan ports.
 CHECKS_TOP_VIEWS ?= $(CHECKS_TOP_OUT)
 CHECKS_TOP_VIEWS_RUN = CHECK_OUT=$$views/model CHECK_TOP_LIB=$$lib $(CHECKS_PNR) -exit scripts/top_views_check.tcl \
     && CHECK_OUT=$$views/flat $(CHECKS_PNR) -exit scripts/top_views_check.tcl \
-    && tclsh scripts/top_views_compare.tcl $$corner $$analysis $$views/model/ports.tsv $$views/flat/ports.tsv \
+    && tclsh scripts/top_views_compare.tcl $$mode $$corner $$analysis $$views/model/ports.tsv $$views/flat/ports.tsv \
         $$views/ports.rpt
 
 .PHONY: top-views-check
@@ -194,9 +196,9 @@ top-views-check:
 	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS TT FF); \
 	failed=0; \
 	for case in $(CHECKS_VIEWS_CASES); do \
-	    IFS=: read -r corner analysis folder <<< "$$case"; \
+	    IFS=: read -r mode corner analysis folder <<< "$$case"; \
 	    views=$(CHECKS_DIR)/top_views/$$folder; lib=$(CHECKS_TOP_VIEWS)/mlse_top_$$corner.lib; need $$lib; \
-	    $(CHECKS_FLAT_ENV) CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
+	    $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
 	        check $$views/run.log bash -c "$(CHECKS_TOP_VIEWS_RUN)" || failed=1; \
 	done; \
 	exit $$failed
@@ -252,22 +254,53 @@ own-checks-bad:
 	expect "the same root against the top's setting" "FAIL func SS mean" \
 	    flat tile-insertion $(CHECKS_BAD)/slow_clock.v $(CHECKS_TILE_PARASITICS)/SS.spef; \
 	need $(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; views=$(CHECKS_BAD)/views; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; \
+	mode=func; \
 	views_check() { \
-	    name=tile-views-check $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
+	    name=tile-views-check $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
 	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)"; \
 	}; \
-	expect "the tile's FF view read at SS" "FAIL SS setup [0-9]* pins over" views_check; \
+	expect "the tile's FF view read at SS" "FAIL func SS setup [0-9]* pins over" views_check; \
 	need $(CHECKS_TOP_VIEWS)/mlse_top_FF.lib; views=$(CHECKS_BAD)/top_views; lib=$(CHECKS_TOP_VIEWS)/mlse_top_FF.lib; \
 	top_views_check() { \
-	    name=top-views-check $(CHECKS_FLAT_ENV) CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
+	    name=top-views-check $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
 	        check $$views/run.log bash -c "$(CHECKS_TOP_VIEWS_RUN)"; \
 	}; \
-	expect "the top's FF model read at SS" "FAIL SS setup [0-9]* ports over" top_views_check; \
+	expect "the top's FF model read at SS" "FAIL func SS setup [0-9]* ports over" top_views_check; \
 	need $(CHECKS_TILE_PARASITICS)/TT.spef $(CHECKS_TOP_PARASITICS)/TT.spef $(CHECKS_TILE_VIEWS)/mlse_tile_SS.lib \
 	    $(CHECKS_TOP_VIEWS)/mlse_top_SS.lib; \
 	corner=TT; analysis=hold; \
 	views=$(CHECKS_BAD)/views_TT_hold; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_SS.lib; \
-	expect "the tile's SS view read for hold at TT" "FAIL TT hold [0-9]* pins over" views_check; \
+	expect "the tile's SS view read for hold at TT" "FAIL func TT hold [0-9]* pins over" views_check; \
 	views=$(CHECKS_BAD)/top_views_TT_hold; lib=$(CHECKS_TOP_VIEWS)/mlse_top_SS.lib; \
-	expect "the top's SS model read for hold at TT" "FAIL TT hold [0-9]* ports over" top_views_check; \
+	expect "the top's SS model read for hold at TT" "FAIL func TT hold [0-9]* ports over" top_views_check; \
+	slower_arcs() { \
+	    awk -v pins="$$1" -v type="$$2" ' \
+	        /^ *pin\("/ { chosen = index($$0, "\"" pins "[") > 0; timed = 0; table = 0 } \
+	        /^ *timing\(\)/ { timed = 0; table = 0 } \
+	        /^ *timing_type :/ { timed = chosen && $$0 ~ type } \
+	        /^ *[a-z_]+\(template/ { table = timed && $$0 ~ /^ *(cell_rise|cell_fall|rise_constraint|fall_constraint)\(/ } \
+	        table && /^ *(values\()?"/ { \
+	            rest = $$0; line = ""; \
+	            while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+	                line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) + 20); \
+	                rest = substr(rest, RSTART + RLENGTH); \
+	            } \
+	            $$0 = line rest; changed++; \
+	        } \
+	        { print } \
+	        END { exit !changed }' $$3 > $$4; \
+	}; \
+	need $(CHECKS_TILE_PARASITICS)/FF.spef $(CHECKS_TOP_PARASITICS)/FF.spef; \
+	mode=shift; \
+	for case in SS:setup:FF:scan_out:rising_edge FF:hold:SS:scan_in:hold_rising; do \
+	    IFS=: read -r corner analysis other port arc <<< "$$case"; \
+	    views=$(CHECKS_BAD)/views_shift_$$corner; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_$$other.lib; \
+	    expect "the tile's $$other view read in the shift mode for $$analysis at $$corner" \
+	        "FAIL shift $$corner $$analysis [0-9]* pins over" views_check; \
+	    views=$(CHECKS_BAD)/top_views_shift_$$corner; lib=$(CHECKS_BAD)/late_$${port}_$$corner.lib; \
+	    slower_arcs $$port $$arc $(CHECKS_TOP_VIEWS)/mlse_top_$$corner.lib $$lib \
+	        || { echo "$$name: FAIL no $$arc arc of $$port in the $$corner model"; exit 1; }; \
+	    expect "the top's $$corner model with the $$arc arcs of $$port 20 ps longer, shift mode" \
+	        "FAIL shift $$corner $$analysis [0-9]* ports over 10.0 ps, first $$port" top_views_check; \
+	done; \
 	exit $$failed
