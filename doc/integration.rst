@@ -351,6 +351,11 @@ the router's own extraction had missed by 10.4 ps, which is why the views
 now read parasitics extracted as sign-off extracts them
 (``runs/mlse_top_closure_2.rst``).
 
+The tile's views are also compared in the ``shift`` mode, for setup at SS
+and hold at FF, with the same 10 ps tolerance. On release 1.2's layout the
+largest difference was +5.2 ps over 6,608 tile pins for setup and +7.5 ps
+for hold (``runs/views_shift_1.rst``).
+
 Timing models of the top
 ------------------------
 
@@ -376,13 +381,25 @@ paired for setup at SS within +8.5 ps and 412 for hold at FF within
 -4.5 ps. The TT model, checked for both after the release run, was within
 +6.8 ps for setup and -5.6 ps for hold.
 
+The same models serve the ``shift`` mode, so no shift models are written.
+Their arcs count from the clock pins and do not depend on the period or the
+port budgets, which the chip's own shift constraints give. The scan ports
+reach the same flop pins in both modes, and the kit's scan flops check the
+scan input without a condition on the scan enable, so the model written with
+``scan_en`` at 0 holds the scan ports' checks. A chip team times ``scan_in``
+and ``scan_out`` in the ``shift`` mode with these models, counting each port
+from the clock that the Scan section gives it. On release 1.2's layout the
+top views check timed the ``shift`` mode with these models against flat
+timing, and every port agreed within +2.8 ps for setup at SS (414 ports) and
+-2.2 ps for hold at FF (412 ports), the scan ports within 0.9 ps.
+
 What the views leave out
 ------------------------
 
 - The Liberty views hold timing arcs and pin capacitance only, at three
   corners. They carry no power or crosstalk figures.
-- The top's models leave out the ``shift`` mode (``scan_en`` has no arc),
-  the crossings between ``clk`` and ``apb_pclk`` inside the block with
+- The top's models carry no arc for ``scan_en``, which both modes hold by
+  case analysis. They leave out the crossings between ``clk`` and ``apb_pclk`` inside the block with
   their bounds, the one-period bound on the reset ports, which sign-off met,
   and the 10 ns bound on ``scan_out`` in the ``func`` mode.
   They carry the tiles' views, so the views' own error is already in them.
