@@ -56,6 +56,37 @@ if {[file exists $::env(CHECK_TOP_SPEF)]} {
     lappend missing "no top parasitics"
 }
 
+# Reference registers of the port budgets
+# Read flat, at_mean_arrival would count every tile register into the mean
+# and pick one of them. Where CHECK_REFERENCES names the resolver's table of
+# the top's own registers (tiles by their views, as sign-off times the top),
+# the constraints take those instead.
+if {[info exists ::env(CHECK_REFERENCES)] && $::env(CHECK_REFERENCES) ne ""} {
+    set table $::env(CHECK_REFERENCES)
+    if {![file exists $table]} {
+        verdict FAIL "missing $table"
+    }
+    set channel [open $table]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    if {[lsearch -exact $lines "# at_mean_arrival with the corner $corner loaded alone"] < 0
+            || [lsearch -exact $lines "# constraints constraints/mlse_top_$mode.sdc"] < 0} {
+        verdict FAIL "$table is not resolved for $mode at $corner"
+    }
+    set ::port_reference_pins {}
+    foreach line $lines {
+        if {[string match #* $line] || [string match "clock\t*" $line]} continue
+        lassign [split $line \t] clock name
+        if {$clock ni {clk apb_pclk} || [llength [get_pins -quiet $name]] != 1} {
+            verdict FAIL "unparsed line '$line' in $table"
+        }
+        dict set ::port_reference_pins $clock $name
+    }
+    if {[lsort [dict keys $::port_reference_pins]] ne {apb_pclk clk}} {
+        verdict FAIL "$table names no register for each of clk and apb_pclk"
+    }
+}
+
 # Constraints as sign-off reads them, behind the clock tree. The port loads
 # that they set are timed only once the top's parasitics are read again.
 set ::clock_tree_built 1
