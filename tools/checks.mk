@@ -112,11 +112,27 @@ CHECKS_FLAT_PREPARE = need $(CHECKS_TILE_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS
         done; \
     done
 
+# The top's reference registers of the port budgets for $$mode at $$corner,
+# as sign-off picks them with the tiles by their views, into $$references.
+# Flat timing counts its port budgets from them. The procedure runs in
+# OpenROAD, as in sign-off.
+CHECKS_OPENROAD ?= openroad
+CHECKS_RESOLVE = need $(CHECKS_TILE_LEF) $(CHECKS_TILE_VIEWS)/mlse_tile_$$corner.lib; mkdir -p $$(dirname $$references); \
+    HANDOFF_THREADS=$(CHECKS_THREADS) HANDOFF_DEF=$(CHECKS_TOP_DEF) HANDOFF_SPEF=$(CHECKS_TOP_PARASITICS)/$$corner.spef \
+    HANDOFF_TILE_LEF=$(CHECKS_TILE_LEF) HANDOFF_TILE_LIBS=$(CHECKS_TILE_VIEWS) HANDOFF_CORNERS=$$corner \
+    HANDOFF_SDC=constraints/mlse_top_$$mode.sdc HANDOFF_OUT=$$references timeout $(CHECKS_TIMEOUT) \
+    $(CHECKS_OPENROAD) -no_splash -threads $(CHECKS_THREADS) -exit scripts/handoff_sdc_resolve.tcl \
+    > $${references%.tsv}.log 2>&1 \
+    || { echo "$$name: FAIL $$mode $$corner no reference registers ($${references%.tsv}.log)"; exit 1; }
+
 flat-timing:
 	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS FF); \
 	failed=0; \
 	for mode in func shift; do for corner in SS FF; do \
+	    references=$(CHECKS_DIR)/flat/$$mode.$$corner/references.tsv; \
+	    ( $(CHECKS_RESOLVE) ) || { failed=1; continue; }; \
 	    $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/flat/$$mode.$$corner \
+	        CHECK_REFERENCES=$$references \
 	        check $(CHECKS_DIR)/flat/$$mode.$$corner/run.log $(CHECKS_PNR) -exit scripts/flat_timing.tcl || failed=1; \
 	done; done; \
 	exit $$failed
@@ -236,15 +252,26 @@ own-checks-bad:
 	slvt_share() { name=slvt-share check $(CHECKS_BAD)/slvt/tile.log tclsh scripts/slvt_share.tcl mlse_tile $$1; }; \
 	expect "every scan flop and inverter swapped to SLVT" "FAIL mlse_tile SLVT" slvt_share $(CHECKS_BAD)/slvt.def; \
 	need $(CHECKS_TOP_NETLIST) $(CHECKS_TILE_PARASITICS)/SS.spef $(CHECKS_TOP_PARASITICS)/SS.spef; \
-	corner=SS; analysis=setup; \
+	corner=SS; analysis=setup; mode=func; \
 	flat() { \
-	    name=$$1 $(CHECKS_FLAT_ENV) CHECK_MODE=func CHECK_CORNER=SS CHECK_OUT=$(CHECKS_BAD)/$$1 CHECK_TILE_NETLIST=$$2 \
-	        CHECK_TILE_SPEF=$$3 check $(CHECKS_BAD)/$$1/run.log $(CHECKS_PNR) -exit scripts/$${1//-/_}.tcl; \
+	    name=$$1 $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=SS CHECK_OUT=$(CHECKS_BAD)/$${case:-$$1} \
+	        CHECK_TILE_NETLIST=$$2 CHECK_TILE_SPEF=$$3 CHECK_TOP_NETLIST=$${4:-$(CHECKS_TOP_NETLIST)} \
+	        CHECK_REFERENCES=$${references:-} check $(CHECKS_BAD)/$${case:-$$1}/run.log $(CHECKS_PNR) \
+	        -exit scripts/$${1//-/_}.tcl; \
 	}; \
+	references=$(CHECKS_BAD)/references/func.SS.tsv; ( $(CHECKS_RESOLVE) ) || exit 1; \
 	awk '/^\*D_NET/ { count++; drop = count % 2 == 0 } !drop { print } /^\*END/ { drop = 0 }' \
 	    $(CHECKS_TILE_PARASITICS)/SS.spef > $(CHECKS_BAD)/half.spef; \
 	expect "every second net left out of the tile's SPEF" "[1-9][0-9]* of them in tiles" \
 	    flat flat-timing $(CHECKS_TILE_NETLIST) $(CHECKS_BAD)/half.spef; \
+	python3 scripts/scan_lockup_remove.py $(CHECKS_TOP_NETLIST) $(CHECKS_BAD)/no_lockup.v > $(CHECKS_BAD)/no_lockup.log 2>&1 \
+	    || { echo "$$name: FAIL no top netlist without lock-up latches ($(CHECKS_BAD)/no_lockup.log)"; exit 1; }; \
+	mode=shift; references=$(CHECKS_BAD)/references/shift.SS.tsv; ( $(CHECKS_RESOLVE) ) || exit 1; \
+	case=flat-timing-lockup; \
+	expect "the scan chains without lock-up latches ($$(cat $(CHECKS_BAD)/no_lockup.log))" \
+	    "FAIL shift SS .*hold endpoints between the clocks miss" \
+	    flat flat-timing $(CHECKS_TILE_NETLIST) $(CHECKS_TILE_PARASITICS)/SS.spef $(CHECKS_BAD)/no_lockup.v; \
+	mode=func; references=; case=; \
 	sed 's/BUFx24_ASAP7_75t_SL clkbuf_root_0 /HB4xp67_ASAP7_75t_L clkbuf_root_0 /' $(CHECKS_TILE_NETLIST) \
 	    > $(CHECKS_BAD)/slow_clock.v; \
 	grep -q "HB4xp67_ASAP7_75t_L clkbuf_root_0 " $(CHECKS_BAD)/slow_clock.v \
