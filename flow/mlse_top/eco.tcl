@@ -159,8 +159,11 @@ for {set round 1} {$round <= 3} {incr round} {
 # at SS (run 16).
 set eco_hold_margin 12
 
-# The top's setup at SS must not fall below release 1.1's +38.9 ps. With 10
-# ps in hand the repair left four paths from the adaptation group at +21 ps.
+# The top's setup at SS must stay within 10 ps of release 1.2's +68.0 ps.
+# The repair ends a few ps above its margin. A placement that signed off at
+# +50.1 ps with 45 ps in hand ended at +47.0 ps with 65, because the rounds on
+# extracted wires were undone for too little gain, so the last repair also
+# levels the worst paths once setup is met.
 set eco_setup_margin 45
 
 # Port budgets again
@@ -241,7 +244,7 @@ end_round repair {}
 # After the first repair kernel[8] still missed by 11 ps on a carry chain of
 # nine full adders whose last gate drives a long wire. That repair had
 # estimated the wire at -2 ps and stopped there.
-with_hold_cells repair_extracted_timing -skip_design -setup_margin [expr {$eco_setup_margin - 5}] \
+with_hold_cells repair_extracted_timing -skip_design -level -setup_margin [expr {$eco_setup_margin - 5}] \
     -hold_margin $eco_hold_margin -repair_args {-skip_vt_swap} \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args {-droute_end_iter 64 -droute_time_limit 600}
