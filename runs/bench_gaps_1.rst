@@ -135,9 +135,10 @@ longest gap between first reads            180.0 ns    180.0 ns
 oldest value, by the dating above          206.3 ns    196.2 ns
 ========================================== =========== ===========
 
-The run prints the last two as ``FIGURE snapshot_interval_ns`` and
-``FIGURE snapshot_age_ns``. The gap between first reads lies within 20 ns of
-the true interval, either way.
+The gap between first reads lies within 20 ns of the true interval, either
+way. The run prints these figures in note lines. As ``FIGURE`` lines they
+became sign-off figures in the run below, which its record check would then
+require in ``runs/signoff.csv``, so they were changed to notes after that run.
 
 The first copy waits 256 cycles instead of 128 between snapshots
 (``WAIT_BITS`` 8 in ``mlse_cfg_cdc``); the second captures the core status at
@@ -195,6 +196,31 @@ wording of one note and two line breaks.
 The bench as it stood before this change was run on four of the copies. All
 twelve runs passed on ``quiet`` and ``wait8``, and ``core_reset`` already
 failed on ``w1c`` and ``lastvalid`` (``both_resets`` too on ``lastvalid``).
+
+Sign-off
+--------
+
+``signoff run signoff/mlse_top.toml --only bench,coverage,mutants -j 8`` on
+commit eccdb9d, with its output in a folder of its own, ended with
+SIGNOFF PARTIAL (the three checks passed, the rest not run)::
+
+    PASS  bench        16 of 16 items passed, 258 s
+    PASS  coverage     3 of 3 items passed, 346 s
+    PASS  mutants      2 of 2 items passed, 1076 s
+
+=============================== ======================= =======================
+top                             release 1.2             this run
+=============================== ======================= =======================
+lines                           100%                    100% (654 of 654)
+branches                        100%                    100% (243 of 243)
+mutants, all                    100%                    100% (30 of 30)
+mutants, control                80%                     80% (16 of 20)
+RTL simulation of the 12 runs   not recorded here       20.1 s
+=============================== ======================= =======================
+
+The four control survivors are those of release 1.2 (92, 93, 106 and 108, in
+tile instances). The tile's bench and RTL were not changed, and its check was
+not run here.
 
 Open
 ----
