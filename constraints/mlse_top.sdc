@@ -50,9 +50,7 @@ if {$top_mode ne "shift"} {
     # on SE, the kit's scan flop has one without a condition, which the
     # timer keeps in this mode.
     foreach {launch capture} {apb_pclk clk clk apb_pclk} {
-        set data_pins [lmap pin [all_registers -clock $capture -edge_triggered -data_pins] {
-            expr {[string match */D [get_full_name $pin]] ? $pin : [continue]}
-        }]
+        set data_pins [get_pins -of_objects [all_registers -clock $capture -edge_triggered] -filter "lib_pin_name == D"]
         # No hold on functional data between the clocks while shifting
         set_false_path -hold -from [get_clocks $launch] -to $data_pins
     }
