@@ -271,6 +271,24 @@ own-checks-bad:
 	expect "the scan chains without lock-up latches ($$(cat $(CHECKS_BAD)/no_lockup.log))" \
 	    "FAIL shift SS .*hold endpoints between the clocks miss" \
 	    flat flat-timing $(CHECKS_TILE_NETLIST) $(CHECKS_TILE_PARASITICS)/SS.spef $(CHECKS_BAD)/no_lockup.v; \
+	grep -v '^  scan_lockup_' $(CHECKS_TOP_CHAINS) > $(CHECKS_BAD)/no_lockup_chains.txt; \
+	links() { \
+	    corner=SS; name=scan-links $(CHECKS_LINKS_ENV) CHECK_TOP_NETLIST=$$1 CHECK_TOP_CHAINS=$$2 \
+	        CHECK_OUT=$(CHECKS_BAD)/links_$$3 check $(CHECKS_BAD)/links_$$3/run.log \
+	        $(CHECKS_PNR) -exit scripts/scan_links.tcl; \
+	}; \
+	expect "the scan chains without lock-up latches" "without a lock-up latch" \
+	    links $(CHECKS_BAD)/no_lockup.v $(CHECKS_BAD)/no_lockup_chains.txt no_lockup; \
+	awk '/\\u_adapt\.held\[57\]\$$_DFFE_PP_ / { hit = 1 } hit && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(scan_en_cut)"); hit = 0; cut = 1 } \
+	    { print } END { exit !cut }' $(CHECKS_TOP_NETLIST) > $(CHECKS_BAD)/enable_cut.v \
+	    || { echo "$$name: FAIL no scan enable of u_adapt.held[57] to cut"; exit 1; }; \
+	expect "the scan enable of one excepted flop cut" "is read in the shift mode" \
+	    links $(CHECKS_BAD)/enable_cut.v $(CHECKS_TOP_CHAINS) enable_cut; \
+	awk '/^chain 6 / { print; print "  scan_lockup_6"; next } /^  scan_lockup_6$$/ { next } { print }' \
+	    $(CHECKS_TOP_CHAINS) > $(CHECKS_BAD)/latch_first_chains.txt; \
+	expect "a lock-up latch at the head of a chain" "does not stand between two scan flops" \
+	    $(MAKE) --no-print-directory -f tools/checks.mk scan-flush-top CHECKS_DIR=$(CHECKS_BAD) \
+	    CHECKS_TOP_CHAINS=$(CHECKS_BAD)/latch_first_chains.txt; \
 	mode=func; references=; case=; \
 	sed 's/BUFx24_ASAP7_75t_SL clkbuf_root_0 /HB4xp67_ASAP7_75t_L clkbuf_root_0 /' $(CHECKS_TILE_NETLIST) \
 	    > $(CHECKS_BAD)/slow_clock.v; \
