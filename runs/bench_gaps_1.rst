@@ -218,6 +218,10 @@ mutants, control                80%                     80% (16 of 20)
 RTL simulation of the 12 runs   not recorded here       20.1 s
 =============================== ======================= =======================
 
+After the snapshot figures became notes, ``--only bench`` and ``--only
+design`` on commit 902f29b passed, the bench with ``bench_llrs_per_cycle`` as
+its only figure (bench 326 s, design 20 s).
+
 The four control survivors are those of release 1.2 (92, 93, 106 and 108, in
 tile instances). The tile's bench and RTL were not changed, and its check was
 not run here.
