@@ -220,7 +220,8 @@ status snapshot, which the core captures 128 ``clk`` cycles after the previous
 snapshot's handshake has closed. Each way of the handshake takes up to three
 ``apb_pclk`` edges and three ``clk`` edges, so a snapshot follows the previous
 one within 185 ns (about 19 ``apb_pclk`` periods) and a value read is at most
-220 ns old. Each read returns one field of one snapshot, so the seven
+220 ns old. The run ``snapshot_timing`` (also inside ``apb_collisions``)
+measures both bounds. Each read returns one field of one snapshot, so the seven
 ``KLIVE*`` reads can span two snapshots. Software that needs one consistent
 kernel reads them until two passes agree. A core reset clears the snapshot,
 so from the end of the reset ``BLOCK`` and ``KLIVE*`` read 0, the values that
@@ -280,7 +281,7 @@ noted.
      - ``resend_stop``
    * - bundle with ``PRELOAD`` while stopped, an update still in flight
      - the core takes the bundle only after the update, so the preload wins
-     - none (RTL only: the core takes no bundle while an update is in flight)
+     - ``preload_stopped`` (also inside ``resend_stop``)
    * - bundle while a stream runs
      - applied at its boundary as in section A commit; ``LATE`` if block
        ``BOUNDARY`` was already sent
@@ -334,7 +335,7 @@ noted.
      - ``core_reset``, ``crossing_resets``
    * - write of 1 to ``DROPPED`` in the edge that sets it
      - the set wins and ``DROPPED`` stays 1; a write one edge later clears it
-     - ``core_reset``
+     - ``dropped_race`` (also inside ``core_reset``)
    * - first APB access after ``apb_presetn`` rises
      - the synchronizer takes two ``apb_pclk`` edges; an access in that time
        waits with ``apb_pready`` low, then completes
@@ -351,7 +352,7 @@ noted.
      - the first word taken is the one sampled at the fourth ``clk`` edge
        after ``rst_n`` rises, if ``smp_valid`` was low at the third;
        otherwise the stream is ignored until ``smp_valid`` falls
-     - ``core_reset``
+     - ``reset_first_stream`` (also inside ``core_reset``)
    * - core reset alone, mid-traffic
      - ``llr_valid`` is low from edge 5 after ``rst_n`` falls, tiles drop all
        work, the kernel returns to zero and no bundle is held
