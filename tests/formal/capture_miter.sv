@@ -11,6 +11,7 @@ module capture_miter
   import mlse_pkg::*;
 #(
   parameter  int SPACING = 16 * BLOCK_LEN / LANES,
+  parameter  bit INVARIANTS = 1'b1,
   localparam int RING_OCTETS = 2 * RING_WINDOWS
 ) (
   `TILE_INPUTS,
@@ -123,60 +124,62 @@ module capture_miter
   assign octets_written = OCTET_INDEX_BITS'(BLOCK_OCTETS) - u_original_capture.remaining;
 
   always_comb begin
-    // copies in step
-    assert (u_original_capture.word_valid == u_mutated_capture.word_valid);
-    assert (u_original_capture.word_first == u_mutated_capture.word_first);
-    assert (u_original_capture.word_lane == u_mutated_capture.word_lane);
-    assert (u_original_capture.capturing == u_mutated_capture.capturing);
-    assert (u_original_capture.remaining == u_mutated_capture.remaining);
-    assert (u_original_ctrl.front_busy == u_mutated_ctrl.front_busy);
-    assert (u_original_ctrl.front_age == u_mutated_ctrl.front_age);
-    assert (u_original_ctrl.front_lane == u_mutated_ctrl.front_lane);
-    assert (u_original_ctrl.front_pipe == u_mutated_ctrl.front_pipe);
-    assert (u_original_ctrl.front_levels == u_mutated_ctrl.front_levels);
-    assert (u_original_ctrl.pending_levels == u_mutated_ctrl.pending_levels);
-    assert (u_original_ctrl.pending_pos == u_mutated_ctrl.pending_pos);
-    assert (u_original_ctrl.pending_tag == u_mutated_ctrl.pending_tag);
-    assert (u_original_ctrl.back_busy == u_mutated_ctrl.back_busy);
-    assert (u_original_ctrl.back_age == u_mutated_ctrl.back_age);
-    assert (u_original_ctrl.back_levels == u_mutated_ctrl.back_levels);
-    assert (u_original_ctrl.back_lane == u_mutated_ctrl.back_lane);
-    assert (u_original_ctrl.back_pos == u_mutated_ctrl.back_pos);
-    assert (u_original_ctrl.back_tag == u_mutated_ctrl.back_tag);
-    assert (u_original_ctrl.backward_start == u_mutated_ctrl.backward_start);
+    if (INVARIANTS) begin
+      // copies in step
+      assert (u_original_capture.word_valid == u_mutated_capture.word_valid);
+      assert (u_original_capture.word_first == u_mutated_capture.word_first);
+      assert (u_original_capture.word_lane == u_mutated_capture.word_lane);
+      assert (u_original_capture.capturing == u_mutated_capture.capturing);
+      assert (u_original_capture.remaining == u_mutated_capture.remaining);
+      assert (u_original_ctrl.front_busy == u_mutated_ctrl.front_busy);
+      assert (u_original_ctrl.front_age == u_mutated_ctrl.front_age);
+      assert (u_original_ctrl.front_lane == u_mutated_ctrl.front_lane);
+      assert (u_original_ctrl.front_pipe == u_mutated_ctrl.front_pipe);
+      assert (u_original_ctrl.front_levels == u_mutated_ctrl.front_levels);
+      assert (u_original_ctrl.pending_levels == u_mutated_ctrl.pending_levels);
+      assert (u_original_ctrl.pending_pos == u_mutated_ctrl.pending_pos);
+      assert (u_original_ctrl.pending_tag == u_mutated_ctrl.pending_tag);
+      assert (u_original_ctrl.back_busy == u_mutated_ctrl.back_busy);
+      assert (u_original_ctrl.back_age == u_mutated_ctrl.back_age);
+      assert (u_original_ctrl.back_levels == u_mutated_ctrl.back_levels);
+      assert (u_original_ctrl.back_lane == u_mutated_ctrl.back_lane);
+      assert (u_original_ctrl.back_pos == u_mutated_ctrl.back_pos);
+      assert (u_original_ctrl.back_tag == u_mutated_ctrl.back_tag);
+      assert (u_original_ctrl.backward_start == u_mutated_ctrl.backward_start);
 
-    // ring offsets
-    assert (mutated.read.forward_window == original.read.forward_window + newest_offset);
-    assert (mutated.read.acquisition_window == original.read.acquisition_window + newest_offset);
-    assert (mutated.read.backward_window == original.read.backward_window + back_offset);
-    assert (u_mutated_capture.write_octet == u_original_capture.write_octet + {newest_offset, 1'b0});
+      // ring offsets
+      assert (mutated.read.forward_window == original.read.forward_window + newest_offset);
+      assert (mutated.read.acquisition_window == original.read.acquisition_window + newest_offset);
+      assert (mutated.read.backward_window == original.read.backward_window + back_offset);
+      assert (u_mutated_capture.write_octet == u_original_capture.write_octet + {newest_offset, 1'b0});
 
-    // capture progress of the newest block
-    assert (u_original_capture.remaining <= BLOCK_OCTETS);
-    if (u_original_capture.capturing) begin
-      assert (u_original_ctrl.front_busy);
-      assert (u_original_capture.write_octet == {newest_base, 1'b0} + octets_written[OCTET_INDEX_BITS-2:0]);
-    end
-    if (u_original_ctrl.front_busy) begin
-      assert (u_original_ctrl.front_age >= 2 && u_original_ctrl.front_age < SLOT_CYCLES * WINDOWS);
-      assert (u_spacing.wait_now == SPACING_END - u_original_ctrl.front_age);
-      assert (u_spacing.wait_before == '0);
-      assert (u_original_capture.capturing
-              ? int'(u_original_capture.remaining) == BLOCK_OCTETS + 3 + int'(u_original_ctrl.front_lane) - 3 * int'(u_original_ctrl.front_age)
-              : u_original_capture.remaining == '0);
-      assert (original.read.forward_window == newest_base
-              + RING_BITS'(u_original_ctrl.front_age < READ_START ? 0 : (u_original_ctrl.front_age - READ_START) >> 3));
-      assert (original.read.acquisition_window == original.read.forward_window + 1'b1);
-    end
-    if (u_original_ctrl.back_busy) begin
-      assert (u_original_ctrl.back_age >= BACK_START && u_original_ctrl.back_age <= OUTPUT_LAST);
-    end
-    if (u_original_ctrl.back_busy && u_original_ctrl.back_age <= SPACING) begin
-      assert (u_spacing.wait_now == SPACING_END - u_original_ctrl.back_age);
-      assert (!u_original_capture.capturing && u_original_capture.remaining == '0);
-      assert (back_offset == newest_offset);
-      assert (u_original_ctrl.back_age >= READ_END
-              || original.read.backward_window == newest_base + 1'b1 + RING_BITS'((u_original_ctrl.back_age - BACK_START) >> 3));
+      // capture progress of the newest block
+      assert (u_original_capture.remaining <= BLOCK_OCTETS);
+      if (u_original_capture.capturing) begin
+        assert (u_original_ctrl.front_busy);
+        assert (u_original_capture.write_octet == {newest_base, 1'b0} + octets_written[OCTET_INDEX_BITS-2:0]);
+      end
+      if (u_original_ctrl.front_busy) begin
+        assert (u_original_ctrl.front_age >= 2 && u_original_ctrl.front_age < SLOT_CYCLES * WINDOWS);
+        assert (u_spacing.wait_now == SPACING_END - u_original_ctrl.front_age);
+        assert (u_spacing.wait_before == '0);
+        assert (u_original_capture.capturing
+                ? int'(u_original_capture.remaining) == BLOCK_OCTETS + 3 + int'(u_original_ctrl.front_lane) - 3 * int'(u_original_ctrl.front_age)
+                : u_original_capture.remaining == '0);
+        assert (original.read.forward_window == newest_base
+                + RING_BITS'(u_original_ctrl.front_age < READ_START ? 0 : (u_original_ctrl.front_age - READ_START) >> 3));
+        assert (original.read.acquisition_window == original.read.forward_window + 1'b1);
+      end
+      if (u_original_ctrl.back_busy) begin
+        assert (u_original_ctrl.back_age >= BACK_START && u_original_ctrl.back_age <= OUTPUT_LAST);
+      end
+      if (u_original_ctrl.back_busy && u_original_ctrl.back_age <= SPACING) begin
+        assert (u_spacing.wait_now == SPACING_END - u_original_ctrl.back_age);
+        assert (!u_original_capture.capturing && u_original_capture.remaining == '0);
+        assert (back_offset == newest_offset);
+        assert (u_original_ctrl.back_age >= READ_END
+                || original.read.backward_window == newest_base + 1'b1 + RING_BITS'((u_original_ctrl.back_age - BACK_START) >> 3));
+      end
     end
   end
 
@@ -189,7 +192,7 @@ module capture_miter
     assign mutated_octet = {newest_base + newest_offset, 1'b0} + r;
 
     always_comb begin
-      if (r < octets_written) assert (original_taint[original_octet] == mutated_taint[mutated_octet]);
+      if (INVARIANTS && r < octets_written) assert (original_taint[original_octet] == mutated_taint[mutated_octet]);
     end
   end
 
