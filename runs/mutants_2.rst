@@ -163,31 +163,30 @@ Running
 units to ``build/formal/mutants``, runs the eight proofs and eight bad
 inputs with four at a time, and prints one line for each run: the run, the
 status it needs, the status it got and its time. The last run of the target,
-on commit 67bf054, printed::
+on the files of commit 91c3c43, printed::
 
-    capture:base_always PASS PASS 7 s
-    capture:base_never PASS PASS 7 s
-    capture:base_octet_late FAIL FAIL 7 s
-    capture:never_octet_late FAIL FAIL 5 s
-    capture:write_mutant PASS PASS 9 s
-    capture:write_mutant_shifted FAIL FAIL 1 s
-    capture:write_original PASS PASS 12 s
-    capture:write_shifted FAIL FAIL 2 s
-    tile_ctrl:inverted_short_spacing FAIL FAIL 119 s
-    tile_ctrl:level_always PASS PASS 256 s
-    tile_ctrl:level_inverted PASS PASS 162 s
-    tile_ctrl:level_short_spacing FAIL FAIL 102 s
-    tile_ctrl:pipe_reset PASS PASS 234 s
-    tile_ctrl:pipe_wide_check FAIL FAIL 9 s
-    tile_ctrl:tag_always PASS PASS 629 s
-    tile_ctrl:tag_short_spacing FAIL FAIL 460 s
+    capture:base_always PASS PASS 9 s
+    capture:base_never PASS PASS 9 s
+    capture:base_octet_late FAIL FAIL 5 s
+    capture:never_octet_late FAIL FAIL 4 s
+    capture:write_mutant PASS PASS 11 s
+    capture:write_mutant_shifted FAIL FAIL 2 s
+    capture:write_original PASS PASS 13 s
+    capture:write_shifted FAIL FAIL 1 s
+    tile_ctrl:inverted_short_spacing FAIL FAIL 126 s
+    tile_ctrl:level_always PASS PASS 149 s
+    tile_ctrl:level_inverted PASS PASS 257 s
+    tile_ctrl:level_short_spacing FAIL FAIL 125 s
+    tile_ctrl:pipe_reset PASS PASS 267 s
+    tile_ctrl:pipe_wide_check FAIL FAIL 11 s
+    tile_ctrl:tag_always PASS PASS 1361 s
+    tile_ctrl:tag_short_spacing FAIL FAIL 318 s
     mutant-proofs: PASS
 
-It took 11 minutes (646 s) on four cores beside the top's mutant check, and
-8 minutes (476 s) in an earlier run on a quieter machine, so it stays out of
-CI. The capture bad inputs were changed after that run to leave out the
-induction's invariants, and were run again alone on commit 91c3c43 with the
-results in the table above, with both capture proofs passing again.
+The target took 23 minutes (1,369 s) on four cores in that run, and 8 and
+11 minutes in two earlier runs. Most of it is the PDR proof of 106
+(``tag_always``), which took 346, 629 and 1,361 s in the three runs, so it
+stays out of CI. Every run of the target passed.
 
 Figures
 -------
