@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/top.mk
 include tests/capture_compare/capture_compare.mk
 include scripts/clock_record.mk
+include tests/formal/formal.mk
 
 .PHONY: all check signoff signoff-tile signoff-top views views-collect top-power-sources readme-picture
 
