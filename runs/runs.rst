@@ -78,6 +78,9 @@ top 1.2 run O        ECO        +67.8     0        +12.0    n/a       0      see
 top 1.2 record O     final      +68.0     0        +12.0    n/a       0      see record
 tile release 1.2     final      +51.7     0        +11.6    n/a       0      63.6% of 80.5 um core
 top release 1.2      final      +68.0     0        +12.0    n/a       0      see record
+top 1.3 latches      final      +50.1     0        +12.0    n/a       n/a    see record
+top 1.3 margin 65    ECO        +47.0     0        +11.4    n/a       0      see record
+top 1.3 levelled     final      +76.6     0        +12.0    n/a       n/a    see record
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -99,7 +102,14 @@ runs 17 to 20), ``release_1_0.rst`` (the release run),
 ``tile_area_baseline.rst`` and ``tile_area_recovery.rst`` (the tile's area
 and its recovery for release 1.1), ``release_1_1.rst`` (the release run of
 1.1), ``clock_1.rst`` (the clock trees of release 1.2, runs A to O),
-``release_1_2.rst`` (the release run of 1.2), with the
+``release_1_2.rst`` (the release run of 1.2), ``scan_links_1.rst`` (release
+1.2's scan links between the clocks), ``flow_hygiene_1.rst`` (the top's
+flow without its repeated pieces, rebuilt byte for byte),
+``port_reference_1.rst`` (one reference for the port budgets),
+``views_shift_1.rst`` (both views checks in the shift mode),
+``bench_gaps_1.rst`` (four new top bench cases), ``scan_lockup_1.rst`` (the
+chains with lock-up latches), ``mutants_2.rst`` (the last survivors),
+``release_1_3.rst`` (the release run of 1.3), with the
 whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
 and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
 Sign-off rows give the command's own figures. The rows of runs 17 to 20
@@ -136,3 +146,6 @@ The run repeated on a clean checkout of 708b6b1 gave the same layouts.
 The release 1.2 rows are the flow's own figures at the stage named, runs A
 to O of ``clock_1.rst``, and the tile rows the tile alone at 6_final; the
 record rows are sign-off's figures (``runs/signoff.csv``).
+The release 1.3 rows are sign-off's timing of the top (``--only``) on the
+first layout with the lock-up latches and on the levelled one, and the ECO's
+own figures for the trial with a margin of 65 ps (``scan_lockup_1.rst``).
