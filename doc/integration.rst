@@ -8,8 +8,8 @@ refer to the tile and because a flat timing run needs them.
 
 The outline, the tile's size, the pin positions, the power straps, the
 bumps and the abstract's size are those of release 1.1's layout, which
-release 1.2 keeps, read from its final DEF and the tile's abstract. The
-clock insertion comes from release 1.2's layout. The other figures in these
+releases 1.2 and 1.3 keep, read from its final DEF and the tile's abstract.
+The clock insertion comes from release 1.3's layout. The other figures in these
 notes (drop, the views checks, the hand-off SDC comparison, scan enable)
 come from the release run of release 1.1 (``runs/release_1_1.rst``), unless
 a section names another run; release 1.2's are in ``runs/release_1_2.rst``.
@@ -208,18 +208,20 @@ ports              budget       clock
 ``llr_*``          440 ps out   ``clk``
 APB                4.5 ns in    ``apb_pclk``
                    and out
-``scan_*``         4 ns in and  ``clk``, paths bounded by the
-                   out          10 ns shift period
+``scan_*``         4 ns in and  ``clk`` (``apb_pclk`` for
+                   out          ``scan_out[6]`` and ``[7]``),
+                                paths bounded by the 10 ns shift
+                                period
 ================== ============ =================================
 
 The insertion is the mean clock arrival at the block's port registers, as
-sign-off reads it on release 1.2's layout:
+sign-off reads it on release 1.3's layout (record run on 4b4085d):
 
 ============== ========== ========== ========== ================
 clock          SS         TT         FF         port skew at SS
 ============== ========== ========== ========== ================
-``clk``        404 ps     315 ps     268 ps     2.1 ps
-``apb_pclk``   167 ps     133 ps     115 ps     4.0 ps
+``clk``        401 ps     313 ps     265 ps     3.3 ps
+``apb_pclk``   163 ps     129 ps     111 ps     3.9 ps
 ============== ========== ========== ========== ================
 
 The LLR output registers stand beside the ``llr_*`` pins and are clocked at
