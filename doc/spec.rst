@@ -667,3 +667,12 @@ the design review, keep the function bit-exact and the latency. The tile's
 logic at synthesis is 20.0% smaller, and the tile and top outlines follow
 from it. Its release run was made on commit 9e6b150 and repeated, with
 the hand-off views, on 708b6b1 (run record "Release 1.1").
+
+Release 1.2 is tagged ``release-1.2``. It redesigns both clock trees from the
+floorplan (section Clock trees) with the RTL of release 1.1. Its release run
+was made on commit ac965b4 (run record "Release 1.2").
+
+Release 1.3 keeps the RTL, the outlines and the pins of release 1.2 and the
+tile's layout byte for byte. The top's chains keep the ``apb_pclk`` flops
+behind lock-up latches (section Scan), and the ``shift`` mode times the two
+clocks as one (run record "Release 1.3").
