@@ -54,7 +54,8 @@ proc is_latch {name} {
 # Links
 # A link joins two neighbours of a chain. It lies between the clocks when
 # its launch and capture clocks differ, and then it must leave a lock-up
-# latch clocked by the clock that launches into the latch.
+# latch. A link into a latch lies between the clocks only when the latch is
+# not on the clock that launches into it.
 set report [open $out/links.tsv w]
 puts $report "chain\tposition\tfrom\tto\tlaunch\tcapture\tlaunch_arrival_ps\tcapture_arrival_ps\tsetup_ps\thold_ps"
 set links 0
@@ -84,14 +85,13 @@ dict for {index names} $chains {
                 set capture_at [sta::time_sta_ui [$end target_clk_arrival]]
             }
         }
-        if {$position > 1 && [is_latch $from] && $launch ne [lindex $clocks end]} {
-            lappend faults "chain $index: latch $from on $launch behind a flop of [lindex $clocks end]"
-        }
         lappend clocks $capture
         if {$launch eq $capture} continue
         incr crossings
         incr links
-        if {![is_latch $from]} {
+        if {[is_latch $to]} {
+            lappend faults "chain $index: lock-up latch $to on $capture behind a flop of $launch"
+        } elseif {![is_latch $from]} {
             lappend faults "chain $index: $from ($launch) to $to ($capture) without a lock-up latch"
         }
         set setup [dict get $slacks max]
