@@ -284,6 +284,11 @@ own-checks-bad:
 	    || { echo "$$name: FAIL no scan enable of u_adapt.held[57] to cut"; exit 1; }; \
 	expect "the scan enable of one excepted flop cut" "is read in the shift mode" \
 	    links $(CHECKS_BAD)/enable_cut.v $(CHECKS_TOP_CHAINS) enable_cut; \
+	awk '/ scan_lockup_6 / { hit = 1 } hit && /\.CLK\(/ { sub(/\.CLK\([^)]*\)/, ".CLK(apb_pclk)"); hit = 0; moved = 1 } \
+	    { print } END { exit !moved }' $(CHECKS_TOP_NETLIST) > $(CHECKS_BAD)/latch_on_pclk.v \
+	    || { echo "$$name: FAIL no clock pin of scan_lockup_6 to move"; exit 1; }; \
+	expect "the lock-up latch of chain 6 clocked by apb_pclk" "lock-up latch scan_lockup_6 on apb_pclk behind a flop of clk" \
+	    links $(CHECKS_BAD)/latch_on_pclk.v $(CHECKS_TOP_CHAINS) latch_on_pclk; \
 	awk '/^chain 6 / { print; print "  scan_lockup_6"; next } /^  scan_lockup_6$$/ { next } { print }' \
 	    $(CHECKS_TOP_CHAINS) > $(CHECKS_BAD)/latch_first_chains.txt; \
 	expect "a lock-up latch at the head of a chain" "does not stand between two scan flops" \
