@@ -147,6 +147,16 @@ three of the scan fix, the flat check's case without latches and the four
 The ``scan-links`` check also failed on release 1.2's layout, with 202
 links and a worst hold of -245.6 ps at SS (``scan_links_1.rst``).
 
+After the release run, a reading of the scan link check found that its test
+of a latch's clock compared the latch's clock with itself and could not
+fail. The check now reports a link into a latch from another clock as a
+latch on the wrong clock, and a nineteenth bad input clocks
+``scan_lockup_6`` from ``apb_pclk``. On the release build, ``scan-links``
+passed again with the same figures, and all 19 bad inputs failed as they
+should::
+
+    own-checks-bad: seen to fail, the lock-up latch of chain 6 clocked by apb_pclk: scan-links: FAIL shift SS ... first: chain 6: lock-up latch scan_lockup_6 on apb_pclk behind a flop of clk
+
 Layouts
 -------
 
