@@ -271,7 +271,9 @@ Both resets are active low, assert asynchronously and are released
 synchronously inside the block, each through a synchronizer in its own
 clock domain. They can be applied in either order, alone or together, and
 need no relation to each other or to the clocks. Both clocks must run
-during a reset.
+during a reset. ``apb_pclk`` may stop between transfers outside a reset. The
+core still takes the bundle of an open commit, and the commit completes,
+clearing ``BUSY``, once ``apb_pclk`` runs again.
 
 =============== ======= ==================================================
 reset           minimum what it must clear
@@ -279,15 +281,18 @@ reset           minimum what it must clear
 ``rst_n``       50 ns   core synchronizer, the three-register reset
                         pipeline to the tiles, the APB side's detection of
                         the core reset and the withdrawal of a commit
-``apb_presetn`` 30 ns   APB synchronizer and the drop of an open request on
-                        the core side
+``apb_presetn`` 30 ns   the APB side's own state and the drop of an open
+                        request on the core side
 =============== ======= ==================================================
 
 After a core reset the kernel is zero, so software must commit its
 configuration again before traffic. The block then waits for a rising edge
-of ``smp_valid`` before it accepts a stream. An APB access in the first
-``apb_pclk`` cycles after either reset completes with the outcome that the
-interface document gives.
+of ``smp_valid`` before it accepts a stream. The FFE must keep ``smp_valid``
+low through the fourth ``clk`` edge after ``rst_n`` rises. The reset
+synchronizer can take the release one edge late, and a stream that is
+already high at that edge is then ignored until ``smp_valid`` falls. An APB
+access in the first ``apb_pclk`` cycles after either reset completes with the
+outcome that the interface document gives.
 
 Scan
 ----

@@ -41,7 +41,9 @@ ports, each driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
 
 The table gives what the ports do in each state. Clock edges are counted from
 the first edge after the reset pin changes, so edge 1 is the first ``clk`` (or
-``apb_pclk``) edge after ``rst_n`` falls or rises.
+``apb_pclk``) edge after ``rst_n`` falls or rises. A reset synchronizer can
+take the change one edge late (specification, section Clocks and resets), so
+a count such as "edge 4 or 5" gives the edge for both cases.
 
 .. list-table::
    :header-rows: 1
@@ -52,14 +54,15 @@ the first edge after the reset pin changes, so edge 1 is the first ``clk`` (or
      - no stream
      - stream, stop and restart
    * - ``smp_valid``, ``smp_data``
-     - ignored until the fourth ``clk`` edge after ``rst_n`` rises; a stream
-       that is high at the third edge is ignored until ``smp_valid`` falls
+     - ignored until edge 4 or 5 after ``rst_n`` rises (row first stream
+       after a core reset)
      - ``smp_data`` is ignored
      - one word a cycle while ``smp_valid`` is high; a low cycle ends the
        stream and the next high cycle starts a new one
    * - ``llr_valid``, ``llr_data``
-     - zero from edge 5 after ``rst_n`` falls until D cycles after the first
-       word of the next stream
+     - words due at edges 1 to 4 after ``rst_n`` falls carry in each lane
+       its LLR or zero; zero from edge 5 until D cycles after the first word
+       of the next stream
      - zero once the last words of the stream are out
      - word n leaves D cycles after sample word n; lanes of dropped blocks
        are zero
@@ -218,26 +221,43 @@ address ends with ``apb_pslverr``, reads 0 and has no effect.
 ``BLOCK`` and ``KLIVE*`` are core-side registers. They show the most recent
 status snapshot, which the core captures 128 ``clk`` cycles after the previous
 snapshot's handshake has closed. Each way of the handshake takes up to three
-``apb_pclk`` edges and three ``clk`` edges, so a snapshot follows the previous
-one within 185 ns (about 19 ``apb_pclk`` periods) and a value read is at most
-220 ns old. The run ``snapshot_timing`` (also inside ``apb_collisions``)
-measures both bounds. Each read returns one field of one snapshot, so the seven
-``KLIVE*`` reads can span two snapshots. Software that needs one consistent
-kernel reads them until two passes agree. A core reset clears the snapshot,
-so from the end of the reset ``BLOCK`` and ``KLIVE*`` read 0, the values that
-the reset leaves, until the first new snapshot. ``LATE`` is set by the core
-when a bundle was applied after its boundary block and is cleared only by a
-core reset.
+edges of the receiving clock, so a snapshot follows the previous one within
+185 ns (about 19 ``apb_pclk`` periods) and a value read is at most 220 ns old,
+except after an APB reset or a stop of ``apb_pclk`` (below). The run
+``snapshot_timing`` (also inside ``apb_collisions``) measures both bounds.
+Each read returns one field of one snapshot, so the seven ``KLIVE*`` reads can
+span two snapshots. Software that needs one consistent kernel reads them until
+two passes agree. A core reset clears the snapshot, so from the end of the
+reset ``BLOCK`` and ``KLIVE*`` read 0, the values that the reset leaves, until
+the first new snapshot. ``LATE`` is set by the core when a bundle was applied
+after its boundary block and is cleared only by a core reset.
+
+An APB reset, or a stop of ``apb_pclk``, holds the snapshot handshake. The
+core sends at most one more snapshot once the reset or stop begins, so for up
+to 250 ns after ``apb_presetn`` rises or ``apb_pclk`` runs again, ``BLOCK``
+and ``KLIVE*`` can show a snapshot taken before the reset or stop began, or in
+its first 150 ns, however long it lasted. Two passes over ``KLIVE*``
+then agree on the old value, so software that needs the current kernel waits
+those 250 ns before it reads.
 
 A commit
 ~~~~~~~~
 
 Writing 1 to ``COMMIT`` copies the staging set into the bundle register, sets
-``BUSY`` and raises the request. ``BUSY`` reads 1 from the next transfer on
-and clears when the acknowledge has gone round (specification, section
-Configuration), within 6 ``apb_pclk`` edges of the commit in the
-``crossing_resets`` bench run. Software polls ``BUSY`` before it starts
-traffic or commits again.
+``BUSY`` and raises the request. The core takes the bundle between the third
+and the eighth ``clk`` edge after the ``apb_pclk`` edge that completes the
+``COMMIT`` write. Block starts and, while the stream is stopped, an LMS update
+in flight delay it within that window. Each new stream that starts before the
+take can delay it by two more ``clk`` edges, so a stream that stops and
+restarts every other cycle holds the bundle back for as long as it does so.
+
+``BUSY`` reads 1 from the next transfer on and clears when the acknowledge
+has gone round (specification, section Configuration). Counting from the
+first ``apb_pclk`` edge that comes more than one ``clk`` period after the
+take, ``BUSY`` reads 0 in every access that completes at the fifth edge after
+it or later. For a take within the window above, that is every access that
+completes at the sixth ``apb_pclk`` edge after the commit or later. Software
+polls ``BUSY`` before it starts traffic or commits again.
 
 A bundle with ``BOUNDARY`` = X is applied at the start of block X-1, after
 that block's LMS update, so block X is the first to use it. A bundle that is
@@ -290,15 +310,17 @@ noted.
      - applied at the next block start, ``LATE`` set
      - ``apb_collisions``
    * - change of ``POS`` between blocks
-     - every block keeps the p it was started with, also when it is resent;
-       the first block at or after the boundary takes the new p
+     - every block keeps the p it was started with, also when it is resent
+       (unless a bundle was applied while stopped, row below); the first
+       block at or after the boundary takes the new p
      - ``pos_change``, ``resend_stop``
    * - bundle while another is held
      - the new one replaces the held one
      - ``apb_collisions``
    * - bundle while the stream is stopped
      - applied at once; cached level sets and any held bundle are dropped,
-       so resent blocks take the live kernel and p
+       so a resent block takes the live kernel and p at its first send after
+       the bundle, and later resends of it repeat that set
      - ``resend_stop``
    * - one-cycle valid gap while tiles are busy
      - complete blocks are decided and emitted, dropped blocks are silent,
@@ -307,7 +329,8 @@ noted.
    * - ``smp_valid`` low while cached level sets are being resent
      - the resent blocks that are incomplete are dropped again, the next
        stream restarts at the oldest of them, and every resend of a number
-       carries the level set and p of its first send
+       carries the level set and p that the number is cached with (rows
+       above)
      - ``resend_stop``
    * - LMS update and a status snapshot
      - the snapshot shows the kernel before or after the update, either is
@@ -319,39 +342,43 @@ noted.
      - tile bench ``spacing``
    * - ``STATUS`` read during a core reset
      - OKAY; ``CORE_RST`` reads 1 from the access that completes at edge 3
-       after ``rst_n`` falls, ``BUSY`` reads 0 from edge 4, ``DROPPED`` as
-       set
+       or 4 after ``rst_n`` falls, ``BUSY`` reads 0 from edge 4 or 5,
+       ``DROPPED`` as set
      - ``core_reset``
-   * - ``BLOCK`` or ``KLIVE*`` read, or ``COMMIT``, while ``CORE_RST``
-     - ``apb_pslverr``, no effect, read data 0; accesses completing at edges 1
-       and 2 after the fall may end either way
+   * - ``BLOCK`` or ``KLIVE*`` read, or a write of 1 to ``COMMIT``, while
+       ``CORE_RST``
+     - ``apb_pslverr``, no effect, read data 0, from the access in which
+       ``CORE_RST`` reads 1 (edge 3 or 4 after the fall); accesses completing
+       before it may end either way
      - ``core_reset``
    * - write to a staging or read-only register while ``CORE_RST``
      - OKAY; the staging register takes the write, a read-only one ignores it
      - ``core_reset``
    * - ``COMMIT`` open when ``rst_n`` falls
-     - withdrawn, and ``DROPPED`` is set, at edge 3 after the fall, unless
-       the acknowledge came back first
+     - withdrawn, and ``DROPPED`` is set, at edge 3 or 4 after the fall,
+       unless the acknowledge came back first
      - ``core_reset``, ``crossing_resets``
    * - write of 1 to ``DROPPED`` in the edge that sets it
      - the set wins and ``DROPPED`` stays 1; a write one edge later clears it
      - ``dropped_race`` (also inside ``core_reset``)
    * - first APB access after ``apb_presetn`` rises
-     - the synchronizer takes two ``apb_pclk`` edges; an access in that time
-       waits with ``apb_pready`` low, then completes
+     - the synchronizer takes two or three ``apb_pclk`` edges; an access in
+       that time waits with ``apb_pready`` low, then completes
      - ``apb_reset``
    * - first core-side access after ``rst_n`` rises
      - ``apb_pslverr`` until ``CORE_RST`` clears; every access that completes
-       at edge 5 after the rise or later sees it clear
+       at edge 5 or 6 after the rise, or later, sees it clear
      - ``core_reset``
    * - both resets rising in one cycle
-     - the first access waits one edge and reads ``CORE_RST`` = 1; core-side
-       accesses follow the row above
+     - the first access waits one or two edges and reads ``CORE_RST`` = 1;
+       core-side accesses follow the row above
      - ``both_resets``
    * - first stream after a core reset
-     - the first word taken is the one sampled at the fourth ``clk`` edge
-       after ``rst_n`` rises, if ``smp_valid`` was low at the third;
-       otherwise the stream is ignored until ``smp_valid`` falls
+     - the first word taken is the one sampled at edge 4 or 5 after
+       ``rst_n`` rises, if ``smp_valid`` was low at the edge before;
+       otherwise the stream is ignored until ``smp_valid`` falls. An FFE
+       that keeps ``smp_valid`` low through edge 4 has its stream taken in
+       both cases
      - ``reset_first_stream`` (also inside ``core_reset``)
    * - core reset alone, mid-traffic
      - ``llr_valid`` is low from edge 5 after ``rst_n`` falls, tiles drop all

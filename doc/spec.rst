@@ -79,8 +79,8 @@ goes to tile 12.
 
 A level set and an adaptation position are sent with every block start
 (section Adaptation loop). A block number that is sent again after a restart
-gets exactly the level set and position that it got the first time, unless a
-configuration was applied during the stop.
+gets exactly the level set and position that it got at its first send, or at
+its first send after the last bundle applied while stopped.
 
 After a core reset, a stream starts only at a rising edge of ``smp_valid``
 seen after the reset has ended. Words of a stream that was already running
@@ -289,11 +289,13 @@ At each block start with number B, in this order:
 1. If B has not been sent before (B is above the highest number sent, H), the
    level set is the eight levels of the current kernel and the position is
    the configured one. Both are cached. Otherwise the cached level set and
-   position of B are sent again.
+   position of B are sent again, except after a bundle applied while stopped
+   (section Configuration).
 2. If B was above H, H becomes B, and tuple B-K+1 is released.
-3. If a bundle is held whose boundary is at most B+1 (in 16-bit modulo
-   order), it is applied now, after the update of step 2, so a preload wins
-   over an update that meets it. This holds for resends too.
+3. If a bundle is held whose boundary X is at most B+1 (in 16-bit modulo
+   order: X is at most B+1 when (B+1-X) mod 2^16 is below 32,768), it is
+   applied now, after the update of step 2, so a preload wins over an update
+   that meets it. This holds for resends too.
 
 The levels for the next block are then recomputed, within four cycles, which
 is the shortest distance between two first sends. After a restart the cached
@@ -313,9 +315,10 @@ before traffic reaches block 0. A bundle that arrives while a stream runs is
 held and applied at step 3 above for its boundary block. If that block was
 already sent when the bundle is applied, the sticky ``LATE`` status bit is
 set. Block numbers sent again after a bundle was applied while stopped take
-the live kernel and position, and release no tuple. A second bundle that
-arrives while one is held replaces it, and a bundle applied while the stream
-is stopped drops a held one.
+the live kernel and position at their first send after the bundle, release no
+tuple, and keep that set for later resends, as a first send does. A second
+bundle that arrives while one is held replaces it, and a bundle applied while
+the stream is stopped drops a held one.
 
 Applying a bundle sets ``ADAPT_EN``, ``MU`` and the position, and with
 ``PRELOAD`` set it also replaces the kernel with ``KERNEL0`` to ``KERNEL6``.
@@ -342,14 +345,21 @@ because ASAP7 has no scan flop with an asynchronous reset. The core reset
 reaches the tiles through a pipeline as deep as the sample path (three
 registers), and each tile's ``rst`` is synchronous.
 
+``rst_n`` and ``apb_presetn`` can change at any time, and the constraints
+bound their wires to the synchronizers only to one ``clk`` period. A
+synchronizer can therefore take a release, or an assertion close to a clock
+edge, one edge later than the count from the pin gives. The edge counts in
+this section and in the interface document carry that allowance ("edge 3 or
+4").
+
 ``rst_n`` also has a synchronizer in the ``apb_pclk`` domain, followed by two
 plain ``apb_pclk`` flops before any APB logic uses it. The synchronizer's
-output falls asynchronously, which would break the setup time of flops with
-synchronous controls, so the two extra stages take it back to clock edges.
-From the third ``apb_pclk`` edge after ``rst_n`` falls, the APB side treats
-the core as in reset: it withdraws an open commit (setting the sticky
-``DROPPED`` bit), and accesses to core-side registers end with
-``apb_pslverr`` and no effect.
+output rises (asserts) asynchronously when ``rst_n`` falls, which would break
+the setup time of flops with synchronous controls, so the two extra stages
+take it back to clock edges. From ``apb_pclk`` edge 3 or 4 after ``rst_n``
+falls, the APB side treats the core as in reset: it withdraws an open commit
+(setting the sticky ``DROPPED`` bit), and accesses to core-side registers end
+with ``apb_pslverr`` and no effect.
 
 .. list-table::
    :header-rows: 1
@@ -359,13 +369,13 @@ the core as in reset: it withdraws an open commit (setting the sticky
      - what it must clear
      - minimum
    * - ``rst_n``
-     - core synchronizer (2 ``clk``), tile pipeline (3 ``clk``), APB-side
-       detection and withdrawal (3 ``apb_pclk``) and the request's way back
-       into the core (2 ``clk``)
+     - core synchronizer (2 or 3 ``clk``), tile pipeline (3 ``clk``),
+       APB-side detection and withdrawal (3 or 4 ``apb_pclk``) and the
+       request's way back into the core (2 or 3 ``clk``)
      - 50 ns
    * - ``apb_presetn``
-     - APB synchronizer (2 ``apb_pclk``) and the drop of an open request on
-       the core side (2 ``clk``)
+     - APB-side state (cleared at ``apb_pclk`` edge 1 or 2) and the drop of
+       an open request on the core side (2 or 3 ``clk``)
      - 30 ns
 
 A core reset alone stops the core: streams, tiles, the kernel and any held
