@@ -435,10 +435,10 @@ low), named ``scan_lockup_6`` and ``scan_lockup_7``. The placement stage puts
 it on the last ``clk`` flop of its chain's ``clk`` part (``D`` on that flop's
 ``QN``) and places it beside that flop. Its clock pin takes ``clk`` ahead of
 every clock gate, and the tree stage hangs it on the tree of the spine's
-default group. The latch opens on the falling edge of ``clk`` and closes on
-the rising edge. It therefore holds the bit that the ``clk`` flop launched
-through the high phase of the shift clock, and the ``apb_pclk`` flop behind it
-takes the bit on the next rising edge. The latch adds no bit to the chain.
+default group. The latch opens on the falling edge of ``clk``. It closes at
+the rising edge at which the ``clk`` flop launches its next bit, so it holds
+the previous bit through the high phase, while the ``apb_pclk`` flop takes it.
+The new bit passes at the falling edge. The latch adds no bit to the chain.
 
 The ``apb_pclk`` pin may then be late by up to the high phase, less the
 difference of the two trees' insertion at the flops, before the ``apb_pclk``
