@@ -37,6 +37,11 @@ STOPPED_GAP = 650
 RESEND_LAST_WORDS = 900
 RESEND_KERNEL = tuple(round(0.9 * h) for h in CHANNEL)
 
+# resend_gap restarts and complete blocks of its streams
+GAP_RESTARTS = range(1, 7)
+GAP_FIRST_BLOCKS = 30
+GAP_RESTART_BLOCKS = 3
+
 # tile_ties levels, all-zero and all-one paths free
 TIE_LEVELS = (0,) + (127,) * 6 + (0,)
 LEAN_LEVELS = (0,) + (127,) * 6 + (8,)
@@ -257,6 +262,31 @@ def resend_stop(params):
     return case
 
 
+def resend_gap(params):
+    case = Case("resend_gap", 1012,
+                "resends after a commit while stopped, the second resend 1 to 6 cycles after a first send")
+    channel = Channel(CHANNEL, SIGMA, case.seed)
+
+    # Each restart resends block d alone, then d+1 as a first send that releases an
+    # update, both dropped, and sends d again g cycles later. The first stream
+    # queues the tuples that the restarts' first sends release.
+    streams = [(stream_words(params, GAP_FIRST_BLOCKS, 1), STOPPED_GAP)]
+    commits = [preload(RESEND_KERNEL, 1, 5, params.block_len // 2)]
+    for number, gap in enumerate(GAP_RESTARTS):
+        line = sum(w + g for w, g in streams) - STOPPED_GAP + 2
+        position = params.block_len // 3 + number
+        commits.append(Commit(2, line, Bundle(adapt_en=1, mu=0, position=position)))
+        streams.append((stream_words(params, 0, 2), gap))
+        last = gap == GAP_RESTARTS[-1]
+        streams.append((stream_words(params, GAP_RESTART_BLOCKS, 1), 0 if last else STOPPED_GAP))
+    valids = []
+    for words, gap in streams:
+        valids += [1] * words + [0] * gap
+    case.stimulus = lines_from_channel(channel, valids)
+    case.commits = commits
+    return case
+
+
 def range_ends(params):
     case = Case("range_ends", 1006, "levels at +63.75 and -64.25, h1 at +2047 with a positive update")
     position = params.block_len // 2
@@ -374,6 +404,7 @@ def build_cases(params):
         range_ends(params),
         short(params),
         resend_stop(params),
+        resend_gap(params),
         reset_first(params),
         tile_min_spacing(params),
         tile_ties(params),
@@ -450,6 +481,27 @@ def check_resend_stop(case, params):
     assert not case.top.late
 
 
+def check_resend_gap(case, params):
+    blocks = case.top.blocks
+    by_stream = [[b for b in blocks if b.stream == s] for s in range(len(case.top.streams))]
+    assert len(by_stream) == 1 + 2 * len(GAP_RESTARTS)
+    for restart, gap in enumerate(GAP_RESTARTS):
+        short, long = by_stream[1 + 2 * restart], by_stream[2 + 2 * restart]
+        resent, first = short
+        assert not resent.first_send and first.first_send and first.number == resent.number + 1
+        assert not resent.complete and not first.complete
+        assert case.top.streams[2 + 2 * restart].start - first.line == gap + 1
+
+        # the second resend keeps the set of the first, which the update released at d+1 has left behind
+        again = long[0]
+        assert again.number == resent.number and again.complete
+        assert again.levels == resent.levels and again.position == resent.position
+        assert any(u.line == first.line for u in case.top.updates), "no update released at d+1"
+        after = next(b for b in long if b.number == first.number + 1)
+        assert after.first_send and after.levels != resent.levels, "the update leaves the levels unchanged"
+        assert sum(1 for b in long if b.complete) == GAP_RESTART_BLOCKS
+
+
 def check_reset_first(case, params):
     assert not case.commits
     assert sum(1 for b in case.top.blocks if b.complete) >= 2
@@ -491,6 +543,7 @@ CHECKS = {
     "gap_busy": check_gap_busy,
     "range_ends": check_range_ends,
     "resend_stop": check_resend_stop,
+    "resend_gap": check_resend_gap,
     "reset_first": check_reset_first,
     "tile_min_spacing": check_tile,
     "tile_ties": check_tile_ties,

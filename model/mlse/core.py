@@ -126,6 +126,7 @@ class Core:
         self.next_number = 0
         self.highest = -1
         self.cache = {}
+        self.dropped_sets = set()
         self.queue = {}
         self.held = None
         self.late = False
@@ -142,7 +143,8 @@ class Core:
 
     def commit_stopped(self, bundle):
         self.apply(bundle, "stopped")
-        self.cache = None
+        self.dropped_sets |= set(self.cache)
+        self.cache = {}
         self.held = None
 
     def hold(self, bundle):
@@ -153,19 +155,16 @@ class Core:
         first_send = number > self.highest
 
         # level set and position
-        if first_send:
+        # A set dropped by a bundle applied while stopped is made again from the
+        # live kernel at the number's next send, and kept for later resends.
+        if first_send or number not in self.cache:
+            assert first_send or number in self.dropped_sets, f"block {number} sent again but not cached"
+            self.dropped_sets.discard(number)
             sent = (level_set(self.kernel), self.position)
-            if self.cache is None:
-                self.cache = {}
             self.cache[number] = sent
             for old in [n for n in self.cache if n < number - 1]:
                 del self.cache[old]
-        elif self.cache is None:
-            # Sets dropped by a bundle applied while stopped are made again from
-            # the live kernel, with no release, since the number is not above H.
-            sent = (level_set(self.kernel), self.position)
         else:
-            assert number in self.cache, f"block {number} sent again but not cached"
             sent = self.cache[number]
 
         # release

@@ -167,6 +167,26 @@ def test_bundle_while_stopped_drops_cached_sets():
     assert levels == level_set(TRUE_KERNEL) and position == 33
 
 
+def test_resend_after_a_stopped_bundle_keeps_its_first_set():
+    core = started_core(OFF_KERNEL, 40)
+    core.commit_stopped(Bundle(adapt_en=1, mu=0, position=33))
+    sent = core.block_start(39, 1000)
+    assert sent == (level_set(OFF_KERNEL), 33, False)
+
+    # the first send of 40 releases tuple 17 and moves the kernel
+    core.enqueue(17, 170, 40, 5)
+    assert core.block_start(40, 1008)[2]
+    assert level_set(core.kernel) != level_set(OFF_KERNEL)
+    assert core.block_start(39, 1010) == sent
+
+
+def test_resend_without_a_dropped_set_is_refused():
+    core = started_core(OFF_KERNEL, 40)
+    core.commit_stopped(Bundle(adapt_en=1, mu=0, position=33))
+    with pytest.raises(AssertionError):
+        core.block_start(37, 1000)
+
+
 def test_bundle_while_stopped_drops_a_held_bundle():
     core = started_core(OFF_KERNEL, 20, adapt_en=0)
     core.hold(Bundle(adapt_en=0, position=50, preload=1, boundary=25, kernel=TRUE_KERNEL))

@@ -88,7 +88,7 @@ def test_case_header_matches_files(name):
         assert len(read_words(os.path.join(folder, "expect.hex"))) == lines
         assert len(read_words(os.path.join(folder, "commits.hex"))) == commits
         assert len(read_words(os.path.join(folder, "kernel.hex"))) == 7
-        assert lines <= 2500
+        assert lines <= 8192, "the testbenches hold 8,192 lines"
     if tile_lines:
         assert len(read_words(os.path.join(folder, "tile_stim.hex"))) == tile_lines
         assert len(read_words(os.path.join(folder, "tile_expect.hex"))) == tile_lines
