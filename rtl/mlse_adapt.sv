@@ -1,9 +1,10 @@
 // Adaptation unit: level sets for block starts, tuple release and LMS update.
-// Each block start sends the eight levels of the live kernel, or the cached set
-// when a number is sent again after a restart. The first send of block B
-// releases tuple B-K+1 into a three-cycle update, so the kernel is final four
-// cycles after the start, in time for the next one. Bundles from APB are
-// applied at once while the stream is stopped, otherwise at their boundary.
+// Each block start sends the eight levels of the live kernel and caches them,
+// and a number sent again after a restart takes its cached set. The first send
+// of block B releases tuple B-K+1 into a three-cycle update, so the kernel is
+// final four cycles after the start, in time for the next first send. Bundles
+// from APB are applied at once while the stream is stopped, otherwise at their
+// boundary.
 module mlse_adapt
   import mlse_pkg::*;
 (
@@ -151,18 +152,19 @@ module mlse_adapt
     end
   end
 
-  // Only first sends are cached. A number sent again after a bundle applied
-  // while stopped takes the live set each time it is sent.
+  // Every block start writes the set that it sent. After a bundle applied while
+  // stopped, a resent number thus keeps the live set of its first send after the
+  // bundle, which an update released later cannot change.
   always_ff @(posedge clk) begin
     if (rst | apply_now) begin
       cache_valid <= '0;
-    end else if (release_valid) begin
+    end else if (event_valid) begin
       cache_valid[event_slot] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_valid) begin
+    if (event_valid) begin
       cache_lvl[event_slot] <= root_lvl;
       cache_pos[event_slot] <= root_pos;
     end

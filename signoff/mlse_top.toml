@@ -73,7 +73,7 @@ reason = "no register field lies above bit 16 (CTRL.PRELOAD), so the register ma
 [[allow]]
 what = "latch"
 names = ["scan_lockup_6", "scan_lockup_7"]
-reason = "lock-up latches of the scan chains 6 and 7 between their clk and apb_pclk flops, open while clk is low, so that the bit launched by clk is held for half a shift period"
+reason = "lock-up latches of the scan chains 6 and 7 between their clk and apb_pclk flops, open while clk is low; each closes at the rising edge at which the clk flop launches its next bit, so it holds the previous bit through the high phase, while the apb_pclk flop takes it"
 
 [[crossing]]
 scheme = "reset"

@@ -104,8 +104,9 @@ proc clock_port {inst} {
 }
 
 # Lock-up latch beside the flop that launches into it, on the ungated clock
-# of that flop. The kit's DLLx1 is transparent while its clock is low, so it
-# holds the flop's new bit through the first half of the period.
+# of that flop. The kit's DLLx1 is transparent while its clock is low. It
+# closes at the rising edge at which the flop launches its next bit, so it holds
+# the previous bit through the high phase, while the apb_pclk flop takes it.
 proc lockup_latch {name launch} {
     set block [ord::get_db_block]
     regexp {_ASAP7_75t_(\w+)$} [[$launch getMaster] getName] -> flavour
