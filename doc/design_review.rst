@@ -141,8 +141,11 @@ latches and ``shift`` constraints, read before the flow was committed.
        already in the kernel.
      - The level sets and positions of the last two numbers sent are cached
        and sent again for the same numbers after a restart, and a tuple is
-       released only at the first send of its block number.
-     - top bench run gap_busy with adaptation on, bit-exact
+       released only at the first send of its block number. Every block
+       start writes the cache, so a number resent after a bundle applied
+       while stopped keeps the set of its first send after the bundle.
+     - top bench runs gap_busy with adaptation on and resend_gap (second
+       resend 1 to 6 cycles after a first send), bit-exact
    * - C1
      - none
      - A write that passes the ring's end: with 32 ring octets and
