@@ -175,7 +175,10 @@ CHECKS_VIEWS_CASES = func:SS:setup:SS func:FF:hold:FF func:TT:setup:TT_setup fun
 
 # Tile views against flat timing: the worst path through each tile pin with
 # the tiles by their Liberty view, as sign-off times the top in either mode,
-# and flat, for each case above.
+# and flat, for each case above. Both runs count the port budgets from the
+# registers that sign-off picks. Flat, the mean arrival would take a tile
+# register, whose clock can differ from the top's by the boundary skew, and
+# every path from a top port would read that difference as the view's.
 CHECKS_TILE_VIEWS ?= $(CHECKS_TILE_OUT)
 CHECKS_VIEWS_RUN = CHECK_OUT=$$views/view CHECK_TILE_LIB=$$lib $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
     && CHECK_OUT=$$views/flat $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
@@ -190,7 +193,9 @@ tile-views-check:
 	for case in $(CHECKS_VIEWS_CASES); do \
 	    IFS=: read -r mode corner analysis folder <<< "$$case"; \
 	    views=$(CHECKS_DIR)/views/$$folder; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_$$corner.lib; need $$lib; \
-	    $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
+	    references=$$views/references.tsv; \
+	    ( $(CHECKS_RESOLVE) ) || { failed=1; continue; }; \
+	    $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis CHECK_REFERENCES=$$references \
 	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)" || failed=1; \
 	done; \
 	exit $$failed
