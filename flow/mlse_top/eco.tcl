@@ -152,6 +152,67 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$::clock_spread < 4.0} break
 }
 
+# Tuple registers
+# The tuple registers take the adp outputs of all 16 tiles through one OR
+# tree, so the latest tile's port registers set their boundary skew at FF.
+# The adaptation group comes out before its aim on extracted wires, and
+# sizing cannot take that back (-30.9 ps of skew at FF against 30). A
+# buffer ahead of them adds at least 15 ps at SS, too much against the
+# earliest tile there. They move to the latest of the group's leaves whose
+# driver stands within 20 um of their middle, since a farther leaf brings
+# its wire (29 ps at SS from 31 um), and that driver is sized for the aim.
+set tuple_iterms {}
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_adapt.* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[string match u_adapt.tuple_* [$inst getName]]} {
+        lappend tuple_iterms $iterm
+    } else {
+        dict set leaf_nets [[$iterm getNet] getName] 1
+    }
+}
+proc leaf_pins {name {pattern *}} {
+    set pins [lmap pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {get_full_name $pin}]
+    lsearch -all -inline $pins $pattern
+}
+set tuple_nets [lsort -unique [lmap iterm $tuple_iterms {[$iterm getNet] getName}]]
+set tuple_before [mean_latency [concat {*}[lmap name $tuple_nets {leaf_pins $name u_adapt.tuple_*}]]]
+lassign [pins_centre $tuple_iterms] middle_x middle_y
+set units [$block getDbUnitsPerMicron]
+set latest_leaf ""
+set latest_at -1e9
+foreach name [dict keys $leaf_nets] {
+    lassign [[[$block findNet $name] getFirstOutput] getAvgXY] -> x y
+    set distance [expr {abs($x / double($units) - $middle_x) + abs($y / double($units) - $middle_y)}]
+    set at [mean_latency [leaf_pins $name]]
+    if {$distance <= 20.0 && $at > $latest_at} {
+        set latest_at $at
+        set latest_leaf $name
+    }
+}
+if {$latest_leaf eq ""} {
+    error "eco: no leaf of the adaptation group within 20 um of the tuple registers"
+}
+start_round
+foreach iterm $tuple_iterms {
+    $iterm disconnect
+    $iterm connect [$block findNet $latest_leaf]
+}
+end_round tuple_leaf {}
+set tuple_pins [leaf_pins $latest_leaf u_adapt.tuple_*]
+puts [format "eco: %d tuple registers moved to %s, from %.1f ps to %.1f ps" [llength $tuple_iterms] $latest_leaf \
+    $tuple_before [mean_latency $tuple_pins]]
+
+set tuple_target [expr {$aim + $tile_clock_insertion + $group_clock_offset}]
+set leaf_driver [[[$block findNet $latest_leaf] getFirstOutput] getInst]
+start_round
+size_for_arrival $leaf_driver $tuple_pins $tuple_target
+end_round tuple_sized {}
+puts [format "eco: tuple registers at %.1f ps, target %.1f ps, %s" [mean_latency $tuple_pins] $tuple_target \
+    [[$leaf_driver getMaster] getName]]
+
 # Slew and timing repair
 # Hold is repaired at FF with 12 ps in hand. With 6 ps, flat timing on
 # OpenROAD's extraction kept 1.9 ps on a scan path between two of the
