@@ -589,6 +589,12 @@ sign-off's extraction, every branch is brought to the latest by sizing its
 last repeater and its pads, and then its long-wire repeaters, which stay
 BUFx8 or larger. Sizing alone can slow a branch by about 40 ps at SS. The
 ECO adds no cell to the tree, since by then the rows at the hub are full.
+The global routes read the spine and adaptation groups' trees slower than
+extraction does, and those groups can come out up to 15 ps early. The tuple
+registers of the adaptation unit face all 16 tiles through one OR tree, so
+the ECO moves them to the group's latest leaf within 20 um and sizes that
+leaf's driver to bring them to the groups' aim. A buffer ahead of them
+would add at least 15 ps at SS, too much against the earliest tile.
 Hold is repaired only after each balance. The balance is made at SS, and
 the boundary skew check holds the result at SS and FF.
 
