@@ -321,7 +321,7 @@ noted.
      - applied at once; cached level sets and any held bundle are dropped,
        so a resent block takes the live kernel and p at its first send after
        the bundle, and later resends of it repeat that set
-     - ``resend_stop``
+     - ``resend_stop``, ``resend_gap`` (also inside ``resend_stop``)
    * - one-cycle valid gap while tiles are busy
      - complete blocks are decided and emitted, dropped blocks are silent,
        the next stream restarts at the oldest dropped number
