@@ -64,6 +64,7 @@ set classes {
     input           "port buffers input*"
     output          "port buffers output*"
     tie             "tie cells <register>_N"
+    lockup          "scan lock-up latches scan_lockup_*"
     trunk           "clock trunk clock_*"
     clkbuf          "clock tree clkbuf_*"
     clock_other     "other cells on clock nets"
@@ -79,7 +80,7 @@ set classes {
     fill            "fill FILLER_* (FILLER*)"
     decap           "decap FILLER_* (DECAP*)"
 }
-set top_classes {registers logic input output tie trunk clkbuf clock_other hold rebuffer remap load_slew max_length tile_pin
+set top_classes {registers logic input output tie lockup trunk clkbuf clock_other hold rebuffer remap load_slew max_length tile_pin
     slew_split}
 set repair_classes {hold rebuffer remap load_slew max_length tile_pin slew_split}
 set groups {
@@ -148,6 +149,9 @@ proc classify {inst} {
     }
     if {[dict exists $synthesized $name]} {
         return [expr {[has_clock_pin $master] ? "registers" : "logic"}]
+    }
+    if {[regexp {^scan_lockup_} $name] && [string match DLL* $master_name]} {
+        return lockup
     }
     if {[regexp {^clock_} $name]} {
         return trunk
