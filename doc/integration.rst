@@ -8,8 +8,8 @@ refer to the tile and because a flat timing run needs them.
 
 The outline, the tile's size, the pin positions, the power straps, the
 bumps and the abstract's size are those of release 1.1's layout, which
-releases 1.2 and 1.3 keep, read from its final DEF and the tile's abstract.
-The clock insertion comes from release 1.3's layout. The other figures in these
+releases 1.2 to 1.4 keep, read from its final DEF and the tile's abstract.
+The clock insertion comes from release 1.4's layout. The other figures in these
 notes (drop, the views checks, the hand-off SDC comparison, scan enable)
 come from the release run of release 1.1 (``runs/release_1_1.rst``), unless
 a section names another run; release 1.2's are in ``runs/release_1_2.rst``.
@@ -70,20 +70,20 @@ for hold, and on release 1.1's layout no single register came within 0.5 ps
 of the procedure's own in both at all three corners (1.51 ps at SS at the
 best), so each corner has its file. A chip run that times several corners
 gives each its own file. The two modes' files of one corner name the same
-registers (release 1.2's layout):
+registers (release 1.4's layout):
 
 ======= ============================================== ==============================================
 corner  reference pin of ``clk``                       reference pin of ``apb_pclk``
 ======= ============================================== ==============================================
-SS      ``u_adapt.present[25]$_DFFE_PP_/CLK``          ``u_apb_rst_sync.rst$_DFF_PN1_/CLK``
-TT      ``u_adapt.cache_lvl[0][40]$_DFFE_PP_/CLK``     ``u_cfg_cdc.status[63]$_DFFE_PP_/CLK``
-FF      ``u_coll.u_centre.centre[41]$_DFF_P_/CLK``     ``u_cfg_cdc.status[24]$_DFFE_PP_/CLK``
+SS      ``u_coll.u_corner.merged[78]$_DFF_P_/CLK``     ``u_apb.staging[84]$_DFFE_PP_/CLK``
+TT      ``u_dist.u_corner.feed[140]$_DFF_P_/CLK``      ``u_apb.staging[84]$_DFFE_PP_/CLK``
+FF      ``u_dist.u_horizontal.feed[190]$_DFF_P_/CLK``  ``u_cfg_cdc.bundle[54]$_DFFE_PP_/CLK``
 ======= ============================================== ==============================================
 
-On release 1.2's layout every port group's worst slack under each hand-off
+On release 1.4's layout every port group's worst slack under each hand-off
 file, timed at its corner, equals that under the repository's constraints
 (largest difference 0.00 ps over 84 slacks, both modes, SS, TT and FF, in
-the release run's ``make views`` on ac965b4). ``make views`` checks this
+the release run's ``make views`` on 1a7b084). ``make views`` checks this
 again on every build and fails beyond 0.5 ps. The reference pins exist
 only in the routed netlist, so the files serve the top's netlist with its SPEF, not its
 timing models. The files carry no ``set_units``: times are in ps and loads
@@ -215,13 +215,13 @@ APB                4.5 ns in    ``apb_pclk``
 ================== ============ =================================
 
 The insertion is the mean clock arrival at the block's port registers, as
-sign-off reads it on release 1.3's layout (record run on 4b4085d):
+sign-off reads it on release 1.4's layout (release run on 1a7b084):
 
 ============== ========== ========== ========== ================
 clock          SS         TT         FF         port skew at SS
 ============== ========== ========== ========== ================
-``clk``        401 ps     313 ps     265 ps     3.3 ps
-``apb_pclk``   163 ps     129 ps     111 ps     3.9 ps
+``clk``        414 ps     323 ps     273 ps     10.3 ps
+``apb_pclk``   186 ps     146 ps     124 ps     7.9 ps
 ============== ========== ========== ========== ================
 
 The LLR output registers stand beside the ``llr_*`` pins and are clocked at
@@ -350,7 +350,11 @@ routed tile one corner at a time. A flat run with both netlists and both
 levels' parasitics is the reference. For the worst paths across the tile
 boundary, the slack by the Liberty view must agree with the flat slack
 within 10 ps, both ways, for setup at SS and TT and for hold at FF and TT.
-On release 1.1's layouts the largest difference was -4.1 ps over 6,608
+Both runs count the port budgets from the reference registers that
+sign-off picks. On release 1.4's layouts the largest difference was +1.7 ps
+over 6,608 tile pins, in both modes and at all three corners (release run
+on 1a7b084). On release 1.1's layouts, with each run picking its own
+reference register, the largest difference was -4.1 ps over 6,608
 paired tile pins for setup at SS and +3.4 ps over 6,607 for hold at FF.
 The TT view differed by -3.9 ps for setup and +2.6 ps for hold (checked
 after the release run, on the same layouts and views). Views written from

@@ -692,3 +692,9 @@ Release 1.3 keeps the RTL, the outlines and the pins of release 1.2 and the
 tile's layout byte for byte. The top's chains keep the ``apb_pclk`` flops
 behind lock-up latches (section Scan), and the ``shift`` mode times the two
 clocks as one (run record "Release 1.3").
+
+Release 1.4 changes the adaptation unit's cache (section Release rule): every
+block start writes it, so a number resent after a bundle applied while
+stopped keeps the set of its first send after the bundle. The tile's RTL and
+layout are those of release 1.3, and the top was laid out again (run record
+"Release 1.4").

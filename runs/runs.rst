@@ -81,6 +81,10 @@ top release 1.2      final      +68.0     0        +12.0    n/a       0      see
 top 1.3 latches      final      +50.1     0        +12.0    n/a       n/a    see record
 top 1.3 margin 65    ECO        +47.0     0        +11.4    n/a       0      see record
 top 1.3 levelled     final      +76.6     0        +12.0    n/a       n/a    see record
+top 1.4 first        final      +87.8     0        +12.0    n/a       0      see record
+top 1.4 tuple leaf   ECO        +86.3     0        +12.0    n/a       0      see record
+tile release 1.4     final      +51.7     0        +11.6    n/a       0      63.6% of 80.5 um core
+top release 1.4      final      +86.2     0        +12.0    n/a       0      see record
 ===================  =========  ========  =======  =======  ========  =====  =====================
 
 Records: ``synth_block_len.rst`` (cell counts by block length),
@@ -109,7 +113,10 @@ flow without its repeated pieces, rebuilt byte for byte),
 ``views_shift_1.rst`` (both views checks in the shift mode),
 ``bench_gaps_1.rst`` (four new top bench cases), ``scan_lockup_1.rst`` (the
 chains with lock-up latches), ``mutants_2.rst`` (the last survivors),
-``release_1_3.rst`` (the release run of 1.3), with the
+``release_1_3.rst`` (the release run of 1.3), ``resend_gap_1.rst`` (a
+resend after a bundle applied while stopped), ``top_layout_1_4.rst`` (the
+top laid out again, the views check's reference and the tuple registers'
+leaf), ``release_1_4.rst`` (the release run of 1.4), with the
 whole sign-off runs in ``mlse_tile_signoff_2.rst``, ``mlse_top_signoff_1.rst``
 and ``mlse_top_signoff_2.rst`` and the mutant survivors in ``mutants_1.rst``.
 Sign-off rows give the command's own figures. The rows of runs 17 to 20
@@ -149,3 +156,7 @@ record rows are sign-off's figures (``runs/signoff.csv``).
 The release 1.3 rows are sign-off's timing of the top (``--only``) on the
 first layout with the lock-up latches and on the levelled one, and the ECO's
 own figures for the trial with a margin of 65 ps (``scan_lockup_1.rst``).
+The release 1.4 rows are sign-off's figures of the release run on cb79e40
+(first layout, whose boundary skew failed at FF), the ECO's own figures of
+the kept tuple-register change, and sign-off's figures of the release run
+on 1a7b084 (``top_layout_1_4.rst``, ``release_1_4.rst``).
