@@ -164,7 +164,7 @@ for {set round 1} {$round <= 3} {incr round} {
 set tuple_iterms {}
 set leaf_nets [dict create]
 foreach inst [$block getInsts] {
-    if {![string match u_adapt.* [$inst getName]]} continue
+    if {[clock_group [$inst getName]] ne "adaptation"} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     if {[string match u_adapt.tuple_* [$inst getName]]} {
