@@ -178,7 +178,8 @@ CHECKS_VIEWS_CASES = func:SS:setup:SS func:FF:hold:FF func:TT:setup:TT_setup fun
 # and flat, for each case above. Both runs count the port budgets from the
 # registers that sign-off picks. Flat, the mean arrival would take a tile
 # register, whose clock can differ from the top's by the boundary skew, and
-# every path from a top port would read that difference as the view's.
+# every path from a top port would read that difference as the view's. The
+# TT setup and hold cases share one resolved table.
 CHECKS_TILE_VIEWS ?= $(CHECKS_TILE_OUT)
 CHECKS_VIEWS_RUN = CHECK_OUT=$$views/view CHECK_TILE_LIB=$$lib $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
     && CHECK_OUT=$$views/flat $(CHECKS_PNR) -exit scripts/tile_views_check.tcl \
@@ -189,12 +190,13 @@ CHECKS_VIEWS_RUN = CHECK_OUT=$$views/view CHECK_TILE_LIB=$$lib $(CHECKS_PNR) -ex
 
 tile-views-check:
 	@$(CHECKS_SHELL); name=$@; $(call CHECKS_FLAT_PREPARE,SS TT FF); \
-	failed=0; \
+	failed=0; resolved=""; \
 	for case in $(CHECKS_VIEWS_CASES); do \
 	    IFS=: read -r mode corner analysis folder <<< "$$case"; \
 	    views=$(CHECKS_DIR)/views/$$folder; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_$$corner.lib; need $$lib; \
-	    references=$$views/references.tsv; \
-	    ( $(CHECKS_RESOLVE) ) || { failed=1; continue; }; \
+	    references=$(CHECKS_DIR)/views/references/$$mode.$$corner.tsv; \
+	    case " $$resolved " in *" $$mode.$$corner "*) ;; \
+	        *) ( $(CHECKS_RESOLVE) ) || { failed=1; continue; }; resolved="$$resolved $$mode.$$corner";; esac; \
 	    $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis CHECK_REFERENCES=$$references \
 	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)" || failed=1; \
 	done; \
@@ -311,8 +313,9 @@ own-checks-bad:
 	need $(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; views=$(CHECKS_BAD)/views; lib=$(CHECKS_TILE_VIEWS)/mlse_tile_FF.lib; \
 	mode=func; \
 	views_check() { \
+	    references=$$views/references.tsv; ( $(CHECKS_RESOLVE) ) || return 1; \
 	    name=tile-views-check $(CHECKS_FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ANALYSIS=$$analysis \
-	        check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)"; \
+	        CHECK_REFERENCES=$$references check $$views/run.log bash -c "$(CHECKS_VIEWS_RUN)"; \
 	}; \
 	expect "the tile's FF view read at SS" "FAIL func SS setup [0-9]* pins over" views_check; \
 	need $(CHECKS_TOP_VIEWS)/mlse_top_FF.lib; views=$(CHECKS_BAD)/top_views; lib=$(CHECKS_TOP_VIEWS)/mlse_top_FF.lib; \
