@@ -88,7 +88,10 @@ What changed since release 1.3
 - The top's ECO moves the tuple registers to a later leaf of the
   adaptation tree and sizes its driver (1a7b084).
 - The clock record's cell make-up knows the lock-up latches (50977e8),
-  after the release run.
+  after the release run. After it, too, the ECO finds the adaptation
+  group through the flow's clock groups (0bcb046, rerun byte for byte), and
+  the tile views check resolves each mode and corner once and its bad
+  inputs run with sign-off's registers (65cfe38).
 
 Testbench and tests against release 1.3
 ---------------------------------------
@@ -114,8 +117,12 @@ Bad inputs
 
 ``make -f tools/checks.mk own-checks-bad`` on the release build, after the
 release run, saw all 19 bad inputs fail as they should, none for another
-reason, among them the six views cases, which now run with sign-off's
-reference registers::
+reason. In that run the four tile views cases still picked their own
+reference registers, unlike the check. A reading after the release found
+this, and the bad cases now resolve sign-off's registers too (65cfe38). Run
+again on the release build with that change, ``tile-views-check`` passed
+with the same figures and all 19 bad inputs failed as they should, none for
+another reason::
 
     own-checks-bad: seen to fail, the tile's FF view read at SS: tile-views-check: FAIL func SS setup 6608 pins over 10.0 ps, first u_tile_7/rst; 6608 pins paired, largest difference -154.8 ps at u_tile_7
     own-checks-bad: seen to fail, a lock-up latch at the head of a chain: scan-flush-top: FAIL lock-up latch scan_lockup_6 does not stand between two scan flops
@@ -136,8 +143,10 @@ file                       sha256
 =========================  ================
 
 The tile's files equal release 1.3's. The commits after 1a7b084 change
-documents, records, the clock record's cell make-up and ``runs/signoff.csv``,
-none of them an input of a layout stage.
+documents, records, own-check scripts and ``runs/signoff.csv``, and one
+layout input: 0bcb046 rewrites the ECO's selection of the adaptation group,
+and the ECO stage rerun with it gave the same ``7_eco.def`` and ``7_eco.v``
+byte for byte.
 
 Not run
 -------
